@@ -1,0 +1,356 @@
+Levice-ROR specification
+========================
+
+Levice-ROR is the occultation tracking and raw-sample recorder of a GNSS
+radio-occultation receiver. It correlates the 4-bit I/Q samples of the RF
+front end in N tracking channels, closes each channel's carrier and code loops
+in a time-shared loop engine, hands a channel over to open-loop tracking when
+its phase lock is lost, and records the open-loop prompt correlations for the
+downlink. The block is one flat level, ``ror_top``, on sky130 with
+sky130_fd_sc_hd cells and sky130_sram_macros.
+
+This document fixes the behaviour. Ports, registers and the record format are
+in the interface description, and the derivation of sizes and margins is in
+the physical plan.
+
+Sizes
+-----
+
+=================================  ==========================================
+Item                               Value
+=================================  ==========================================
+Channels N                         12 (``ror_pkg::NUM_CHANNELS``)
+Ring SRAMs                         N x sky130_sram_1kbyte_1rw1r_32x256_8
+Staging and model SRAMs            2 x sky130_sram_2kbyte_1rw1r_32x512_8
+Sample width                       4-bit I, 4-bit Q, two's complement
+Carrier and code NCOs              32-bit phase, 32-bit rate
+Correlator accumulators            24 bits, two's complement
+Code                               GPS C/A, 1023 chips, PRN 1 to 32
+=================================  ==========================================
+
+N is a parameter of the top package and may take any value from 7 to 13.
+``ror_channel`` has no parameter; its channel number arrives on tied input
+pins.
+
+Clocks and resets
+-----------------
+
+========  ==========  ===========  =============================================
+Clock     Frequency   Period (ns)  Logic
+========  ==========  ===========  =============================================
+clk_smp   81.84 MHz   12.218       sample input, NCOs, correlators, handover
+clk_core  106 MHz     9.433        channel control, lock detector, ring control,
+                                   loop engine, model evaluator, recorder,
+                                   channel bus
+clk_cfg   53 MHz      18.866       AXI4-Lite slave, global registers, model
+                                   SRAM port 0
+scan_clk  25 MHz      40.000       scan shift; clk_cfg capture
+========  ==========  ===========  =============================================
+
+clk_cfg is clk_core divided by two outside the block, with its rising edges on
+rising edges of clk_core. Paths between the two are timed as synchronous
+paths. A clk_core signal that clk_cfg logic must see is held for two clk_core
+cycles, so that exactly one clk_cfg edge samples it.
+
+rst_smp_n, rst_core_n and rst_cfg_n are active low. Each is asserted
+asynchronously and released through a two-flop synchronizer (``reset_sync``)
+clocked by its own domain. Control state, counters and valid flags are reset.
+Correlator accumulators, sample registers, NCO phases and rates, held transfer
+data and datapath pipeline registers are not.
+
+Each domain also carries a reset state of every other domain that it talks to:
+the raw reset port of the other domain passed through two flip-flops
+(``sync_2ff``) with no asynchronous clear, clocked by this domain. These
+signals clear the control flops of a crossing synchronously. A crossing's
+control flops are cleared asynchronously only by their own domain's reset, so
+a reset of one domain never changes a flop of a running domain between its
+clock edges.
+
+Sample path
+-----------
+
+``sample_in`` captures smp_i and smp_q on the rising edge of clk_smp in
+registers at the west edge, and drives every channel through one broadcast
+register. Each channel registers the broadcast sample again before use.
+
+Sample index
+   Every channel holds a 32-bit sample counter, cleared by the clk_smp reset.
+   Index 0 is the sample captured at the pins on the third rising edge of
+   clk_smp after rst_smp_n rises (the first two edges release the reset
+   synchronizer). Each later edge captures the next index. The counter wraps
+   at 2^32.
+
+Channel, clk_smp side
+---------------------
+
+The channel tracks one satellite with a closed-loop carrier NCO, a code NCO
+and early, prompt and late correlators, and follows it in parallel with an
+open-loop carrier NCO and its own prompt correlator. Every sample is
+integrated exactly once.
+
+Start
+   A start command carries a start index S (register START_INDEX). When the
+   sample counter equals S, the channel resets both carrier phases to 0, the
+   code phase to chip 0 with fraction 0, the code generator to its first chip,
+   all accumulators to 0 and its dump index to 0, applies every pending rate,
+   and integrates from sample S on. A start command whose index has already
+   passed waits for the counter to wrap. A stop command ends integration at
+   once, with no dump. A channel that is not enabled ignores start commands.
+
+Carrier NCOs
+   Each carrier NCO holds a 32-bit phase theta (cycles times 2^32). Sample n
+   is mixed with theta(n), and theta(n+1) = theta(n) + rate, modulo 2^32,
+   where rate is the rate in force for sample n. The mixing uses the three
+   most significant bits p of theta:
+
+   ======  ==  ==  ==  ==  ==  ==  ==  ==
+   p       0   1   2   3   4   5   6   7
+   ======  ==  ==  ==  ==  ==  ==  ==  ==
+   cos(p)  2   1   -1  -2  -2  -1  1   2
+   sin(p)  1   2   2   1   -1  -2  -2  -1
+   ======  ==  ==  ==  ==  ==  ==  ==  ==
+
+   The wiped-off sample is ``bi = i*cos(p) + q*sin(p)`` and
+   ``bq = q*cos(p) - i*sin(p)`` (range -32 to 32).
+
+Code NCO and generator
+   The code phase is a chip index k (0 to 1022) and a 32-bit fraction f.
+   The code rate is chips per sample times 2^32. Sample n uses the current
+   state. Then f = f + rate; on a carry out of bit 31 the chip index advances
+   (1022 wraps to 0) and the code generator steps.
+
+   The generator is the C/A code: G1 = 1 + x^3 + x^10, G2 = 1 + x^2 + x^3 +
+   x^6 + x^8 + x^9 + x^10, both registers all ones at chip 0, and the chip bit
+   is G1 output xor the two G2 phase-selector taps of the PRN (IS-GPS-200,
+   table 3-Ia). The channel keeps the chip bits c(k-1), c(k) and c(k+1). The
+   replicas for a sample are:
+
+   ===========  ===================  ===================
+   Replica      f bit 31 = 0         f bit 31 = 1
+   ===========  ===================  ===================
+   early        c(k)                 c(k+1)
+   prompt       c(k)                 c(k)
+   late         c(k-1)               c(k)
+   ===========  ===================  ===================
+
+   After a start, c(k-1) reads 0 until the first chip boundary. A chip bit 0
+   multiplies by +1 and a chip bit 1 by -1.
+
+Correlators
+   Each correlator adds ``chip * bi`` and ``chip * bq`` of every sample into
+   24-bit accumulators. The closed-loop carrier feeds early, prompt and late;
+   the open-loop carrier feeds its own prompt correlator, with the prompt
+   chip. Accumulators wrap; with at most 256 samples per chip a 1023-chip
+   integration cannot overflow (1023 x 256 x 32 < 2^23).
+
+Code epoch and dump
+   The code epoch is the sample at which the chip index wraps from 1022 to 0.
+   That sample starts integration d+1, and the accumulators of integration d,
+   which ends with the sample before it, are dumped. Integration 0 starts at
+   S. The dump carries its dump index d (16 bits, wrapping) and the epoch
+   index E(d), the sample index of the epoch sample.
+
+Rates
+   A rate write (carrier, code or open-loop) that reaches the clk_smp side is
+   held there and takes effect at the next code epoch, or at the start,
+   whichever comes first. It is then in force from the epoch sample on. A rate
+   therefore never changes inside an integration.
+
+Handover
+   At every epoch the closed-loop carrier phase theta_cl(E) and the
+   closed-loop rate in force from E on, r_cl, are captured. A switch command,
+   sent by the clk_core side on loss of lock, loads the open-loop NCO at sample
+   E + 32, where E is the most recent epoch: theta_ol(E + 32) becomes
+   theta_cl(E) + 32 * r_cl (modulo 2^32), which equals theta_cl(E + 32)
+   because rates only change at epochs. The open-loop phase that the load
+   replaces, theta_ol(E + 31) + r_ol, is captured in the same cycle, and the
+   phase step is the loaded phase minus the replaced one (modulo 2^32). A
+   command that arrives after sample E + 32 loads at 32 samples past the next
+   epoch instead. The worst-case delivery from the epoch is one clk_smp cycle
+   for the dump register, three clk_core cycles of synchronizer, ten for the
+   lock test and three clk_smp cycles back: 171.5 ns, or 14.0 samples, inside
+   the 32-sample interval.
+
+   The dump that follows a load carries a handover flag, the epoch index E of
+   the load, the loaded phase and the phase step.
+
+Crossings
+---------
+
+Each channel has three four-phase request/acknowledge crossings between
+clk_smp and clk_core, each with held data and two-flop synchronizers on
+request and acknowledge. The idle state of every handshake equals the reset
+state of both sides. A reset of either domain clears the control flops of
+both ends (the other end synchronously, through its reset state), so a
+transfer in flight is dropped and no transfer is ever created.
+
+==============  ==================  =============================================
+Crossing        Direction           Held data
+==============  ==================  =============================================
+dump            clk_smp to clk_core  dump index, epoch index, the eight
+                                     correlations, handover flag, loaded phase,
+                                     phase step
+write           clk_core to clk_smp  register identifier and 32-bit value
+switch          clk_core to clk_smp  none (the command alone)
+==============  ==================  =============================================
+
+A dump is held in clk_smp until acknowledged. If the next epoch comes while
+the previous dump is still held, the new dump is lost and counted in the
+channel's clk_smp overflow counter (not expected: a transfer takes under
+30 clk_core cycles and a dump at least 4,092 samples).
+
+The clk_core side keeps one shadow register and one pending flag for each
+clk_smp register (control, start index, carrier rate, code rate, open-loop
+rate, command). A bus write sets the shadow and its pending flag. The write
+crossing sends pending registers one at a time in that fixed order, from a
+held copy, and clears a flag when its value is copied. A newer write replaces
+only the pending value, so every register reaches clk_smp with its latest
+value and a write is never corrupted by another. A transfer dropped by a
+reset of the clk_smp domain marks its register pending again. The switch
+command has a crossing of its own, so no rate write can delay it.
+
+Channel, clk_core side
+----------------------
+
+Dump registers
+   An arriving dump is copied into the clk_core dump registers, which change
+   only when the next dump arrives. If the loop engine has not acknowledged
+   the previous dump, the overrun counter is incremented.
+
+Lock detector
+   From the closed-loop prompt of dump d the detector forms
+   ``I16 = sat16(round(Ip / 256))`` and ``Q16`` alike (round half away from
+   zero, saturated to -32767..32767), and
+
+   * ``P = I16^2 + Q16^2`` (wideband power of the dump),
+   * ``D = I16^2 - Q16^2`` (phase-lock indicator times P),
+   * ``NBP = (I16 + I16')^2 + (Q16 + Q16')^2`` and ``WBP = P + P'`` over this
+     dump and the previous one (primed),
+   * a pass when ``NBP - WBP >= POWER_MIN`` and ``D >= (P >> PLI_SHIFT)``.
+
+   The first dump after a start has no previous dump and fails. In closed
+   loop, LOSS_COUNT failing dumps in a row declare loss of lock: the channel
+   enters open loop and sends the switch command. In open loop, REACQ_COUNT
+   passing dumps in a row declare reacquisition and the channel returns to
+   closed loop. The run counters are cleared at each switch. The decision is
+   made within 10 clk_core cycles of the dump's arrival in the dump registers.
+   After the decision the channel raises its dump event to the hub.
+
+Ring control
+   Each dump writes one record to the channel's ring: the open-loop prompt I
+   and Q rounded to 16 bits (round half away from zero, divide by 256),
+   saturated to -32764..32767, I in bits 31:16 and Q in bits 15:0. The four
+   I codes 0x8000 to 0x8003 are markers:
+
+   ======  ===========================================================
+   I code  Meaning (Q holds the dump index of the next record)
+   ======  ===========================================================
+   0x8000  index marker, closed loop
+   0x8001  index marker, open loop
+   0x8002  switch to open loop; three words follow: epoch index, loaded
+           phase, phase step
+   0x8003  switch to closed loop; three words follow: epoch index of the
+           dump that decided it, 0, 0
+   ======  ===========================================================
+
+   The ring has three modes.
+
+   * History: records overwrite the oldest; nothing is drained.
+   * Open-loop drain: at the switch to open loop the ring keeps the newest
+     min(count, PRE_WINDOW) records, puts a closed-loop index marker ahead of
+     them, and becomes a FIFO that the recorder drains. PRE_WINDOW is at most
+     255, so the marker always has a slot.
+   * Post drain: at the switch back the ring stays a FIFO for POST_WINDOW
+     more dumps, and returns to history only when those have passed and the
+     ring is empty. It then starts empty.
+
+   In a drain mode a record that finds too little room is dropped and
+   counted, and the next record written gets an index marker ahead of it. A
+   switch writes its four-word entry ahead of the next record (switch to open
+   loop: ahead of the first record after the load; switch back: at the
+   decision). An entry that does not fit is dropped and counted like a record.
+   An undrained word is never overwritten.
+
+   Ring reads come from the channel bus at a fixed latency and take priority.
+   A ring write waits in a holding register for the first cycle without a
+   read. Writes are at most five words a dump, so the holding queue is two
+   entries deep.
+
+Loop engine
+-----------
+
+A dump of channel c becomes pending for the loop engine once the model
+evaluator has handled it. The engine serves pending channels in round-robin
+order. For each it reads the closed-loop correlations, the channel status and
+its loop settings over the channel bus, acknowledges the dump, and writes the
+new carrier and code rates back. One dump takes at most 300 clk_core cycles.
+
+Discriminators, with one iterative divider (Q15 results, saturated to
+-32768..32767, a zero denominator gives 0):
+
+* PLL: ``e_p = (Qp * sign(Ip) * 2^15) / (|Ip| + |Qp|)``, with sign(0) = +1.
+* DLL: ``e_c = ((|Ie|+|Qe|) - (|Il|+|Ql|)) * 2^15 / ((|Ie|+|Qe|) + (|Il|+|Ql|))``.
+
+Filters, with one pipelined 16 x 16 multiplier (the gains are unsigned
+16-bit, the shifts arithmetic):
+
+* carrier: ``I_c = I_c + ((e_p * KI) >>> KI_SHIFT)``, and the carrier rate is
+  ``I_c + ((e_p * KP) >>> KP_SHIFT)``, plus the model rate in open loop;
+* code: the code rate is ``CODE_NOMINAL + ((e_c * KC) >>> KC_SHIFT)``.
+
+The integrator I_c of a channel is loaded from its CARRIER_RATE register at
+the first dump after a start (dump index 0). At the first update after a
+switch to open loop it is cleared; at the first update after the switch back
+the model rate of that dump is added to it, so that the carrier rate does not
+jump. A disabled PLL or DLL (LOOP_CTRL) leaves that rate unwritten.
+
+Model evaluator
+---------------
+
+The model SRAM holds two halves of 16 words for each channel, at word
+``32*c + 16*h``: word 0 is the start dump index (bits 15:0) and the length in
+dumps (bits 31:16), word 1 the rate, word 2 the rate step and word 3 the step
+of the step; the other words are free. Software marks a half valid in
+MODEL_VALID. When the evaluator activates a half, it copies its four words
+into registers, so later writes to an active half change nothing until that
+half is activated again.
+
+After dump d of channel c has arrived, the evaluator computes the open-loop
+rate for dump d + 2 (the rate in force from epoch d + 1) and writes it to the
+channel's OPEN_RATE. With an active half of start s and length L, and
+s <= d + 2 < s + L, the rate is r(s) = rate and r(m+1) = r(m) + step(m),
+step(m+1) = step(m) + step2 (two 32-bit adds a dump, wrapping). Outside the
+active half nothing is written and the last rate stays. When d + 2 reaches
+s + L, the evaluator swaps to the other half if it is valid, clears the valid
+flag of the half it leaves, and uses the new half from its own start index.
+
+Recorder and stream
+-------------------
+
+The recorder drains rings that are in a drain mode and not empty, one channel
+at a time in round-robin order, in bursts of at most 16 words. For a data word
+it writes a header and the I/Q word to the staging FIFO; for a switch entry a
+header and its three words. The header is channel (bits 31:28), type
+(bits 27:26: 0 closed-loop record, 1 open-loop record, 2 switch to open loop,
+3 switch to closed loop), the channel's dropped-record count modulo 256
+(bits 23:16) and the dump index (bits 15:0). Index markers write nothing and
+set the channel's state and next index. The staging SRAM is a 512-word FIFO
+read by the stream port, one word per clk_core cycle at most.
+
+Clock controllers and test
+--------------------------
+
+Each of clk_smp and clk_core passes through a ``clock_ctrl``. With test_mode
+low the output is the functional clock. With test_mode high the output is the
+OR of scan_clk gated by scan_en and the functional clock gated by an enable
+that opens for exactly two functional cycles after the fall of scan_en, seen
+through a two-flop synchronizer in the functional clock. clk_cfg passes
+through a test mux that selects scan_clk while test_mode is high.
+
+The test controller drops scan_en with scan_clk low, holds scan_clk low for
+at least 100 ns while the two pulses run, gives the single clk_cfg capture
+edge on scan_clk, and raises scan_en with scan_clk low.
+
+There are nine scan chains, each in one domain: four in clk_smp, four in
+clk_core and one in clk_cfg. Clock-controller and reset-synchronizer flops
+are not scanned.
