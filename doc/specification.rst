@@ -111,7 +111,7 @@ Carrier NCOs
    ======  ==  ==  ==  ==  ==  ==  ==  ==
 
    The wiped-off sample is ``bi = i*cos(p) + q*sin(p)`` and
-   ``bq = q*cos(p) - i*sin(p)`` (range -32 to 32).
+   ``bq = q*cos(p) - i*sin(p)`` (range -24 to 24).
 
 Code NCO and generator
    The code phase is a chip index k (0 to 1022) and a 32-bit fraction f.
@@ -141,7 +141,7 @@ Correlators
    24-bit accumulators. The closed-loop carrier feeds early, prompt and late;
    the open-loop carrier feeds its own prompt correlator, with the prompt
    chip. Accumulators wrap; with at most 256 samples per chip a 1023-chip
-   integration cannot overflow (1023 x 256 x 32 < 2^23).
+   integration cannot overflow (1023 x 256 x 24 < 2^23).
 
 Code epoch and dump
    The code epoch is the sample at which the chip index wraps from 1022 to 0.

@@ -1,0 +1,152 @@
+Design review
+=============
+
+The plan was read against the requirements by reviewers who had no part in
+it. Each finding below was shown with a failing case, and the plan was fixed
+before the RTL was written. The last column names the test or run that must
+show the fix. Bench runs are named by their plusargs (``test=handover``).
+A second reading of the plan gave the cases R1 to R6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - The phase step of a handover was not recorded. With the open-loop NCO
+       half a cycle from the closed loop at a loss of lock, the load steps
+       the reference by 180 degrees and nothing on the stream gives the step.
+     - serious
+     - The replaced open-loop phase is captured at the load. The switch
+       record carries the epoch index, the loaded phase and the phase step.
+     - ``test=vectors,case=handover``; ``test=handover``
+   * - 2
+     - In open loop the engine overwrote the closed-loop rate with the model
+       rate, so a signal returning 10 Hz off the model never passed the lock
+       test.
+     - serious
+     - In open loop the carrier rate is the model rate plus the PLL filter,
+       with the integrator cleared at the switch.
+     - ``test=vectors,case=return_off_model``
+   * - 3
+     - At 2 samples per chip a dump lasts 25.0 us, less than the 36.8 us the
+       engine needs for 13 dumps, so updates were lost or mixed two dumps.
+     - serious
+     - Fastest code rate of 4 samples per chip (50.0 us). Dump registers
+       change only at the next dump, and an unread dump counts as an
+       overrun.
+     - ``test=collide``
+   * - 4
+     - A ring write delayed a recorder read onto the next read's return, and
+       an unmatched middle stage gave east and west channels different
+       latencies.
+     - serious
+     - Ring reads have priority at a fixed latency and writes wait in a
+       holding queue. The middle stage is matched, and the hub issues one
+       read a cycle.
+     - ``test=collide``
+   * - 5
+     - The record header could not hold channel, 32-bit sample count, state
+       and dropped count, and a late record had no time of its own.
+     - minor
+     - Header with channel, type, dropped count and 16-bit dump index. The
+       switch record carries the 32-bit epoch index.
+     - ``test=vectors,case=handover``
+   * - 6
+     - A reset of one domain after an odd number of transfers made the other
+       side see a toggle and take a stale dump or command.
+     - serious
+     - Four-phase handshakes whose idle state is the reset state of both
+       ends. Both ends are cleared while either reset is asserted.
+     - ``test=resets``
+   * - 7
+     - A select that waits for a scan_clk edge gave 0 or 1 capture pulses,
+       depending on the phase of scan_en.
+     - serious
+     - test_mode alone selects. In test mode the tree is the OR of gated
+       scan_clk and the functional clock gated for two cycles. The capture
+       sequence of the test controller is stated.
+     - clock-controller simulation (``make clock-sim``)
+   * - 8
+     - After a long stall the drain window closed with records still in the
+       ring, and history mode overwrote them uncounted.
+     - serious
+     - A ring leaves draining only when empty and past its window. An
+       undrained word is never overwritten, and a record that finds the ring
+       full is dropped and counted.
+     - ``test=stall``
+   * - 9
+     - Rings 60 um apart put the channel columns at 66 to 79% and the hub at
+       25%, and the two large SRAMs did not fit in the hub.
+     - serious
+     - Regions sized from their own cells to the same density, a ring pitch
+       of about 575 um, and the hub SRAMs stacked in its north-east corner.
+     - floorplan run: density per region, global-route overflow, macro
+       legality
+   * - 10
+     - A linear trunk with a tap at each column skewed the far column by
+       1.0 ns, and the controller alone took up to 1.35 ns.
+     - serious
+     - Trunks reach every tap within 0.1 ns; local trees within 0.4 ns;
+       insertion budget of 1.3 + 0.7 + 0.8 ns.
+     - clock-tree run: insertion and skew per domain at ss and ff
+   * - 11
+     - In capture the clk_cfg registers run on scan_clk and the clk_core
+       registers on pulses that the timer places 1 ps apart.
+     - serious
+     - Those paths are bounded at one clk_core period with no hold check,
+       because the scan_clk capture edge comes at least 100 ns from the
+       pulses.
+     - early sign-off run in capture mode
+   * - R1
+     - A reset of one domain cleared crossing flops of the other domain
+       asynchronously, next to a live clock edge.
+     - serious
+     - A crossing flop is cleared asynchronously only by its own domain's
+       reset. The other reset reaches it synchronously through a two-flop
+       reset state.
+     - ``test=resets``; crossings check of the sign-off
+   * - R2
+     - An AXI read of a channel register in flight during a clk_core reset
+       never completed, and a write made during that reset was lost.
+     - serious
+     - The clk_core reset state is synchronized into clk_cfg. Channel-space
+       accesses during it, and the one in flight, end with SLVERR.
+     - ``test=resets``
+   * - R3
+     - The ring held only I and Q, so records after a gap or a switch were
+       given the wrong dump index.
+     - serious
+     - I is saturated and four codes are markers that carry the next dump
+       index and the switch entries.
+     - ``test=stall``; ``test=vectors,case=handover``
+   * - R4
+     - Rate writes from two masters met in the one write crossing, and the
+       second was lost or changed the held data in mid-transfer.
+     - serious
+     - One shadow and pending flag per register. The crossing sends them in
+       turn from a held copy, and a newer write replaces only the pending
+       value.
+     - ``test=collide``
+   * - R5
+     - At the switch back to closed loop the model term vanished from the
+       carrier rate, so lock was lost again.
+     - serious
+     - The model rate of that dump is added to the integrator at the first
+       update after the switch back.
+     - ``test=vectors,case=return_off_model``
+   * - R6
+     - The sample at which a new open-loop rate took effect varied with bus
+       traffic, so the recorded phase could not be rebuilt.
+     - serious
+     - Every rate takes effect at the next code epoch. The rate computed
+       after dump d is in force for dump d + 2.
+     - ``test=vectors,case=model_ramp``
+
+The reviewers also found that the handover budget had counted one clk_smp
+cycle twice. The worst case is 171.5 ns (14.0 samples) of the 32-sample
+interval.

@@ -1,0 +1,136 @@
+Physical plan
+=============
+
+The block is a strip between the navigation baseband to the north and the
+fabric to the south. Its rings sit in two rows along the long edges, the
+channel logic runs in the band between them, and the hub with the staging and
+model SRAMs closes the east end.
+
+Outline
+-------
+
+Utilization is the placed standard-cell area (scan flops, tree and repair
+buffers included, fill and taps excluded) over the core area that the SRAMs
+leave free. At 54% the core area is the SRAM area plus the cell area divided
+by 0.54.
+
+=====================================  ==============================
+Item                                   Area
+=====================================  ==============================
+12 rings, 479.78 x 397.5 um            2.289 mm2
+staging and model, 683.1 x 416.54 um   0.569 mm2
+SRAMs                                  2.858 mm2
+standard cells (requirement estimate)  1.32 mm2
+core at 54%                            2.858 + 1.32 / 0.54 = 5.30 mm2
+=====================================  ==============================
+
+At 3.5:1 the core is sqrt(5.30 x 3.5) = 4.31 mm wide and 1.23 mm high. The
+two ring rows take 795 um of the height and leave a band of about 436 um for
+the channel logic and the east-west buses. The outline is provisional until
+RTL freeze, when it is derived again from the measured cell area.
+
+Regions
+-------
+
+Each region is sized from its own cells to about the same density, because a
+single average of 54% would leave the columns crowded and the hub empty.
+
+=========================  ==============================================
+Region                     Contents
+=========================  ==============================================
+north row, west of hub     rings 0 to 5, pins facing south, one per column
+south row, west of hub     rings 6 to 11, mirrored so the pins face north
+band                       each channel's logic in its ring's column under
+                           a placement region; the sample broadcast and the
+                           channel bus run east and west along it
+west end of the band       sample_in, the clk_smp controller and its reset
+                           synchronizer
+hub, east end              loop engine, model evaluator, recorder, channel
+                           bus, AXI slave, the clk_core controller, the
+                           clk_cfg test mux, the clk_core and clk_cfg reset
+                           synchronizers, and the two 512-word SRAMs stacked
+                           near its north-east corner
+=========================  ==============================================
+
+Channel c (c < 6) and channel c + 6 share column c, counted from the west. A
+column pitch of about 575 um leaves 95 um between rings, and the hub is 750 to
+860 um wide.
+
+Pins
+----
+
+=====  ==========================================================
+Edge   Pins
+=====  ==========================================================
+west   clk_smp (centre), smp_i, smp_q
+east   rec_valid, rec_data, rec_ready
+south  AXI4-Lite, clk_core, clk_cfg, scan_clk, resets, test_mode,
+       scan_en, scan_in, scan_out, all under the hub
+north  none
+=====  ==========================================================
+
+Signals route on met1 to met4. met5 carries the power straps, which are the
+block's supply pins, fed at the west and east edges.
+
+Sample window
+-------------
+
+The samples are launched on the falling edge of clk_smp at the pin (6.109 ns)
+and are valid from 5.5 ns after it until 1.0 ns after the next falling edge,
+that is from 11.609 ns to 19.327 ns after a rising edge. The capture register
+sees the rising edge at 12.218 ns plus its insertion delay L. With the setup
+uncertainty of 0.367 ns and the hold uncertainty of 0.05 ns:
+
+* setup slack = 12.218 + L - 11.609 - 0.367 - input path - setup
+  = 0.242 + L - input path - setup,
+* hold slack = 19.327 - 12.218 - L - 0.05 + input path - hold
+  = 7.059 - L + input path - hold.
+
+At the insertion cap of 4.0 ns the hold margin is 3.06 ns plus the input path,
+and setup needs the input path and setup time to stay under 0.242 + L.
+
+Handover interval
+-----------------
+
+A switch command must reach clk_smp before sample E + 32. Counted from the
+epoch: one clk_smp cycle for the dump register (12.218 ns), three clk_core
+cycles of synchronizer (28.30 ns), ten for the lock test (94.33 ns) and three
+clk_smp cycles back (36.65 ns), 171.5 ns in all, or 14.0 samples.
+
+Accumulator width
+-----------------
+
+A wiped-off sample is at most 8 x 2 + 8 x 1 = 24 in magnitude. At the slowest
+accepted code rate of 256 samples per chip, an integration of 1023 chips sums
+at most 1023 x 256 x 24 = 6.29 x 10^6 < 2^23, so 24-bit accumulators do not
+overflow. The nominal 80 samples per chip uses under a third of that range.
+
+Clock structure
+---------------
+
+clk_smp enters at the west end and clk_core in the hub. Each controller drives
+a designed trunk along the band's centre line with a tap at each column, and
+the tree builder builds each tap's local tree. The ring SRAMs' clock pins hang
+on their column's clk_core tree. clk_cfg's tree in the hub is matched to
+clk_core's insertion there within 0.2 ns, and scan_clk reaches the two
+controllers over routes of matched delay.
+
+==========================================  =================  =================
+Budget at ss                                clk_smp            clk_core
+==========================================  =================  =================
+insertion delay, controller included        4.0 ns             4.0 ns
+skew within the domain                      0.6 ns             0.6 ns
+planned insertion: controller, trunk, tree  1.3 + 0.7 + 0.8    1.3 + 0.7 + 0.8
+planned skew: trunk, local tree             0.1 + 0.4          0.1 + 0.4
+==========================================  =================  =================
+
+A met3 spine of 3.2 mm at 1.2 um width is about 127 ohm and 0.31 pF, a few
+tens of picoseconds from the first tap to the last when driven by one strong
+clock buffer.
+
+Power
+-----
+
+met1 rails, met4 stripes and met5 straps run across the full width. The SRAM
+supplies (vccd1, vssd1) join VPWR and VGND through met5 over each SRAM. Static
+drop must stay within 3% per rail with 2 mA (3.6 mW) per SRAM.
