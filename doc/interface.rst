@@ -116,7 +116,8 @@ Word   Name            Type  Fields
 0x10   STATUS          ro    bits 15:0 dump index of the last dump,
                              bit 16 open loop, bits 18:17 ring mode
                              (0 history, 1 open-loop drain, 2 post drain),
-                             bit 19 dump unacknowledged
+                             bit 19 dump unacknowledged, bit 20 first dump
+                             after a start
 0x11   EARLY_I         ro    24-bit sign-extended correlations of the last
 0x12   EARLY_Q         ro    dump
 0x13   PROMPT_I        ro
@@ -128,8 +129,8 @@ Word   Name            Type  Fields
 0x19   EPOCH_INDEX     ro    epoch index of the last dump
 0x1A   COUNTS          ro    bits 15:0 dropped records, bits 23:16 overruns,
                              bits 31:24 clk_smp dump overflows
-0x1B   NBP             ro    narrowband power of the last dump
-0x1C   WBP             ro    wideband power of the last dump
+0x1B   NBP             ro    narrowband power of the last dump, bits 33:2
+0x1C   WBP             ro    wideband power of the last dump, bits 33:2
 0x1D   LOCK_STATUS     ro    bits 7:0 failing run, bits 15:8 passing run,
                              bit 16 last test passed
 0x1E   HANDOVER_INDEX  ro    epoch index of the last load

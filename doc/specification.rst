@@ -133,7 +133,7 @@ Code NCO and generator
    late         c(k-1)               c(k)
    ===========  ===================  ===================
 
-   After a start, c(k-1) reads 0 until the first chip boundary. A chip bit 0
+   After a start, c(k-1) reads chip bit 0 until the first chip boundary. A chip bit 0
    multiplies by +1 and a chip bit 1 by -1.
 
 Correlators
@@ -228,7 +228,8 @@ Lock detector
      dump and the previous one (primed),
    * a pass when ``NBP - WBP >= POWER_MIN`` and ``D >= (P >> PLI_SHIFT)``.
 
-   The first dump after a start has no previous dump and fails. In closed
+   For the first dump after a start the previous dump counts as zero, and
+   that dump fails. The run counters saturate at 255. In closed
    loop, LOSS_COUNT failing dumps in a row declare loss of lock: the channel
    enters open loop and sends the switch command. In open loop, REACQ_COUNT
    passing dumps in a row declare reacquisition and the channel returns to
@@ -264,6 +265,14 @@ Ring control
      more dumps, and returns to history only when those have passed and the
      ring is empty. It then starts empty.
 
+   A dump's record is written before its own lock decision acts, so the
+   kept history ends with the record of the deciding dump, and a switch-back
+   entry follows that record and carries the next dump's index. POST_WINDOW
+   counts the dumps after the deciding one, and the ring returns to history
+   before the dump that follows them if it is then empty. A loss of lock in
+   post drain keeps the FIFO as it is (no new history is frozen) and writes
+   the switch entry as usual.
+
    In a drain mode a record that finds too little room is dropped and
    counted, and the next record written gets an index marker ahead of it. A
    switch writes its four-word entry ahead of the next record (switch to open
@@ -285,8 +294,8 @@ order. For each it reads the closed-loop correlations, the channel status and
 its loop settings over the channel bus, acknowledges the dump, and writes the
 new carrier and code rates back. One dump takes at most 300 clk_core cycles.
 
-Discriminators, with one iterative divider (Q15 results, saturated to
--32768..32767, a zero denominator gives 0):
+Discriminators, with one iterative divider (Q15 results truncated toward
+zero, saturated to -32768..32767, a zero denominator gives 0):
 
 * PLL: ``e_p = (Qp * sign(Ip) * 2^15) / (|Ip| + |Qp|)``, with sign(0) = +1.
 * DLL: ``e_c = ((|Ie|+|Qe|) - (|Il|+|Ql|)) * 2^15 / ((|Ie|+|Qe|) + (|Il|+|Ql|))``.
@@ -299,10 +308,15 @@ Filters, with one pipelined 16 x 16 multiplier (the gains are unsigned
 * code: the code rate is ``CODE_NOMINAL + ((e_c * KC) >>> KC_SHIFT)``.
 
 The integrator I_c of a channel is loaded from its CARRIER_RATE register at
-the first dump after a start (dump index 0). At the first update after a
-switch to open loop it is cleared; at the first update after the switch back
-the model rate of that dump is added to it, so that the carrier rate does not
-jump. A disabled PLL or DLL (LOOP_CTRL) leaves that rate unwritten.
+the first dump after a start (STATUS bit 20, which a wrap of the dump index
+does not set). At the first update after a switch to open loop it is
+cleared; at the first update after the switch back the model rate of that
+dump is added to it, so that the carrier rate does not jump. The rule of the
+update replaces the old value first, and the integral term of the same
+update is then added. The first update in open loop is the one of the dump
+that decided the switch. The model rate is the channel's OPEN_RATE after the
+model evaluator has handled the same dump. A disabled PLL or DLL (LOOP_CTRL)
+leaves that rate unwritten.
 
 Model evaluator
 ---------------
@@ -313,7 +327,8 @@ dumps (bits 31:16), word 1 the rate, word 2 the rate step and word 3 the step
 of the step; the other words are free. Software marks a half valid in
 MODEL_VALID. When the evaluator activates a half, it copies its four words
 into registers, so later writes to an active half change nothing until that
-half is activated again.
+half is activated again. At a channel's first dump after a start the
+evaluator activates half 0 if it is valid, otherwise half 1 if it is valid.
 
 After dump d of channel c has arrived, the evaluator computes the open-loop
 rate for dump d + 2 (the rate in force from epoch d + 1) and writes it to the
