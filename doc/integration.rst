@@ -40,7 +40,8 @@ Resets
 ------
 
 rst_smp_n, rst_core_n and rst_cfg_n are active low and can be asserted at any
-time. Each domain releases its reset through its own synchronizer, so the SoC
+time, for at least 60 ns, which is three cycles of clk_cfg and enough for the
+other domains' reset-state synchronizers to see it. Each domain releases its reset through its own synchronizer, so the SoC
 needs no synchronization of its own. A domain can be reset alone, with the
 outcome given in the interface description. In shift and capture the test
 controller holds all three resets inactive.

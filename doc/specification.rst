@@ -58,6 +58,9 @@ clocked by its own domain. Control state, counters and valid flags are reset.
 Correlator accumulators, sample registers, NCO phases and rates, held transfer
 data and datapath pipeline registers are not.
 
+A reset pulse must last at least 60 ns, so that every domain that watches
+it sees it for two edges.
+
 Each domain also carries a reset state of every other domain that it talks to:
 the raw reset port of the other domain passed through two flip-flops
 (``sync_2ff``) with no asynchronous clear, clocked by this domain. These
@@ -74,7 +77,7 @@ registers at the west edge, and drives every channel through one broadcast
 register. Each channel registers the broadcast sample again before use.
 
 Sample index
-   Every channel holds a 32-bit sample counter, cleared by the clk_smp reset.
+   Every channel holds a 32-bit sample counter, set by the clk_smp reset.
    Index 0 is the sample captured at the pins on the third rising edge of
    clk_smp after rst_smp_n rises (the first two edges release the reset
    synchronizer). Each later edge captures the next index. The counter wraps
@@ -94,8 +97,11 @@ Start
    code phase to chip 0 with fraction 0, the code generator to its first chip,
    all accumulators to 0 and its dump index to 0, applies every pending rate,
    and integrates from sample S on. A start command whose index has already
-   passed waits for the counter to wrap. A stop command ends integration at
-   once, with no dump. A channel that is not enabled ignores start commands.
+   passed waits for the counter to wrap. A start or a stop discards the
+   integration in progress, with no dump. Clearing the enable bit acts as a
+   stop, and a channel that is not enabled ignores start commands. The start
+   sample counts as an epoch for the handover, so a switch command before
+   the first dump loads at S + 32. A PRN field of 0 selects PRN 32.
 
 Carrier NCOs
    Each carrier NCO holds a 32-bit phase theta (cycles times 2^32). Sample n
