@@ -194,7 +194,10 @@ Simultaneous dumps                 Each channel's dump is handled by the
                                    model evaluator and the loop engine in
                                    round-robin order, within 300 cycles each.
 AXI read of RING_POP               Removes the word; the recorder never sees
-                                   it.
+                                   it. Inside a switch entry it also breaks
+                                   the recorder's framing of that entry, so
+                                   software reads RING_POP only with the
+                                   ring in history mode.
 =================================  ===========================================
 
 Resets

@@ -333,8 +333,10 @@ dumps (bits 31:16), word 1 the rate, word 2 the rate step and word 3 the step
 of the step; the other words are free. Software marks a half valid in
 MODEL_VALID. When the evaluator activates a half, it copies its four words
 into registers, so later writes to an active half change nothing until that
-half is activated again. At a channel's first dump after a start the
-evaluator activates half 0 if it is valid, otherwise half 1 if it is valid.
+half is activated again. While no half of a channel is active, the
+evaluator activates half 0 at the channel's next dump if it is valid,
+otherwise half 1 if it is valid. A segment cannot span a wrap of the 16-bit
+dump index.
 
 After dump d of channel c has arrived, the evaluator computes the open-loop
 rate for dump d + 2 (the rate in force from epoch d + 1) and writes it to the

@@ -1,0 +1,303 @@
+module model_eval
+  import ror_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic [NUM_CHANNELS-1:0] dump_event,
+  output logic [NUM_CHANNELS-1:0] eval_done,
+  input  logic [2*NUM_CHANNELS-1:0] half_valid,
+  output logic [2*NUM_CHANNELS-1:0] half_clear,
+  output logic [2*NUM_CHANNELS-1:0] half_active,
+  output logic sram_cs,
+  output logic [8:0] sram_addr,
+  input  logic [31:0] sram_rdata,
+  output logic m_req,
+  output logic m_write,
+  output logic [CHAN_BITS-1:0] m_chan,
+  output logic [5:0] m_addr,
+  output logic [31:0] m_wdata,
+  input  logic m_gnt,
+  input  logic m_rvalid,
+  input  logic [31:0] m_rdata
+);
+
+  typedef enum logic [3:0] {
+    IDLE,
+    READ_STATUS,
+    WAIT_STATUS,
+    FETCH,
+    DECIDE,
+    LOAD,
+    CHECK,
+    EVALUATE,
+    WRITE
+  } state_t;
+
+  function automatic logic [CHAN_BITS-1:0] next_channel(
+    input logic [NUM_CHANNELS-1:0] flags,
+    input logic [CHAN_BITS-1:0] last
+  );
+    next_channel = last;
+    for (int step = NUM_CHANNELS; step >= 1; step--) begin
+      logic [CHAN_BITS:0] index;
+      index = {1'b0, last} + (CHAN_BITS + 1)'(step);
+      if (index >= (CHAN_BITS + 1)'(NUM_CHANNELS)) begin
+        index = index - (CHAN_BITS + 1)'(NUM_CHANNELS);
+      end
+      if (flags[index[CHAN_BITS-1:0]]) begin
+        next_channel = index[CHAN_BITS-1:0];
+      end
+    end
+  endfunction
+
+  state_t state;
+  logic [NUM_CHANNELS-1:0] pending;
+  logic [CHAN_BITS-1:0] channel;
+  logic [2:0] load_step;
+  logic clear_second;
+  logic evaluate_phase;
+
+  // segment copies taken at activation
+  logic [31:0] segment_rate [NUM_CHANNELS];
+  logic [31:0] segment_step [NUM_CHANNELS];
+  logic [31:0] segment_step2 [NUM_CHANNELS];
+  logic [15:0] segment_start [NUM_CHANNELS];
+  logic [15:0] segment_length [NUM_CHANNELS];
+
+  // working registers of the dump in hand
+  logic [15:0] dump_index;
+  logic [16:0] target;
+  logic [15:0] current_start;
+  logic [15:0] current_length;
+  logic [16:0] current_end;
+  logic [31:0] sram_word;
+
+  // forward differences advanced by powers of two: scaled_step is the
+  // step times 2^j, triangle_term T(2^j) * step2 and square_term 4^j * step2
+  logic [15:0] bits_left;
+  logic [31:0] rate;
+  logic [31:0] scaled_step;
+  logic [31:0] triangle_term;
+  logic [31:0] square_term;
+  logic [31:0] partial_sum;
+
+  logic active_valid;
+  logic active_half;
+  logic in_segment;
+
+  assign active_valid = half_active[2*channel] | half_active[2*channel+1];
+  assign active_half = half_active[2*channel+1];
+  assign current_end = {1'b0, current_start} + {1'b0, current_length};
+  assign in_segment = (target >= {1'b0, current_start}) && (target < current_end);
+
+  // sequencing
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      pending <= '0;
+      channel <= '0;
+      load_step <= 3'd0;
+      evaluate_phase <= 1'b0;
+      bits_left <= 16'd0;
+      half_active <= '0;
+      half_clear <= '0;
+      clear_second <= 1'b0;
+      eval_done <= '0;
+      sram_cs <= 1'b0;
+      sram_addr <= 9'd0;
+      m_req <= 1'b0;
+      m_write <= 1'b0;
+      m_chan <= '0;
+      m_addr <= '0;
+    end else begin
+      logic [NUM_CHANNELS-1:0] served;
+      served = '0;
+      eval_done <= '0;
+
+      // clear requests are held for two cycles so that clk_cfg samples them once
+      if (clear_second) begin
+        half_clear <= '0;
+        clear_second <= 1'b0;
+      end else if (|half_clear) begin
+        clear_second <= 1'b1;
+      end
+
+      case (state)
+        IDLE: begin
+          if (|pending) begin
+            logic [CHAN_BITS-1:0] pick;
+            pick = next_channel(pending, channel);
+            served[pick] = 1'b1;
+            channel <= pick;
+            m_req <= 1'b1;
+            m_write <= 1'b0;
+            m_chan <= pick;
+            m_addr <= REG_STATUS;
+            state <= READ_STATUS;
+          end
+        end
+
+        READ_STATUS: begin
+          if (m_gnt) begin
+            m_req <= 1'b0;
+            state <= WAIT_STATUS;
+          end
+        end
+
+        WAIT_STATUS: begin
+          if (m_rvalid) begin
+            state <= FETCH;
+          end
+        end
+
+        FETCH: begin
+          state <= DECIDE;
+        end
+
+        // activate the first valid half, or swap at the end of the active one
+        DECIDE: begin
+          if (!active_valid || target >= current_end) begin
+            logic [2*NUM_CHANNELS-1:0] pair;
+            logic next_half;
+            pair = '0;
+            pair[2*channel] = 1'b1;
+            pair[2*channel+1] = 1'b1;
+            next_half = active_valid ? !active_half : !half_valid[2*channel];
+            if (half_valid[2*channel + {4'd0, next_half}]) begin
+              if (active_valid) begin
+                half_clear <= pair & half_active;
+              end
+              half_active <= (half_active & ~pair) | ((2*NUM_CHANNELS)'(1) << (2*channel + {4'd0, next_half}));
+              load_step <= 3'd0;
+              sram_cs <= 1'b1;
+              sram_addr <= {channel, next_half, 4'd0};
+              state <= LOAD;
+            end else begin
+              eval_done[channel] <= 1'b1;
+              state <= IDLE;
+            end
+          end else begin
+            state <= CHECK;
+          end
+        end
+
+        // sram address at edge t, data captured at edge t + 1, copied at t + 2
+        LOAD: begin
+          load_step <= load_step + 3'd1;
+          sram_addr <= sram_addr + 9'd1;
+          if (load_step == 3'd3) begin
+            sram_cs <= 1'b0;
+          end
+          if (load_step == 3'd5) begin
+            state <= CHECK;
+          end
+        end
+
+        CHECK: begin
+          if (in_segment) begin
+            bits_left <= 16'(target - {1'b0, current_start});
+            evaluate_phase <= 1'b0;
+            state <= EVALUATE;
+          end else begin
+            eval_done[channel] <= 1'b1;
+            state <= IDLE;
+          end
+        end
+
+        EVALUATE: begin
+          evaluate_phase <= !evaluate_phase;
+          if (bits_left == 16'd0) begin
+            m_req <= 1'b1;
+            m_write <= 1'b1;
+            m_addr <= REG_OPEN_RATE;
+            state <= WRITE;
+          end else if (evaluate_phase) begin
+            bits_left <= bits_left >> 1;
+          end
+        end
+
+        WRITE: begin
+          if (m_gnt) begin
+            m_req <= 1'b0;
+            m_write <= 1'b0;
+            eval_done[channel] <= 1'b1;
+            state <= IDLE;
+          end
+        end
+
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+
+      pending <= (pending & ~served) | dump_event;
+    end
+  end
+
+  // status word and segment bounds
+  always_ff @(posedge clk) begin
+    if (state == WAIT_STATUS && m_rvalid) begin
+      dump_index <= m_rdata[15:0];
+    end
+    if (state == FETCH) begin
+      target <= {1'b0, dump_index} + 17'd2;
+      current_start <= segment_start[channel];
+      current_length <= segment_length[channel];
+    end
+    if (state == LOAD && load_step == 3'd2) begin
+      current_start <= sram_word[15:0];
+      current_length <= sram_word[31:16];
+    end
+  end
+
+  // model sram read data, with no logic in front of the register
+  always_ff @(posedge clk) begin
+    sram_word <= sram_rdata;
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == LOAD) begin
+      case (load_step)
+        3'd2: begin
+          segment_start[channel] <= sram_word[15:0];
+          segment_length[channel] <= sram_word[31:16];
+        end
+        3'd3: segment_rate[channel] <= sram_word;
+        3'd4: segment_step[channel] <= sram_word;
+        3'd5: segment_step2[channel] <= sram_word;
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // rate for dump index d + 2
+  always_ff @(posedge clk) begin
+    if (state == CHECK) begin
+      rate <= segment_rate[channel];
+      scaled_step <= segment_step[channel];
+      triangle_term <= 32'd0;
+      square_term <= segment_step2[channel];
+    end else if (state == EVALUATE && bits_left != 16'd0) begin
+      if (!evaluate_phase) begin
+        partial_sum <= scaled_step + triangle_term;
+      end else begin
+        if (bits_left[0]) begin
+          rate <= rate + partial_sum;
+          scaled_step <= (scaled_step + square_term) << 1;
+        end else begin
+          scaled_step <= scaled_step << 1;
+        end
+        triangle_term <= (triangle_term << 1) + square_term;
+        square_term <= square_term << 2;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == EVALUATE && bits_left == 16'd0) begin
+      m_wdata <= rate;
+    end
+  end
+
+endmodule
