@@ -62,9 +62,15 @@ Byte address     Space               Notes
 0x0000-0x00FF    global registers    clk_cfg
 0x1000-0x17FF    model SRAM          512 words, word address = (addr - 0x1000)/4
 0x4000-0x4CFF    channel registers   channel c at 0x4000 + 0x100*c, over the
-                                     channel bus in clk_core
+                                     channel bus in clk_core; channels N and
+                                     above give SLVERR
 other            none                SLVERR, read data 0
 ===============  ==================  ===========================================
+
+Unmapped words inside the global register space read 0 with OKAY. A write
+with every strobe high to a read-only register is ignored with OKAY. One read
+and one write can be pending at once; they are served one at a time, taking
+turns.
 
 Global registers
 ----------------
@@ -81,7 +87,8 @@ Address  Name           Type  Fields
 0x18     DLL_KC         rw    bits 15:0 KC, bits 20:16 KC_SHIFT
 0x20     MODEL_VALID    rw    bit 2c+h: half h of channel c valid; write 1 sets,
                               0 leaves
-0x24     MODEL_CLEAR    wo    bit 2c+h: write 1 clears that valid flag
+0x24     MODEL_CLEAR    wo    bit 2c+h: write 1 clears that valid flag;
+                              reads 0
 0x28     MODEL_ACTIVE   ro    bit 2c+h: half h of channel c active
 0x30     REC_LEVEL      ro    bits 9:0 staging FIFO level in words
 0x34     REC_WORDS      ro    words sent on the stream, wrapping

@@ -83,4 +83,8 @@ package ror_pkg;
 
   localparam int DUMP_BITS = $bits(dump_t);
 
+  // channel bus: m_rvalid is high this many clk_core cycles after the cycle
+  // in which m_gnt took the read
+  localparam int BUS_READ_LATENCY = 8;
+
 endpackage

@@ -7,7 +7,8 @@ module sram_256x32 (
   output logic [31:0] rdata
 );
 
-  // port 1 is unused and tied off
+  // port 1 is unused and deselected. its clock pin takes the port 0 clock so
+  // that no clock pin of the macro is left unclocked
   sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
     .clk0(clk),
     .csb0(~cs),
@@ -16,7 +17,7 @@ module sram_256x32 (
     .addr0(addr),
     .din0(wdata),
     .dout0(rdata),
-    .clk1(1'b0),
+    .clk1(clk),
     .csb1(1'b1),
     .addr1(8'h00),
     .dout1()
