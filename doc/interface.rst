@@ -136,18 +136,28 @@ Word   Name            Type  Fields
 0x19   EPOCH_INDEX     ro    epoch index of the last dump
 0x1A   COUNTS          ro    bits 15:0 dropped records, bits 23:16 overruns,
                              bits 31:24 clk_smp dump overflows
-0x1B   NBP             ro    narrowband power of the last dump, bits 33:2
-0x1C   WBP             ro    wideband power of the last dump, bits 33:2
+0x1B   NBP             ro    narrowband power of the last dump, saturated
+                             at 0xFFFFFFFF
+0x1C   WBP             ro    wideband power of the last dump
 0x1D   LOCK_STATUS     ro    bits 7:0 failing run, bits 15:8 passing run,
                              bit 16 last test passed
 0x1E   HANDOVER_INDEX  ro    epoch index of the last load
 0x1F   HANDOVER_PHASE  ro    loaded phase of the last load
 0x20   HANDOVER_STEP   ro    phase step of the last load
-0x21   RING_STATUS     ro    bits 8:0 words in the ring, bits 10:9 ring mode
+0x21   RING_STATUS     ro    bits 8:0 words that RING_POP can take now,
+                             bits 10:9 ring mode
 0x30   RING_POP        ro    reads and removes the oldest ring word (the
-                             recorder's port; an AXI read removes it too)
+                             recorder's port; an AXI read removes it too);
+                             in history mode or with nothing to take it
+                             reads 0 and removes nothing
 0x31   DUMP_ACK        wo    acknowledges the last dump
 =====  ==============  ====  ====================================================
+
+The run counters of LOCK_STATUS saturate at 255; the dropped-record and
+overrun counts wrap. A start changes neither the loop state nor the ring
+mode; the first dump after it empties a ring in history mode. In a drain
+mode an index marker is written after any drop and whenever a record's dump
+index is not the next one expected (after a restart or a lost dump).
 
 Control registers reset to 0, except WINDOWS (0x8080) and LOCK_CTRL
 (0x0002_0505: LOSS_COUNT 5, REACQ_COUNT 5, PLI_SHIFT 2).

@@ -694,9 +694,9 @@ class ChannelCore:
         if word == REG_COUNTS:
             return self.ring.dropped & 0xFFFF
         if word == REG_NBP:
-            return (self.lock.nbp >> 2) & MASK32
+            return min(self.lock.nbp, MASK32)
         if word == REG_WBP:
-            return (self.lock.wbp >> 2) & MASK32
+            return self.lock.wbp & MASK32
         if word == REG_LOCK_STATUS:
             return self.lock.failing | (self.lock.passing << 8) | (int(self.lock.passed) << 16)
         if word == REG_HANDOVER_INDEX:
