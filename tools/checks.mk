@@ -1,0 +1,34 @@
+POPPY ?= poppy
+CHECKS_DIR ?= $(BUILD_DIR)/checks
+CHECK_SEED ?= 1
+
+# kit cells and SRAMs as libraries, with the cells' functional models and no timing
+CHECK_MODELS := -DFUNCTIONAL -DUNIT_DELAY= $(addprefix -v ,$(CELL_MODELS) $(SRAM_MODELS))
+CHECK_SIM := $(POPPY) sim --timescale 1ns/1ps --seed $(CHECK_SEED) --threads $(THREADS) $(CHECK_MODELS)
+
+# four-state reset check, on the RTL unless XPROP_NETLIST names a netlist
+XPROP_NETLIST ?=
+XPROP_LOG := $(CHECKS_DIR)/xprop_$(if $(XPROP_NETLIST),gates,rtl).log
+
+# shift through every chain of the stitched netlist
+SCAN_NETLIST ?= $(BUILD_DIR)/place/$(TOP).v
+SCAN_CHAIN_LIST ?= $(wildcard $(dir $(SCAN_NETLIST))scan_chains.txt)
+
+.PHONY: xprop scan-shift
+
+xprop:
+	@mkdir -p $(CHECKS_DIR)
+	$(CHECK_SIM) $(if $(XPROP_NETLIST),-nospecify $(XPROP_NETLIST),$(RTL_FILES)) tests/xprop_tb.sv \
+	  --top xprop_tb > $(XPROP_LOG) 2>&1; status=$$?; \
+	  grep -E '^(ERROR|xprop:|XPROP)' $(XPROP_LOG) | tail -25; \
+	  test $$status -eq 0 && ! grep -q '^ERROR' $(XPROP_LOG) && grep -qx 'XPROP PASS' $(XPROP_LOG)
+
+scan-shift:
+	@mkdir -p $(CHECKS_DIR)
+	@test -f $(SCAN_NETLIST) || { echo "scan-shift: no netlist $(SCAN_NETLIST)" >&2; exit 1; }
+	python3 scripts/scan_chains.py $(SCAN_NETLIST) $(if $(SCAN_CHAIN_LIST),--chain-list $(SCAN_CHAIN_LIST)) \
+	  --plusargs $(CHECKS_DIR)/scan_lengths.f --report $(CHECKS_DIR)/scan_order.txt
+	$(CHECK_SIM) -nospecify $(SCAN_NETLIST) tests/scan_shift_tb.sv -f $(CHECKS_DIR)/scan_lengths.f \
+	  --top scan_shift_tb > $(CHECKS_DIR)/scan_shift.log 2>&1; status=$$?; \
+	  grep -E '^(ERROR|scan:|SCAN)' $(CHECKS_DIR)/scan_shift.log | tail -25; \
+	  test $$status -eq 0 && ! grep -q '^ERROR' $(CHECKS_DIR)/scan_shift.log && grep -qx 'SCAN SHIFT PASS' $(CHECKS_DIR)/scan_shift.log
