@@ -19,7 +19,7 @@ Sizes
 =================================  ==========================================
 Item                               Value
 =================================  ==========================================
-Channels N                         12 (``ror_pkg::NUM_CHANNELS``)
+Channels N                         7 (``ror_pkg::NUM_CHANNELS``)
 Ring SRAMs                         N x sky130_sram_1kbyte_1rw1r_32x256_8
 Staging and model SRAMs            2 x sky130_sram_2kbyte_1rw1r_32x512_8
 Sample width                       4-bit I, 4-bit Q, two's complement
@@ -29,8 +29,11 @@ Code                               GPS C/A, 1023 chips, PRN 1 to 32
 =================================  ==========================================
 
 N is a parameter of the top package and may take any value from 7 to 13.
-``ror_channel`` has no parameter; its channel number arrives on tied input
-pins.
+The first synthesis at N = 12, with registers kept by policy, gave 10,025
+cells per channel and about 13,400 in the hub, 133,726 in all. N is the value
+whose total comes nearest 85,000 cells: 7 channels give about 83,600, and 8
+give 93,600. ``ror_channel`` has no parameter; its channel number arrives on
+tied input pins.
 
 Clocks and resets
 -----------------

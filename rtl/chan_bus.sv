@@ -54,7 +54,6 @@ module chan_bus
 );
 
   localparam int MASTERS = 4;
-  localparam int COLUMNS = NUM_CHANNELS / 2;
   localparam int TAG_DEPTH = BUS_READ_LATENCY;
 
   logic axi_req;
@@ -105,7 +104,7 @@ module chan_bus
 
   // the west half of the columns is the far half
   function automatic logic is_far(int c);
-    return (c % COLUMNS) < (COLUMNS / 2);
+    return column_of(c) < (NUM_COLUMNS / 2);
   endfunction
 
   chan_bus_cfg u_cfg_port (

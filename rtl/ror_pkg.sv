@@ -1,8 +1,15 @@
 package ror_pkg;
 
   // size
-  localparam int NUM_CHANNELS = 12;
+  localparam int NUM_CHANNELS = 7;
   localparam int CHAN_BITS = 4;
+
+  // floorplan columns: the north row takes the first half, rounded up
+  localparam int NUM_COLUMNS = (NUM_CHANNELS + 1) / 2;
+
+  function automatic int column_of(int channel);
+    return (channel < NUM_COLUMNS) ? channel : channel - NUM_COLUMNS;
+  endfunction
 
   // channel register words
   localparam logic [5:0] REG_CTRL = 6'h00;
