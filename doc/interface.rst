@@ -240,6 +240,9 @@ rst_cfg_n               The AXI slave and global registers are reset, and
                         gains of 0 and no valid model halves.
 ======================  =====================================================
 
-After a reset is released, the first access in the next cycle is served
-normally: an AXI request on the first clk_cfg edge after the synchronizer
-releases, a stream transfer on the first clk_core edge with data.
+After a reset is released, an access presented in the first cycle is
+served normally. An AXI request presented on the first clk_cfg edge after
+the synchronizer releases is accepted (AXI allows the ready outputs to
+follow a few edges later) and completes with OKAY. A stream word is offered
+as soon as the recorder has one, and a dump that ends in the first cycle
+after a reset of either channel domain is transferred.

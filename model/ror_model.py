@@ -706,7 +706,8 @@ class ChannelCore:
         if word == REG_HANDOVER_STEP:
             return self.handover[2]
         if word == REG_RING_STATUS:
-            return len(self.ring.words) | (self.ring.mode << 9)
+            poppable = 0 if self.ring.mode == RING_HISTORY else len(self.ring.words)
+            return poppable | (self.ring.mode << 9)
         raise KeyError(word)
 
 

@@ -377,7 +377,7 @@ def test_switch_sequence_on_the_stream():
     assert core.recorder.records == expected
     assert smp.switches == 1
     assert core.ring.mode == rm.RING_HISTORY
-    assert core.read(rm.REG_RING_STATUS) == 1
+    assert core.read(rm.REG_RING_STATUS) == 0
 
 
 def test_drops_and_index_marker():

@@ -1,0 +1,38 @@
+Runs
+====
+
+Each run that decided something has a row here and a short record beside
+this file. Slack is at the slow corner (ss, 1.60 V, 100 C) unless a record
+says otherwise, in ns. Cells count the synthesized netlist, area the
+standard cells without SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Source
+     - Stage reached
+     - WNS clk_smp / clk_core / clk_cfg
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cells, area
+   * - `synth-n12 <synth-n12.rst>`_
+     - working tree between becbc6d and 03e9a04
+     - synthesis, N = 12
+     - estimate only
+     - not read
+     - not run
+     - not run
+     - not run
+     - 133,726 cells, 1.66 mm2
+   * - `place-n12 <place-n12.rst>`_
+     - same netlist
+     - global placement and global-route estimate, N = 12
+     - -0.40 / -1.25 / +2.77 (placement), -0.73 / -1.94 / +2.45 (global route)
+     - -38.5
+     - not run
+     - 0
+     - not run
+     - 1.97 mm2 placed
