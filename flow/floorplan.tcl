@@ -76,32 +76,48 @@ puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um" $die_ux $die_u
 initialize_floorplan -site $site -die_area [list 0 0 $die_ux $die_uy] -core_area [list $core_lx $core_ly $core_ux $core_uy]
 source $platform_dir/make_tracks.tcl
 
-# Column pitch and hub width give the columns and the hub the same density over the room that
-# the placer can use: the SRAMs with their keep-outs and the strips beside the die edge take
-# none, the partly blocked channels between and around the SRAMs take their share.
+# channels from the ring SRAMs; the north row takes the first half, rounded up
+set num_channels 0
+foreach inst [$block getInsts] {
+  if {[regexp {^g_chan\[(\d+)\]\..*u_ring\.u_macro$} [plain_name $inst] -> channel]} {
+    set num_channels [expr {max($num_channels, $channel + 1)}]
+  }
+}
+if {$num_channels < 2} {
+  error "floorplan: found $num_channels ring SRAMs"
+}
+set num_columns [expr {($num_channels + 1) / 2}]
+set num_pairs [expr {$num_channels - $num_columns}]
+puts "floorplan: $num_channels channels in $num_columns columns, $num_pairs of them with two rings"
+
+# Widths give the columns and the hub the same density over the room that the placer can use:
+# the SRAMs with their keep-outs and the strips beside the die edge take none, the mouths of the
+# channels between the rings and around the hub SRAMs take their share. With an odd channel count
+# the last column holds one ring, and its channel also takes the empty slot below the band.
 set ring_master [$db findMaster $sram_small]
 set hub_master [$db findMaster $sram_large]
 set ring_width [expr {[$ring_master getWidth] / double($dbu)}]
 set ring_height [expr {[$ring_master getHeight] / double($dbu)}]
 set hub_sram_width [expr {[$hub_master getWidth] / double($dbu)}]
 set hub_sram_height [expr {[$hub_master getHeight] / double($dbu)}]
-set num_channels [expr {2 * $num_columns}]
 set west_width [expr {max($west_end_width, [value_or $cell_area west 0.0] / $target_utilization / $core_height)}]
 set west_width [expr {ceil($west_width / $site_width) * $site_width}]
 set channel_share [expr {$channel_density / 100.0}]
 
-set column_cells 0.0
-for {set column 0} {$column < $num_columns} {incr column} {
+set pair_cells 0.0
+for {set column 0} {$column < $num_pairs} {incr column} {
   set area [expr {[value_or $cell_area chan$column 0.0] + [value_or $cell_area chan[expr {$column + $num_columns}] 0.0]}]
-  set column_cells [expr {max($column_cells, $area)}]
+  set pair_cells [expr {max($pair_cells, $area)}]
 }
+set single_cells [expr {$num_columns > $num_pairs ? [value_or $cell_area chan$num_pairs 0.0] : 0.0}]
 set hub_cells [value_or $cell_area hub 0.0]
 
-proc column_room {pitch} {
-  global core_height ring_width ring_height macro_halo port1_strip channel_share
+proc column_room {rings width} {
+  global core_height ring_width ring_height macro_halo port1_strip channel_share ring_mouth
   set row_height [expr {$ring_height + $macro_halo + $port1_strip}]
-  set gap [expr {$pitch - $ring_width - 2 * $macro_halo}]
-  expr {$pitch * ($core_height - 2 * $row_height) + 2 * $channel_share * $gap * ($ring_height + $macro_halo)}
+  set gap [expr {$width - $ring_width - 2 * $macro_halo}]
+  set side [expr {$ring_height + $macro_halo - (1.0 - $channel_share) * $ring_mouth}]
+  expr {$width * ($core_height - $rings * $row_height) + $rings * $gap * $side}
 }
 
 proc hub_room {width} {
@@ -113,33 +129,68 @@ proc hub_room {width} {
   expr {$width * $core_height - $keepout - (1.0 - $channel_share) * $channels}
 }
 
-set columns_width [expr {$core_width - $west_width}]
-set low [expr {$ring_width + 2 * $macro_halo + $min_row_height}]
-set high [expr {($columns_width - $hub_west_channel - $hub_sram_width - $hub_east_channel) / $num_columns}]
-if {$high < $low} {
-  error "floorplan: the core is too narrow for the rings and the hub SRAMs"
+# every room is linear in the width, so the width for a given room follows from two points
+proc width_for {room_command room minimum} {
+  set base [{*}$room_command $minimum]
+  set slope [expr {[{*}$room_command [expr {$minimum + 1.0}]] - $base}]
+  expr {max($minimum, $minimum + ($room - $base) / $slope)}
 }
-for {set step 0} {$step < 40} {incr step} {
-  set pitch [expr {($low + $high) / 2}]
-  set hub_width [expr {$columns_width - $num_columns * $pitch}]
-  if {$column_cells / [column_room $pitch] > $hub_cells / [hub_room $hub_width]} {
-    set low $pitch
+
+set columns_width [expr {$core_width - $west_width}]
+set column_min [expr {$ring_width + 2 * $macro_halo + $min_row_height}]
+set hub_min [expr {$hub_west_channel + $hub_sram_width + $hub_east_channel}]
+set num_singles [expr {$num_columns - $num_pairs}]
+set low 0.05
+set high 2.0
+for {set step 0} {$step < 60} {incr step} {
+  set density [expr {($low + $high) / 2}]
+  set pitch [width_for {column_room 2} [expr {$pair_cells / $density}] $column_min]
+  set single_width [expr {$num_singles ? [width_for {column_room 1} [expr {$single_cells / $density}] $column_min] : 0.0}]
+  set hub_width [width_for hub_room [expr {$hub_cells / $density}] $hub_min]
+  if {$num_pairs * $pitch + $num_singles * $single_width + $hub_width > $columns_width} {
+    set low $density
   } else {
-    set high $pitch
+    set high $density
   }
 }
+if {$density > 1.0} {
+  error "floorplan: the core is too small for the rings, the hub SRAMs and their cells"
+}
 set pitch [expr {floor($pitch / $site_width) * $site_width}]
+set single_width [expr {floor($single_width / $site_width) * $site_width}]
 set columns_lx [expr {$core_lx + $west_width}]
-set hub_lx [expr {$columns_lx + $num_columns * $pitch}]
+set hub_lx [expr {$columns_lx + $num_pairs * $pitch + $num_singles * $single_width}]
 set hub_width [expr {$core_ux - $hub_lx}]
-puts [format "floorplan: column pitch %.2f um, west end %.2f um, hub %.2f um wide" $pitch $west_width $hub_width]
-puts [format "floorplan: placeable density %.1f %% in a column, %.1f %% in the hub" \
-  [expr {100.0 * $column_cells / [column_room $pitch]}] [expr {100.0 * $hub_cells / [hub_room $hub_width]}]]
+if {$hub_width < $hub_min} {
+  error "floorplan: the hub is [format %.2f $hub_width] um wide, less than [format %.2f $hub_min] um"
+}
+
+proc column_lx {column} {
+  global columns_lx num_pairs pitch single_width
+  expr {$columns_lx + min($column, $num_pairs) * $pitch + max(0, $column - $num_pairs) * $single_width}
+}
+
+proc column_width {column} {
+  global num_pairs pitch single_width
+  expr {$column < $num_pairs ? $pitch : $single_width}
+}
+
+proc column_of {channel} {
+  global num_columns
+  expr {$channel < $num_columns ? $channel : $channel - $num_columns}
+}
+
+puts [format "floorplan: column pitch %.2f um, single column %.2f um, west end %.2f um, hub %.2f um wide" \
+  $pitch $single_width $west_width $hub_width]
+set single_density [expr {$num_singles ? 100.0 * $single_cells / [column_room 1 $single_width] : 0.0}]
+puts [format "floorplan: placeable density %.1f %% in a column, %.1f %% in the single column, %.1f %% in the hub" \
+  [expr {100.0 * $pair_cells / [column_room 2 $pitch]}] $single_density [expr {100.0 * $hub_cells / [hub_room $hub_width]}]]
 
 # density of each region as the specification counts it, over the area that the SRAMs leave
-set ring_area [expr {2 * $ring_width * $ring_height}]
-puts [format "floorplan: column utilization %.1f %%, hub %.1f %%" \
-  [expr {100.0 * $column_cells / ($pitch * $core_height - $ring_area)}] \
+set ring_area [expr {$ring_width * $ring_height}]
+set single_share [expr {$num_singles ? 100.0 * $single_cells / ($single_width * $core_height - $ring_area) : 0.0}]
+puts [format "floorplan: column utilization %.1f %%, single column %.1f %%, hub %.1f %%" \
+  [expr {100.0 * $pair_cells / ($pitch * $core_height - 2 * $ring_area)}] $single_share \
   [expr {100.0 * $hub_cells / ($hub_width * $core_height - 2 * $hub_sram_width * $hub_sram_height)}]]
 
 source [file dirname [info script]]/scan_insert.tcl

@@ -25,18 +25,19 @@ proc place_sram {inst x y orient} {
   $inst setPlacementStatus FIRM
 }
 
-# rings: channel c north in column c, pins facing south; channel c+6 mirrored below it
+# rings: the first half of the channels north, pins facing south; the rest mirrored below them
 set north_top [snap_down [expr {$core_uy - $port1_strip}] $sram_top_grid $sram_top_offset]
 set south_top [snap_up [expr {$core_ly + $port1_strip + $ring_height}] $sram_top_grid $sram_top_offset]
+set south_bottom [expr {$south_top - $ring_height}]
 for {set channel 0} {$channel < $num_channels} {incr channel} {
-  set column [expr {$channel % $num_columns}]
+  set column [column_of $channel]
   set ring [find_macro "^g_chan\\\[$channel\\\]\\..*u_ring\\.u_macro\$"]
-  set x [expr {$columns_lx + ($column + 0.5) * $pitch - $ring_width / 2}]
+  set x [expr {[column_lx $column] + ([column_width $column] - $ring_width) / 2}]
   set x [expr {round($x / $site_width) * $site_width}]
   if {$channel < $num_columns} {
     place_sram $ring $x [expr {$north_top - $ring_height}] R0
   } else {
-    place_sram $ring $x [expr {$south_top - $ring_height}] MX
+    place_sram $ring $x $south_bottom MX
   }
 }
 
@@ -57,25 +58,37 @@ puts [format "macros: ring tops at %.2f and %.2f um, hub SRAMs at x %.2f, y %.2f
 tapcell -distance $tap_distance -tapcell_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# partial blockages over the channels between neighbouring rings and around the hub SRAMs, so that
-# their mouths keep room for the wires to the SRAM pins
+# partial blockages over the mouths of the channels between neighbouring rings and around the hub
+# SRAMs, so that they keep room for the wires to the SRAM pins
 proc channel_blockage {lx ly ux uy} {
   global channel_density
   create_blockage -region [list $lx $ly $ux $uy] -max_density $channel_density
 }
 
-for {set column 0} {$column < $num_columns - 1} {incr column} {
-  foreach row [list 0 $num_columns] {
-    set left [[find_macro "^g_chan\\\[[expr {$row + $column}]\\\]\\..*u_ring\\.u_macro\$"] getBBox]
-    set right [[find_macro "^g_chan\\\[[expr {$row + $column + 1}]\\\]\\..*u_ring\\.u_macro\$"] getBBox]
-    channel_blockage [expr {[$left xMax] / double($dbu)}] [expr {[$left yMin] / double($dbu)}] \
-      [expr {[$right xMin] / double($dbu)}] [expr {[$left yMax] / double($dbu)}]
+proc ring_box {channel} {
+  global dbu
+  set box [[find_macro "^g_chan\\\[$channel\\\]\\..*u_ring\\.u_macro\$"] getBBox]
+  lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}
+}
+
+for {set channel 1} {$channel < $num_channels} {incr channel} {
+  if {$channel == $num_columns} {
+    continue
+  }
+  lassign [ring_box [expr {$channel - 1}]] west_lx west_ly west_ux west_uy
+  lassign [ring_box $channel] east_lx
+  if {$channel < $num_columns} {
+    channel_blockage $west_ux $west_ly $east_lx [expr {$west_ly + $ring_mouth}]
+  } else {
+    channel_blockage $west_ux [expr {$west_uy - $ring_mouth}] $east_lx $west_uy
   }
 }
+
 # the strips between the rings and the die edge hold the port 1 tie-offs, and logic placed there
 # would reach the rest of its channel only around the ring
+set south_rings_ux [column_lx $num_pairs]
 create_blockage -region [list $core_lx [expr {$north_top + $macro_halo}] $hub_lx $core_uy] -soft
-create_blockage -region [list $core_lx $core_ly $hub_lx [expr {$south_top - $ring_height - $macro_halo}]] -soft
+create_blockage -region [list $core_lx $core_ly $south_rings_ux [expr {$south_bottom - $macro_halo}]] -soft
 
 set model_box [$model getBBox]
 set staging_box [$staging getBBox]
@@ -111,14 +124,16 @@ set strip_ly [expr {$band_middle - $trunk_strip / 2}]
 set strip_uy [expr {$band_middle + $trunk_strip / 2}]
 guide west [list [list $core_lx $core_ly $columns_lx $core_uy]] [value_or $members west {}]
 for {set channel 0} {$channel < $num_channels} {incr channel} {
-  set column [expr {$channel % $num_columns}]
-  set lx [expr {$columns_lx + $column * $pitch}]
-  set ux [expr {$lx + $pitch}]
-  if {$channel < $num_columns} {
-    set box [list $lx $strip_uy $ux [expr {$north_top + $macro_halo}]]
+  set column [column_of $channel]
+  set lx [column_lx $column]
+  set ux [expr {$lx + [column_width $column]}]
+  if {$channel >= $num_columns} {
+    set boxes [list [list $lx [expr {$south_bottom - $macro_halo}] $ux $strip_ly]]
+  } elseif {$column < $num_pairs} {
+    set boxes [list [list $lx $strip_uy $ux [expr {$north_top + $macro_halo}]]]
   } else {
-    set box [list $lx [expr {$south_top - $ring_height - $macro_halo}] $ux $strip_ly]
+    set boxes [list [list $lx $strip_uy $ux [expr {$north_top + $macro_halo}]] [list $lx $core_ly $ux $strip_ly]]
   }
-  guide chan$channel [list $box] [value_or $members chan$channel {}]
+  guide chan$channel $boxes [value_or $members chan$channel {}]
 }
 guide hub [list [list $hub_lx $core_ly $core_ux $core_uy]] [value_or $members hub {}]

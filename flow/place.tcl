@@ -57,6 +57,7 @@ check_placement
 
 write_db $result_dir/$design.odb
 write_def $result_dir/$design.def
+write_verilog $result_dir/$design.v
 
 # utilization by region: cells over the area that the SRAMs leave free
 proc box_overlap {a b} {
@@ -81,24 +82,26 @@ foreach inst [$block getInsts] {
   }
 }
 set core [$block getCoreArea]
-set areas [list [list core [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]]]
+set areas [list core [list [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]]]
 foreach guide $guide_boxes {
-  lappend areas [list [lindex $guide 0] [lrange $guide 1 end]]
+  dict lappend areas [lindex $guide 0] [lrange $guide 1 end]
 }
 set report [open $result_dir/utilization.txt w]
 puts $report "# region cell_area_um2 free_area_um2 utilization_pct"
-foreach area $areas {
-  lassign $area name rect
-  lassign $rect lx ly ux uy
-  set free [expr {double($ux - $lx) * ($uy - $ly)}]
-  foreach sram $sram_boxes {
-    set free [expr {$free - [box_overlap $rect $sram]}]
-  }
+dict for {name rects} $areas {
+  set free 0.0
   set used 0.0
-  foreach cell $cells {
-    lassign $cell x y cell_area
-    if {$x >= $lx && $x < $ux && $y >= $ly && $y < $uy} {
-      set used [expr {$used + $cell_area}]
+  foreach rect $rects {
+    lassign $rect lx ly ux uy
+    set free [expr {$free + double($ux - $lx) * ($uy - $ly)}]
+    foreach sram $sram_boxes {
+      set free [expr {$free - [box_overlap $rect $sram]}]
+    }
+    foreach cell $cells {
+      lassign $cell x y cell_area
+      if {$x >= $lx && $x < $ux && $y >= $ly && $y < $uy} {
+        set used [expr {$used + $cell_area}]
+      }
     }
   }
   set line [format "%-8s %10.0f %10.0f %6.1f" $name [expr {$used / $dbu / $dbu}] [expr {$free / $dbu / $dbu}] [expr {100.0 * $used / $free}]]
@@ -119,6 +122,18 @@ foreach clock [get_clocks *] {
   puts "place: worst setup slack of $name: $slack"
 }
 close $timing
+
+# three worst endpoints of each clock
+set worst [open $result_dir/worst_paths.txt w]
+puts $worst "# clock slack_ns startpoint endpoint"
+foreach clock [get_clocks *] {
+  set name [get_property $clock name]
+  foreach path [find_timing_paths -path_group $name -sort_by_slack -group_path_count 3 -endpoint_path_count 1] {
+    puts $worst [format "%s %.3f %s %s" $name [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+}
+close $worst
 foreach clock [get_clocks *] {
   report_checks -path_delay max -path_group [get_property $clock name] -fields {slew cap fanout} \
     -digits 3 >> $result_dir/setup_paths.txt

@@ -1,4 +1,8 @@
-set scan_exclude_pattern {^(u_clkctrl_|u_rst_)}
+# Clock controllers and reset synchronizers stay off the chains, as does the first stage of every
+# two-flop synchronizer. A flop that captures held crossing data is an ordinary flop and is scanned.
+set controller_pattern {^u_clkctrl_(smp|core)\.}
+set reset_sync_pattern {^u_rst_(smp|core|cfg)\.}
+set first_stage_pattern {\.stage1(\$|\[|$)}
 set async_ports {rst_smp_n rst_core_n rst_cfg_n}
 
 # Follow a clock pin back to its port through buffers, clock gates and the functional
@@ -73,9 +77,9 @@ foreach inst [$block getInsts] {
   dict set domain $inst [clock_domain $clock_pin]
 }
 
-# A synchronizer first stage takes an asynchronous port, or a register of another domain, and feeds
-# exactly one register of its own domain. Held crossing data also comes from another domain, but it
-# feeds logic, and it is scanned.
+# A register that takes an asynchronous port, or a register of another domain, and feeds exactly one
+# register of its own domain looks like a synchronizer first stage. Such a register outside the
+# wrappers is reported, because the synchronizers are found by name.
 proc feeds_one_register {inst} {
   set net [[$inst findITerm Q] getNet]
   if {$net eq "NULL"} {
@@ -89,31 +93,41 @@ proc feeds_one_register {inst} {
   expr {[[$load getMTerm] getName] eq "D" && [[[$load getInst] getMaster] isSequential]}
 }
 
-# reset synchronizers and synchronizer first stages stay plain
 set plain [dict create]
+set untraced {}
+set lookalikes {}
 dict for {inst clock} $domain {
   set name [plain_name $inst]
-  set source [data_source [$inst findITerm D]]
-  if {$clock eq "" || [regexp $scan_exclude_pattern $name]} {
-    dict set plain $inst unscanned
-  } elseif {[lindex $source 0] eq "tie"} {
+  if {[regexp $controller_pattern $name]} {
+    dict set plain $inst clock_controller
+  } elseif {[regexp $reset_sync_pattern $name]} {
     dict set plain $inst reset_sync
-  } elseif {[lindex $source 0] eq "port" && [lindex $source 1] in $async_ports} {
+  } elseif {[regexp $first_stage_pattern $name]} {
     dict set plain $inst sync_first
-  } elseif {[regexp {\.stage1(\$|\[|$)} $name]} {
-    dict set plain $inst sync_first
-  } elseif {[lindex $source 0] eq "register" && [value_or $domain [lindex $source 1] $clock] ne $clock
-            && [feeds_one_register $inst]} {
-    dict set plain $inst sync_first
+  } elseif {$clock eq ""} {
+    lappend untraced $name
+  } else {
+    set source [data_source [$inst findITerm D]]
+    if {([lindex $source 0] eq "port" && [lindex $source 1] in $async_ports)
+        || ([lindex $source 0] eq "register" && [value_or $domain [lindex $source 1] $clock] ne $clock
+            && [feeds_one_register $inst])} {
+      lappend lookalikes $name
+    }
   }
 }
-dict for {inst clock} $domain {
-  set source [data_source [$inst findITerm D]]
-  if {[lindex $source 0] eq "register" && [dict exists $plain [lindex $source 1]]
-      && [dict get $plain [lindex $source 1]] eq "reset_sync"} {
-    dict set plain $inst reset_sync
-  }
+if {[llength $untraced] > 0} {
+  error "scan: no clock port found for [llength $untraced] flops, such as [lindex $untraced 0]"
 }
+
+set plain_file [open $result_dir/scan_plain.txt w]
+puts $plain_file "# flop reason"
+foreach inst [lsort -command {apply {{a b} {string compare [plain_name $a] [plain_name $b]}}} [dict keys $plain]] {
+  puts $plain_file "[plain_name $inst] [dict get $plain $inst]"
+}
+foreach name [lsort $lookalikes] {
+  puts $plain_file "# scanned, but shaped like a synchronizer first stage: $name"
+}
+close $plain_file
 
 # swap to scan flops; the masters differ in pin count, so each flop is made anew under its own name
 proc replace_master {inst master} {
@@ -159,6 +173,9 @@ dict for {inst reason} $plain {
   dict incr counts $reason
 }
 puts "scan: $swapped flops swapped, left plain: $counts"
+if {[llength $lookalikes] > 0} {
+  puts "scan: [llength $lookalikes] scanned flops are shaped like a synchronizer first stage, listed in scan_plain.txt"
+}
 if {[llength $missing] > 0} {
-  puts "scan: no scan twin for [lsort -unique $missing]"
+  error "scan: no scan twin for [lsort -unique $missing]"
 }

@@ -56,6 +56,9 @@ foreach inst [$block getInsts] {
   }
 }
 
+set test_mode_net [[$block findBTerm test_mode] getNet]
+set scan_gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__and2_2]
+
 set chain_file [open $result_dir/scan_chains.txt w]
 puts $chain_file "# chain domain length first last"
 set chain 0
@@ -86,15 +89,26 @@ foreach {clock count} $scan_chains {
       set previous [output_net [$inst findITerm Q] "scan_q_[$inst getId]"]
     }
 
-    # the port keeps its output buffer, whose input leaves the tie cell
+    # Each scan_out is gated by test_mode, because a chain may end on a flop without reset, and the
+    # port must not read unknown in function mode. The port keeps its output buffer, whose input
+    # leaves the tie cell.
+    set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+    set gate [odb::dbInst_create $block $scan_gate_master "scan_out_gate_$chain"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $test_mode_net
+    [$gate findITerm X] connect $gated
     set port_net [$scan_out getNet]
     set driver [expr {$port_net eq "NULL" ? "" : [driver_iterm $port_net]}]
     if {$driver ne "" && [regexp {__(buf|clkbuf)_} [[[$driver getInst] getMaster] getName]]} {
-      [[$driver getInst] findITerm A] connect $previous
+      [[$driver getInst] findITerm A] connect $gated
+      $gate setLocation {*}[[$driver getInst] getLocation]
     } else {
       $scan_out disconnect
-      $scan_out connect $previous
+      $scan_out connect $gated
+      set pin_box [$scan_out getBBox]
+      $gate setLocation [$pin_box xMin] [expr {max([$pin_box yMin], [[$block getCoreArea] yMin])}]
     }
+    $gate setPlacementStatus PLACED
     puts $chain_file "$chain $clock [llength $order] [plain_name [lindex $order 0]] [plain_name [lindex $order end]]"
     incr chain
   }
@@ -123,4 +137,5 @@ foreach inst [$block getInsts] {
     odb::dbInst_destroy $inst
   }
 }
-puts "scan: $chain chains stitched"
+global_connect
+puts "scan: $chain chains stitched, each scan_out gated by test_mode"

@@ -23,7 +23,6 @@ set aspect_ratio 3.5
 # die width and height in um once the outline is fixed at RTL freeze; until then it follows the netlist
 set frozen_die {}
 set core_margin 10.88
-set num_columns 6
 set west_end_width 10.0
 set trunk_strip 30.0
 # scan flops add the mux area per flop, computed from the netlist; tree and repair buffers are
@@ -42,12 +41,15 @@ set hub_middle_channel 60.0
 set hub_east_channel 40.0
 set hub_west_channel 100.0
 set channel_density 30
+# the addr0 pins and the port 1 address pins lie within 171 um of a ring's pin edge
+set ring_mouth 180.0
 
 # pins
 set pin_hor_layer met3
 set pin_ver_layer met2
 set pin_corner_keepout 20.0
-set pin_spacing 4.6
+# the 34 record stream pins must fit below the hub SRAMs, about 110 um of the east edge at N = 7
+set pin_spacing 2.04
 
 # power
 set rail_width 0.48

@@ -20,11 +20,26 @@ SIGNAL_LAYERS = ["met1", "met2", "met3", "met4"]
 class Failures:
     def __init__(self):
         self.items = []
+        self.keys = set()
 
-    def check(self, ok, message):
+    def check(self, ok, message, key=None):
         if not ok:
-            self.items.append(message)
+            self.items.append((key, message))
+        if key is not None:
+            self.keys.add(key)
         return ok
+
+
+def read_pending(path):
+    # rows of the project's own checks: a key without a colon, then the reason
+    keys = set()
+    if path is None:
+        return keys
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if words and not line.startswith("#") and ":" not in words[0]:
+            keys.add(words[0])
+    return keys
 
 
 def read_settings(path):
@@ -197,6 +212,7 @@ def main():
                         help="largest difference in points between a region's utilization and the target")
     parser.add_argument("--tolerance", type=float, default=3.0,
                         help="largest difference in points between the core's utilization and the target")
+    parser.add_argument("--pending", help="the pending list, whose rows keep a listed miss open")
     args = parser.parse_args()
 
     for path in [args.def_file, args.settings] + args.lef:
@@ -272,8 +288,12 @@ def main():
         if match:
             rings[int(match.group(1))] = sram
     hub = [next((s for n, s in srams.items() if pattern.match(n)), None) for pattern in HUB_SRAMS]
-    fail.check(len(rings) % 2 == 0 and len(rings) >= 2 and all(hub), f"found {len(rings)} rings and hub SRAMs {hub.count(None)} missing")
-    columns = len(rings) // 2
+    fail.check(len(rings) >= 2 and sorted(rings) == list(range(len(rings))) and all(hub),
+               f"found rings {sorted(rings)} and hub SRAMs {hub.count(None)} missing")
+    if len(rings) < 2:
+        sys.exit("check_floorplan: fewer than two rings")
+    columns = (len(rings) + 1) // 2
+    pairs = len(rings) - columns
     grid = float(settings["sram_top_grid"])
     offset = float(settings["sram_top_offset"])
     for name, sram in srams.items():
@@ -311,13 +331,16 @@ def main():
                 break
     fail.check(inside == 0, f"{inside} cells lie in the keep-out around an SRAM")
 
-    # utilization by region: each column and the hub
-    pitch = (ring_east - core[0]) / columns if columns else 1.0
-    pitch = (rings[columns - 1]["box"][0] - rings[0]["box"][0]) / (columns - 1) if columns > 1 else pitch
-    ring_width = rings[0]["box"][2] - rings[0]["box"][0]
-    edges = [rings[c]["box"][0] + ring_width / 2 - pitch / 2 for c in range(columns)] + [rings[columns - 1]["box"][2] + (pitch - ring_width) / 2]
+    # utilization by region: each column and the hub; with an odd ring count the last column holds one
+    # ring, centred, and can be no narrower than that ring, so only its upper bound is held
+    centres = [(rings[c]["box"][0] + rings[c]["box"][2]) / 2 for c in range(columns)]
+    pitch = (centres[pairs - 1] - centres[0]) / (pairs - 1) if pairs > 1 else 2 * (centres[0] - core[0])
+    edges = [centres[0] - pitch / 2 + c * pitch for c in range(pairs + 1)]
+    if columns > pairs:
+        edges.append(2 * centres[-1] - edges[-1])
     regions = [(f"column{c}", (edges[c], core[1], edges[c + 1], core[3])) for c in range(columns)]
     regions.append(("hub", (edges[-1], core[1], core[2], core[3])))
+    single = {f"column{c}" for c in range(pairs, columns)}
     for name, (lx, ly, ux, uy) in regions:
         area = (ux - lx) * (uy - ly)
         for sram in srams.values():
@@ -326,8 +349,10 @@ def main():
         used = sum((b[2] - b[0]) * (b[3] - b[1]) for _, b in cells if lx <= (b[0] + b[2]) / 2 < ux)
         share = 100.0 * used / area if area > 0 else 100.0
         print(f"{name:8s} utilization {share:.1f}%")
-        fail.check(abs(share - target) <= args.region_tolerance,
-                   f"{name} utilization {share:.1f}% is more than {args.region_tolerance} points from {target:.0f}%")
+        low = -100.0 if name in single else -args.region_tolerance
+        fail.check(low <= share - target <= args.region_tolerance,
+                   f"{name} utilization {share:.1f}% is more than {args.region_tolerance} points from {target:.0f}%",
+                   key=f"floorplan_{name}_utilization")
 
     # pin sides
     tolerance = 1.0
@@ -365,6 +390,25 @@ def main():
     for (inst, pin), net in netlist.pin_net.items():
         sinks[net].append((inst, pin))
 
+    test_mode_net = design["pins"].get("test_mode", {}).get("net")
+
+    def gated(inst):
+        """The AND gate by which test_mode holds a scan_out at 0 in function mode."""
+        return "__and2_" in netlist.master(inst) and netlist.pin_net.get((inst, "B")) == test_mode_net
+
+    def held_by_test_mode(net):
+        """Whether a port net comes, through buffers, from the test_mode gate."""
+        for _ in range(16):
+            source, pin = netlist.driver.get(net, ("PIN", None))
+            if source == "PIN":
+                return False
+            if gated(source):
+                return True
+            if not re.search(r"__(buf|clkbuf)_", netlist.master(source)):
+                return False
+            net = netlist.pin_net.get((source, "A"))
+        return False
+
     def scan_reach(net):
         """SCD pins and nets reached from a net through buffers alone."""
         found = []
@@ -377,7 +421,7 @@ def main():
                 master = netlist.master(inst)
                 if pin == "SCD":
                     found.append(inst)
-                elif pin == "A" and re.search(r"__(buf|clkbuf)_", master):
+                elif pin == "A" and re.search(r"__(buf|clkbuf)_", master) or pin == "A" and gated(inst):
                     following = netlist.pin_net.get((inst, "X"))
                     if following is not None and following not in nets:
                         todo.append(following)
@@ -426,6 +470,7 @@ def main():
             domains.add(netlist.clock_domain(last))
             net = netlist.pin_net.get((last, "Q"))
         fail.check(length > 0 and reached, f"chain {chain} does not run from {name} to {out_name}")
+        fail.check(held_by_test_mode(out_net), f"{out_name} is not gated by test_mode")
         fail.check(len(domains) == 1 and "" not in domains, f"chain {chain} mixes domains {sorted(domains)}")
         if last is not None:
             fail.check(not first_stage(last), f"chain {chain} ends on a synchronizer first stage {last}")
@@ -436,13 +481,25 @@ def main():
     fail.check(dict(chain_domains) == DOMAIN_CHAINS, f"chains per domain {dict(chain_domains)}, expected {DOMAIN_CHAINS}")
     fail.check(seen == scan_flops, f"{len(scan_flops - seen)} scan flops are on no chain")
 
-    if fail.items:
-        for item in fail.items[:50]:
-            print(f"FAIL {item}")
-        if len(fail.items) > 50:
-            print(f"FAIL and {len(fail.items) - 50} more")
+    # misses listed in the pending list stay open, and a listed row must still miss
+    pending = {key for key in read_pending(args.pending) if key.startswith("floorplan_")}
+    missed = [(key, message) for key, message in fail.items if key is None or key not in pending]
+    for key, message in fail.items:
+        if key in pending:
+            print(f"OPEN {key}: {message}")
+    failed_keys = {key for key, _ in fail.items}
+    for key in sorted(pending - failed_keys):
+        missed.append((key, f"the pending row {key} matches no miss"))
+    if missed:
+        for _, message in missed[:50]:
+            print(f"FAIL {message}")
+        if len(missed) > 50:
+            print(f"FAIL and {len(missed) - 50} more")
         sys.exit(1)
-    print("floorplan and scan targets met")
+    if fail.items:
+        print("floorplan and scan targets met, but for the listed misses")
+    else:
+        print("floorplan and scan targets met")
 
 
 if __name__ == "__main__":

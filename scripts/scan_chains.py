@@ -14,6 +14,7 @@ SCAN_ENABLE = "scan_en"
 
 BUFFER = re.compile(r"__(buf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
 INVERTER = re.compile(r"__(inv|clkinv|clkinvlp)_\d+$")
+AND2 = re.compile(r"__and2_\d+$")
 LOCKUP = re.compile(r"__dlx(tn|bn)_\d+$")
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d*'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_]+|\d+|[()\[\]{}.,;:=]")
@@ -205,6 +206,11 @@ def trace(netlist):
                 ends += follow(pins["X"], inverted, visited)
             elif pin == "A" and INVERTER.search(master) and "Y" in pins:
                 ends += follow(pins["Y"], not inverted, visited)
+            elif pin in ("A", "B") and AND2.search(master) and "X" in pins:
+                # the test_mode gate in front of a scan output passes the chain in test mode
+                other = pins["B" if pin == "A" else "A"]
+                if enable_source(other) == ("test_mode", False):
+                    ends += follow(pins["X"], inverted, visited)
             elif pin == "D" and LOCKUP.search(master):
                 for output, flip in (("Q", False), ("Q_N", True)):
                     if output in pins:
