@@ -12,22 +12,26 @@ Outline
 Utilization is the placed standard-cell area (scan flops, tree and repair
 buffers included, fill and taps excluded) over the core area that the SRAMs
 leave free. At 54% the core area is the SRAM area plus the cell area divided
-by 0.54.
+by 0.54. The requirement's estimate (85,000 cells in 1.32 mm2 with 12 rings)
+gave 5.30 mm2 and a core of 4.31 x 1.23 mm. The first synthesis set N to 7,
+so the outline is derived again from the netlist at N = 7.
 
-=====================================  ==============================
-Item                                   Area
-=====================================  ==============================
-12 rings, 479.78 x 397.5 um            2.289 mm2
-staging and model, 683.1 x 416.54 um   0.569 mm2
-SRAMs                                  2.858 mm2
-standard cells (requirement estimate)  1.32 mm2
-core at 54%                            2.858 + 1.32 / 0.54 = 5.30 mm2
-=====================================  ==============================
+=======================================  ==============================
+Item                                     Area
+=======================================  ==============================
+7 rings, 479.78 x 397.5 um               1.335 mm2
+staging and model, 683.1 x 416.54 um     0.569 mm2
+SRAMs                                    1.904 mm2
+standard cells after synthesis           1.020 mm2
+standard cells with scan and repair      about 1.13 mm2
+core at 54%                              1.904 + 1.13 / 0.54 = 4.22 mm2
+=======================================  ==============================
 
-At 3.5:1 the core is sqrt(5.30 x 3.5) = 4.31 mm wide and 1.23 mm high. The
-two ring rows take 795 um of the height and leave a band of about 436 um for
-the channel logic and the east-west buses. The outline is provisional until
-RTL freeze, when it is derived again from the measured cell area.
+At 3.5:1 the core is 3871.4 x 1090.7 um and the die 3893.4 x 1112.5 um
+(4.33 mm2). The two ring rows take 795 um of the core's height and leave a
+band of about 296 um for the channel logic and the east-west buses. The
+outline is provisional until RTL freeze, when it is derived again from the
+measured cell area.
 
 Regions
 -------
@@ -38,8 +42,8 @@ single average of 54% would leave the columns crowded and the hub empty.
 =========================  ==============================================
 Region                     Contents
 =========================  ==============================================
-north row, west of hub     rings 0 to 5, pins facing south, one per column
-south row, west of hub     rings 6 to 11, mirrored so the pins face north
+north row, west of hub     rings 0 to 3, pins facing south, one per column
+south row, west of hub     rings 4 to 6, mirrored so the pins face north
 band                       each channel's logic in its ring's column under
                            a placement region; the sample broadcast and the
                            channel bus run east and west along it
@@ -52,9 +56,11 @@ hub, east end              loop engine, model evaluator, recorder, channel
                            near its north-east corner
 =========================  ==============================================
 
-Channel c (c < 6) and channel c + 6 share column c, counted from the west. A
-column pitch of about 575 um leaves 95 um between rings, and the hub is 750 to
-860 um wide.
+Channel c (c < 4) sits in column c, counted from the west, and channel c
+(c >= 4) in column c - 4. Columns 0 to 2 hold two rings and are 839.5 um
+wide. Column 3 holds only ring 3 and one channel, and is 509.7 um wide. The
+hub is 833.1 um wide, its minimum for the two stacked SRAMs and their port-1
+channels.
 
 Pins
 ----

@@ -32,7 +32,9 @@ N is a parameter of the top package and may take any value from 7 to 13.
 The first synthesis at N = 12, with registers kept by policy, gave 10,025
 cells per channel and about 13,400 in the hub, 133,726 in all. N is the value
 whose total comes nearest 85,000 cells: 7 channels give about 83,600, and 8
-give 93,600. ``ror_channel`` has no parameter; its channel number arrives on
+give 93,600. Synthesis now maps enables to a mux ahead of a plain flop
+(enable flops become slow scan flops), which gives 99,848 cells at N = 7, and
+7 is still the nearest value in the accepted range. ``ror_channel`` has no parameter; its channel number arrives on
 tied input pins.
 
 Clocks and resets
