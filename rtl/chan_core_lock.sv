@@ -43,7 +43,7 @@ module chan_core_lock (
   logic signed [31:0] difference;
   logic [31:0] wide;
   logic [32:0] narrow;
-  logic phase_ok;
+  logic [31:0] power_shifted;
   logic signed [33:0] margin_base;
   logic signed [34:0] margin;
   logic test_pass;
@@ -114,12 +114,12 @@ module chan_core_lock (
     end
     if (step[6]) begin
       square_si <= product;
-      phase_ok <= difference >= $signed(power >> pli_shift);
+      power_shifted <= power >> pli_shift;
       margin_base <= $signed({2'd0, product}) - $signed({2'd0, wide}) - 34'($signed(power_min));
     end
     if (step[7]) begin
       narrow <= {1'b0, square_si} + {1'b0, product};
-      test_pass <= !first && phase_ok && (margin >= 35'sd0);
+      test_pass <= !first && (difference >= $signed(power_shifted)) && (margin >= 35'sd0);
     end
   end
 

@@ -47,6 +47,7 @@ module chan_core_ring (
   logic [7:0] post_count;
   logic gap;
   logic [15:0] next_index;
+  logic index_differs;
 
   // requests from the dump and the lock decision
   logic record_pending;
@@ -55,8 +56,9 @@ module chan_core_ring (
   logic record_first;
   logic loss_pending;
   logic reacq_pending;
-  logic [15:0] record_i;
-  logic [15:0] record_q;
+  logic [16:0] partial_i;
+  logic [16:0] partial_q;
+  logic round_due;
   logic [31:0] record_word;
 
   // job being written
@@ -104,26 +106,42 @@ module chan_core_ring (
   logic pop_fire;
   logic pop_taken;
 
-  // record word, edge 1
-  chan_core_round #(.LOW(-16'sd32764)) u_round_i (
-    .value(open_i),
-    .rounded(record_i)
-  );
+  // Rounding half away from zero adds 128 to a positive value and 127 to a negative one, so the
+  // quotient by 256 is bits 23:8 plus a carry. The carry goes through the low byte at edge 1 and
+  // through the high byte at edge 2, with the saturation.
+  function automatic logic [16:0] round_low(input logic [23:0] value);
+    logic carry_in;
+    carry_in = value[23] ? (value[7] && (value[6:0] != 7'd0)) : value[7];
+    round_low = {value[23:16], {1'b0, value[15:8]} + {8'd0, carry_in}};
+  endfunction
 
-  chan_core_round #(.LOW(-16'sd32764)) u_round_q (
-    .value(open_q),
-    .rounded(record_q)
-  );
+  function automatic logic [15:0] round_high(input logic [16:0] partial);
+    logic signed [16:0] quotient;
+    quotient = {$signed({partial[16], partial[16:9]}) + $signed({8'd0, partial[8]}), partial[7:0]};
+    if (quotient > 17'sd32767) begin
+      round_high = 16'h7FFF;
+    end else if (quotient < -17'sd32764) begin
+      round_high = 16'h8004;
+    end else begin
+      round_high = quotient[15:0];
+    end
+  endfunction
 
+  // The first push of a record comes no earlier than the cycle after edge 2, because a record is
+  // never taken while dump_loaded is high.
   always_ff @(posedge clk) begin
     if (dump_loaded) begin
-      record_word <= {record_i, record_q};
+      partial_i <= round_low(open_i);
+      partial_q <= round_low(open_q);
+    end
+    if (round_due) begin
+      record_word <= {round_high(partial_i), round_high(partial_q)};
     end
   end
 
   // scheduler
   assign draining = (mode != RING_HISTORY);
-  assign marker_needed = gap || (dump_index != next_index);
+  assign marker_needed = gap || index_differs;
   assign entry_fits = (total <= 9'd252);
   assign record_fits = marker_needed ? (total <= 9'd254) : (total <= 9'd255);
   assign keep = (history < {1'b0, pre_window}) ? history : {1'b0, pre_window};
@@ -139,7 +157,7 @@ module chan_core_ring (
       if (record_pending && entry_pending) begin
         take_entry = 1'b1;
       end else if (record_pending) begin
-        take_record = 1'b1;
+        take_record = !dump_loaded;
       end else if (loss_pending) begin
         // the freeze waits for the queue, so that every kept record is in the SRAM
         take_loss = draining || (queue_used == 2'd0);
@@ -223,7 +241,16 @@ module chan_core_ring (
       pop_taken <= 1'b0;
       pop_valid <= 1'b0;
       ring_ready <= 1'b0;
+      index_differs <= 1'b0;
+      round_due <= 1'b0;
     end else begin
+      round_due <= dump_loaded;
+
+      // The index compare is registered, off the path into the pointers. It is stale only after
+      // a dump arrives, when dump_loaded holds records back, and after next_index changes, which
+      // starts a job and so holds every request back for that cycle.
+      index_differs <= (dump_index != next_index);
+
       // requests
       if (dump_loaded) begin
         record_pending <= 1'b1;

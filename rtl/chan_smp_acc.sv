@@ -11,8 +11,14 @@ module chan_smp_acc (
   // chip bit 1 negates through the carry-in
   assign addend = {{17{value[6]}}, value} ^ {24{negate}};
 
+  // The clear selects between two sums instead of masking the operand, because it fans out to
+  // every accumulator bit and would otherwise start the carry chain.
   always_ff @(posedge clk) begin
-    sum <= (clear ? 24'd0 : sum) + addend + {23'd0, negate};
+    if (clear) begin
+      sum <= addend + {23'd0, negate};
+    end else begin
+      sum <= sum + addend + {23'd0, negate};
+    end
   end
 
 endmodule

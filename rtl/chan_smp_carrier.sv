@@ -33,9 +33,9 @@ module chan_smp_carrier (
     scale = negative ? -magnitude : magnitude;
   endfunction
 
-  // phase accumulator
+  // phase accumulator, where apply selects between two sums because it arrives late from the epoch decode
   assign rate = apply ? held_rate : rate_q;
-  assign next_phase = phase + rate;
+  assign next_phase = apply ? phase + held_rate : phase + rate_q;
 
   always_ff @(posedge clk) begin
     rate_q <= rate;

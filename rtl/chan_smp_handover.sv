@@ -21,7 +21,9 @@ module chan_smp_handover (
 
   logic armed;
   logic load_due;
-  logic step_due;
+  logic step_low_due;
+  logic step_high_due;
+  logic step_borrow;
   logic [5:0] since_epoch;
 
   // capture at each epoch, load value precomputed so the load is a mux
@@ -53,7 +55,8 @@ module chan_smp_handover (
     if (!rst_n) begin
       armed <= 1'b0;
       handover <= 1'b0;
-      step_due <= 1'b0;
+      step_low_due <= 1'b0;
+      step_high_due <= 1'b0;
     end else begin
       if (!running | first | load) begin
         armed <= 1'b0;
@@ -65,18 +68,22 @@ module chan_smp_handover (
       end else if (first | dump_fire) begin
         handover <= 1'b0;
       end
-      step_due <= load;
+      step_low_due <= load;
+      step_high_due <= step_low_due;
     end
   end
 
-  // replaced phase first, then the step in its place
+  // Replaced phase first, then the step in its place, low half before high half to keep each
+  // subtraction short. The step is complete two cycles after the load, far ahead of the next dump.
   always_ff @(posedge clk) begin
     if (load) begin
       handover_index <= epoch_index;
       handover_phase <= load_phase;
       handover_step <= open_next_phase;
-    end else if (step_due) begin
-      handover_step <= handover_phase - handover_step;
+    end else if (step_low_due) begin
+      {step_borrow, handover_step[15:0]} <= {1'b0, handover_phase[15:0]} - {1'b0, handover_step[15:0]};
+    end else if (step_high_due) begin
+      handover_step[31:16] <= handover_phase[31:16] - handover_step[31:16] - {15'd0, step_borrow};
     end
   end
 

@@ -292,14 +292,18 @@ module recorder
   logic take_queue;
   logic take_capture;
   logic push_capture;
-  logic [2:0] occupancy;
+  logic [2:0] backlog;
+  logic read_room;
 
   assign transfer = rec_valid && rec_ready;
   assign head_free = !rec_valid || rec_ready;
   assign take_queue = head_free && queue_count != 2'd0;
   assign take_capture = head_free && queue_count == 2'd0 && capture_valid;
   assign push_capture = capture_valid && !take_capture;
-  assign occupancy = {2'b00, rec_valid} + {1'b0, queue_count} + {2'b00, read_request} + {2'b00, read_pending} + {2'b00, capture_valid} - {2'b00, transfer};
+  assign backlog = {2'b00, rec_valid} + {1'b0, queue_count} + {2'b00, read_request} + {2'b00, read_pending} + {2'b00, capture_valid};
+
+  // rec_ready arrives late from the port, so it enters at the last gate rather than the sum
+  assign read_room = (backlog < 3'd4) || (transfer && (backlog == 3'd4));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -312,7 +316,7 @@ module recorder
       words_sent <= 32'd0;
     end else begin
       read_request <= 1'b0;
-      if (level != 10'd0 && occupancy < 3'd4) begin
+      if (level != 10'd0 && read_room) begin
         read_request <= 1'b1;
         read_pointer <= read_pointer + 10'd1;
       end
