@@ -36,3 +36,12 @@ standard cells without SRAMs.
      - 0
      - not run
      - 1.97 mm2 placed
+   * - `place-n7 <place-n7.rst>`_
+     - e1abe20 (synthesis at 95% of the period)
+     - global placement and global-route estimate, N = 7
+     - -0.24 / -0.21 / +3.35 (placement)
+     - not read
+     - not run
+     - 0
+     - not run
+     - 99,848 cells before the margin; 1.21 mm2 placed
