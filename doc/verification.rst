@@ -1,0 +1,90 @@
+Verification
+============
+
+The block is verified by a self-checking top-level testbench written from the
+specification, by a bit-exact reference model in Python that generates cases
+for it, by the project's own checks of what the sign-off command does not
+judge, and by the sign-off command itself.
+
+Testbench runs
+--------------
+
+Each run is selected by plusargs and ends with BENCH PASS. The bench models
+each channel's sample side per sample and checks every record, switch entry
+and dump register against that model.
+
+========================================  =================================================
+Run                                       What it shows
+========================================  =================================================
+``test=workload``                         every channel tracking, then draining in open
+                                          loop under backpressure; prints
+                                          sample_rate_permille and records_dropped
+``test=handover``                         loss of lock, handover with its phase step,
+                                          reacquisition; the phase rebuilt from the stream
+                                          is continuous
+``test=resets``                           each reset alone in mid-traffic after odd and
+                                          even transfer counts; SLVERR during a clk_core
+                                          reset; the first access after each release
+``test=collide``                          simultaneous dumps at the fastest code rate, ring
+                                          reads against ring writes, rate writes from two
+                                          masters, a write to the active model half
+``test=stall``                            short windows, quick loss and reacquisition on
+                                          several channels during a long stall; every
+                                          record sent once or counted as dropped
+``test=vectors +case=handover``           the model's case: history, switch entries and
+                                          drained records bit for bit
+``test=vectors +case=model_ramp``         open-loop rates from two model halves, applied
+                                          at the epochs
+``test=vectors +case=return_off_model``   a signal returning 10 Hz and 200 Hz off the
+                                          model; switch back without a rate jump
+========================================  =================================================
+
+The reference model's own tests run with ``python3 -m pytest model``.
+
+Own checks
+----------
+
+=====================  ======================================================
+Check                  What it shows
+=====================  ======================================================
+``make clock-sim``     each clock controller gives exactly two full-width
+                       pulses per capture and no runt at a changeover, over
+                       500 phases of scan_en against each clock, with
+                       scan_clk running and held low
+``make xprop``         four-state reset simulation: no control output is
+                       unknown after the three resets are released
+``make scan-shift``    patterns shift through each of the nine chains of the
+                       stitched netlist with the traced chain length
+``check_floorplan``    utilization, regions, keep-outs, pin sides, macro
+                       orientation, chains and routing layers of the placed
+                       design
+=====================  ======================================================
+
+Each was seen to fail once on a broken input.
+
+Known weaknesses
+----------------
+
+These were found by reasoning or by probes and are not covered by a test
+that fails on them.
+
+* The clk_core flops that clk_cfg logic reads (the recorder's level and word
+  count, the model evaluator's half flags) are cleared asynchronously by the
+  clk_core reset, and the clk_cfg flops that clk_core logic reads (the bus
+  request, the loop gains, the valid flags) by the clk_cfg reset. An
+  assertion close to an edge of the other clock can upset the flop that
+  samples them. The channel crossings do not have this hazard.
+* A reset pulse shorter than 60 ns may be missed by another domain's
+  reset-state synchronizer. The specification requires 60 ns; no test drives
+  a shorter pulse.
+* The 8-step carrier table leaves a phase error of up to about 20 degrees per
+  50 us dump for a signal near zero IF, so the cases put the signals at 250
+  to 613 kHz.
+* A 10 Hz offset turns the phase by 0.18 degrees per 50 us dump, below what
+  the lock test can see, so the 10 Hz return of the vector case shows the
+  rate rule but not a pull-in.
+* A model segment cannot span a wrap of the 16-bit dump index.
+* An AXI read of RING_POP inside a switch entry breaks the recorder's framing
+  of that entry (stated in the interface description).
+* The bench checks the clock controllers only through the clock-controller
+  simulation; no bench run uses test mode.
