@@ -1,0 +1,50 @@
+TOP := ror_top
+BUILD_DIR := build/$(TOP)
+THREADS ?= 4
+
+# sources
+RTL_FILES ?= rtl/ror_pkg.sv $(filter-out rtl/ror_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BENCH_TOP := ror_tb
+BENCH_SOURCES := $(filter-out tb/clock_ctrl_tb.sv,$(sort $(wildcard tb/*.sv)))
+BENCH_FILES ?= $(filter %_pkg.sv,$(BENCH_SOURCES)) $(filter-out %_pkg.sv,$(BENCH_SOURCES))
+SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+
+# kit
+KIT_DIR := $(PDK_ROOT)/sky130A/libs.ref
+CELL_LIB_SLOW := $(KIT_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+CELL_MODELS := $(KIT_DIR)/sky130_fd_sc_hd/verilog/primitives.v $(KIT_DIR)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+TECH_LEF := $(KIT_DIR)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+SRAM_NAMES := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_MODELS := $(SRAM_NAMES:%=$(KIT_DIR)/sky130_sram_macros/verilog/%.v)
+LIB_DIR := $(BUILD_DIR)/lib
+SRAM_VIEWS := $(SRAM_NAMES:%=$(LIB_DIR)/%_TT_1p8V_25C.lib)
+SIGNOFF_DIR := /opt/signoff
+FLOW_SDC := constraints/clocks_func.sdc
+
+.PHONY: all ci check function-signoff clock-sim early early-placed
+all: synth
+
+# synthesis, layout and the project's own checks
+include tools/synth.mk
+include tools/pnr.mk
+include tools/checks.mk
+
+ci:
+	scripts/ci.sh
+
+check:
+	signoff validate signoff/$(TOP).toml
+	signoff lock
+
+function-signoff:
+	signoff run signoff/$(TOP).toml --only lock,design,bench -j $(THREADS)
+
+clock-sim:
+	scripts/run_clock_ctrl_sim.sh
+
+# constraints on the synthesized netlist, and on the placed layout
+early: $(SYNTH_DIR)/$(TOP).v
+	signoff run signoff/$(TOP).toml --early $< -j $(THREADS)
+
+early-placed: place
+	signoff run signoff/$(TOP).toml --early $(LAYOUT_DIR)/place/$(TOP).def -j $(THREADS)
