@@ -37,7 +37,7 @@ check:
 	signoff lock
 
 function-signoff:
-	signoff run signoff/$(TOP).toml --only lock,design,bench -j $(THREADS)
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(THREADS)
 
 clock-sim:
 	scripts/run_clock_ctrl_sim.sh

@@ -26,6 +26,7 @@ step clock-sim make clock-sim
 step xprop make xprop
 step place make place
 step floorplan make check_floorplan
+step scan-shift make scan-shift
 step early make early-placed
 step equivalence make equivalence
 
