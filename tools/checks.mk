@@ -14,7 +14,11 @@ XPROP_LOG := $(CHECKS_DIR)/xprop_$(if $(XPROP_NETLIST),gates,rtl).log
 SCAN_NETLIST ?= $(BUILD_DIR)/place/$(TOP).v
 SCAN_CHAIN_LIST ?= $(wildcard $(dir $(SCAN_NETLIST))scan_chains.txt)
 
-.PHONY: xprop scan-shift
+# clock controller sweep, four-state, then two-state from a random start
+CLOCK_SIM_FILES := rtl/sync_2ff.sv rtl/clock_gate.sv rtl/clock_ctrl.sv tb/clock_ctrl_tb.sv
+CLOCK_SIM_LOG := $(CHECKS_DIR)/clock_ctrl.log
+
+.PHONY: xprop scan-shift clock-sim
 
 xprop:
 	@mkdir -p $(CHECKS_DIR)
@@ -32,3 +36,10 @@ scan-shift:
 	  --top scan_shift_tb > $(CHECKS_DIR)/scan_shift.log 2>&1; status=$$?; \
 	  grep -E '^(ERROR|scan:|SCAN)' $(CHECKS_DIR)/scan_shift.log | tail -25; \
 	  test $$status -eq 0 && ! grep -q '^ERROR' $(CHECKS_DIR)/scan_shift.log && grep -qx 'SCAN SHIFT PASS' $(CHECKS_DIR)/scan_shift.log
+
+clock-sim:
+	@mkdir -p $(CHECKS_DIR)
+	$(CHECK_SIM) $(CLOCK_SIM_FILES) --top clock_ctrl_tb > $(CLOCK_SIM_LOG) 2>&1; status=$$?; \
+	  grep -E '^(ERROR|FATAL|clock_ctrl)|ns, clk_' $(CLOCK_SIM_LOG) | tail -25; \
+	  test $$status -eq 0 && ! grep -qE '^(ERROR|FATAL)' $(CLOCK_SIM_LOG) && grep -qx 'clock_ctrl sweep PASSED' $(CLOCK_SIM_LOG)
+	BUILD_DIR=$(CHECKS_DIR)/clock_ctrl_verilator scripts/run_clock_ctrl_sim.sh
