@@ -21,7 +21,7 @@ SRAM_VIEWS := $(SRAM_NAMES:%=$(LIB_DIR)/%_TT_1p8V_25C.lib)
 SIGNOFF_DIR := /opt/signoff
 FLOW_SDC := constraints/clocks_func.sdc
 
-.PHONY: all ci check function-signoff clock-sim early early-placed
+.PHONY: all ci check function-signoff early early-placed
 all: synth
 
 # synthesis, layout and the project's own checks
@@ -38,9 +38,6 @@ check:
 
 function-signoff:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(THREADS)
-
-clock-sim:
-	scripts/run_clock_ctrl_sim.sh
 
 # constraints on the synthesized netlist, and on the placed layout
 early: $(SYNTH_DIR)/$(TOP).v

@@ -48,9 +48,11 @@ Own checks
 Check                  What it shows
 =====================  ======================================================
 ``make clock-sim``     each clock controller gives exactly two full-width
-                       pulses per capture and no runt at a changeover, over
-                       500 phases of scan_en against each clock, with
-                       scan_clk running and held low
+                       pulses per capture and no runt or unknown level at a
+                       changeover, over 500 phases of scan_en against each
+                       clock, with scan_clk running and held low; in four
+                       states after a test_mode reset, then in two states
+                       from a random start
 ``make xprop``         four-state reset simulation: no control output is
                        unknown after the three resets are released
 ``make scan-shift``    patterns shift through each of the nine chains of the

@@ -10,6 +10,7 @@ module clock_ctrl_tb;
   localparam real SCAN_PERIOD = 40.0;
   localparam real CAPTURE_HOLD = 150.0;
   localparam real TOLERANCE = 0.001;
+  localparam real RESET_TIME = 50.0;
 
   logic clk_smp = 1'b0;
   logic clk_core = 1'b0;
@@ -26,6 +27,7 @@ module clock_ctrl_tb;
   int pulses [2] = '{0, 0};
   int good [2] = '{0, 0};
   int runts [2] = '{0, 0};
+  int unknowns [2] = '{0, 0};
   int captures = 0;
   bit checking = 1'b0;
   bit in_capture = 1'b0;
@@ -57,12 +59,21 @@ module clock_ctrl_tb;
     if (!checking) begin
       return;
     end
+    if ($isunknown(level)) begin
+      unknowns[index]++;
+      $display("%.3f ns, %s: unknown level after a phase of %.3f ns", $realtime, clock_name[index], width);
+      return;
+    end
     if (width < shortest[index]) begin
       shortest[index] = width;
     end
     if (width < period[index] / 2.0 - TOLERANCE) begin
       runts[index]++;
-      $display("%.3f ns, %s: %s phase of %.3f ns", $realtime, clock_name[index], level ? "low" : "high", width);
+      if (level) begin
+        $display("%.3f ns, %s: low phase of %.3f ns", $realtime, clock_name[index], width);
+      end else begin
+        $display("%.3f ns, %s: high phase of %.3f ns", $realtime, clock_name[index], width);
+      end
     end
     if (in_capture && !level && width > period[index] / 2.0 + TOLERANCE) begin
       runts[index]++;
@@ -156,6 +167,9 @@ module clock_ctrl_tb;
   initial begin
     int failures;
 
+    // test_mode low is the controller's only reset. Hold it over a few
+    // functional edges, or a four-state simulator keeps the pulse enable unknown.
+    wait_until(RESET_TIME);
     test_mode = 1'b1;
     shift(SHIFT_CYCLES);
     checking = 1'b1;
@@ -168,7 +182,7 @@ module clock_ctrl_tb;
       end
     end
 
-    failures = runts[0] + runts[1] + (captures - good[0]) + (captures - good[1]);
+    failures = runts[0] + runts[1] + unknowns[0] + unknowns[1] + (captures - good[0]) + (captures - good[1]);
     $display("clock_ctrl sweep: %0d captures, %0d phases per clock, scan_clk running and held low; two full pulses: clk_smp %0d, clk_core %0d; shortest phase: clk_smp %.3f ns, clk_core %.3f ns; %0d failures",
              captures, PHASES, good[0], good[1], shortest[0], shortest[1], failures);
     if (failures != 0) begin
