@@ -94,7 +94,8 @@ Address  Name           Type  Fields
 0x34     REC_WORDS      ro    words sent on the stream, wrapping
 =======  =============  ====  ==================================================
 
-All rw fields reset to 0. The evaluator's own clears of MODEL_VALID and a
+All rw fields reset to 0. MODEL_ACTIVE, REC_LEVEL and REC_WORDS read 0 while
+STATUS bit 0 is set. The evaluator's own clears of MODEL_VALID and a
 software write in the same clk_cfg cycle are both applied (a set wins over
 the evaluator's clear of the same bit).
 

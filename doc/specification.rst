@@ -74,6 +74,14 @@ control flops are cleared asynchronously only by their own domain's reset, so
 a reset of one domain never changes a flop of a running domain between its
 clock edges.
 
+clk_cfg and clk_core read each other's flops without synchronizers. The flops
+that the other domain reads (the AXI request to the channel bus, the loop
+gains, MODEL_VALID, the half flags of the model evaluator, and the recorder's
+pointers and word count) are therefore cleared synchronously, by their own
+domain's reset state, within three edges of the assertion, and not
+asynchronously. The reading domain ignores them while the other domain's
+reset state is asserted.
+
 Sample path
 -----------
 

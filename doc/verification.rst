@@ -57,6 +57,9 @@ Check                  What it shows
                        unknown after the three resets are released
 ``make scan-shift``    patterns shift through each of the nine chains of the
                        stitched netlist with the traced chain length
+``make reset-phase``   a reset of clk_core or clk_cfg asserted at 31 phases
+                       of the other clock changes no flop that the other
+                       domain samples off that flop's own clock edge
 ``check_floorplan``    utilization, regions, keep-outs, pin sides, macro
                        orientation, chains and routing layers of the placed
                        design
@@ -70,12 +73,10 @@ Known weaknesses
 These were found by reasoning or by probes and are not covered by a test
 that fails on them.
 
-* The clk_core flops that clk_cfg logic reads (the recorder's level and word
-  count, the model evaluator's half flags) are cleared asynchronously by the
-  clk_core reset, and the clk_cfg flops that clk_core logic reads (the bus
-  request, the loop gains, the valid flags) by the clk_cfg reset. An
-  assertion close to an edge of the other clock can upset the flop that
-  samples them. The channel crossings do not have this hazard.
+* Inside each domain, a flop with no clear whose input comes from an
+  asynchronously cleared flop can go metastable at its own edge when the
+  reset asserts near that edge. It has about one clk_core cycle to settle
+  before clk_cfg samples it. No check covers this.
 * A reset pulse shorter than 60 ns may be missed by another domain's
   reset-state synchronizer. The specification requires 60 ns; no test drives
   a shorter pulse.

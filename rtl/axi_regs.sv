@@ -3,6 +3,7 @@ module axi_regs
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic sync_rst,
   input  logic core_rst,
   input  logic smp_rst,
 
@@ -148,9 +149,9 @@ module axi_regs
       WORD_PLL_KI: reg_rdata = {11'd0, ki_shift, ki};
       WORD_DLL_KC: reg_rdata = {11'd0, kc_shift, kc};
       WORD_MODEL_VALID: reg_rdata = 32'(half_valid);
-      WORD_MODEL_ACTIVE: reg_rdata = 32'(half_active);
-      WORD_REC_LEVEL: reg_rdata = {22'd0, rec_level};
-      WORD_REC_WORDS: reg_rdata = rec_words;
+      WORD_MODEL_ACTIVE: reg_rdata = core_rst ? 32'd0 : 32'(half_active);
+      WORD_REC_LEVEL: reg_rdata = core_rst ? 32'd0 : {22'd0, rec_level};
+      WORD_REC_WORDS: reg_rdata = core_rst ? 32'd0 : rec_words;
       default: reg_rdata = '0;
     endcase
   end
@@ -329,7 +330,6 @@ module axi_regs
       op_write <= 1'b0;
       last_read <= 1'b0;
       sram_cs <= 1'b0;
-      bus_req <= 1'b0;
     end else begin
       state <= state_next;
       aw_full <= aw_full_next;
@@ -345,13 +345,14 @@ module axi_regs
       op_write <= op_write_next;
       last_read <= last_read_next;
       sram_cs <= sram_cs_next;
-      bus_req <= bus_req_next;
     end
   end
 
-  // global registers
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // cleared on the clock only, because clk_core reads the bus request, the
+  // gains and the valid flags
+  always_ff @(posedge clk) begin
+    if (sync_rst) begin
+      bus_req <= 1'b0;
       kp <= '0;
       kp_shift <= '0;
       ki <= '0;
@@ -360,6 +361,7 @@ module axi_regs
       kc_shift <= '0;
       half_valid <= '0;
     end else begin
+      bus_req <= bus_req_next;
       if (reg_write && op_word == WORD_PLL_KP) begin
         kp <= w_data[15:0];
         kp_shift <= w_data[20:16];

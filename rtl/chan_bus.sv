@@ -3,6 +3,7 @@ module chan_bus
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic cfg_rst,
 
   // recorder
   input  logic rec_req,
@@ -110,6 +111,7 @@ module chan_bus
   chan_bus_cfg u_cfg_port (
     .clk(clk),
     .rst_n(rst_n),
+    .cfg_rst(cfg_rst),
     .cfg_req(cfg_req),
     .cfg_write(cfg_write),
     .cfg_chan(cfg_chan),

@@ -1,6 +1,7 @@
 module chan_bus_cfg (
   input  logic clk,
   input  logic rst_n,
+  input  logic cfg_rst,
   input  logic cfg_req,
   input  logic cfg_write,
   input  logic [3:0] cfg_chan,
@@ -18,11 +19,14 @@ module chan_bus_cfg (
   input  logic [31:0] m_rdata
 );
 
+  logic request;
   logic read_wait;
   logic write_taken;
   logic done;
 
-  assign m_req = cfg_req & ~cfg_ack & ~read_wait;
+  // the request is ignored while the clk_cfg domain is in reset
+  assign request = cfg_req & ~cfg_rst;
+  assign m_req = request & ~cfg_ack & ~read_wait;
   assign m_write = cfg_write;
   assign m_chan = cfg_chan;
   assign m_addr = cfg_addr;
@@ -44,7 +48,7 @@ module chan_bus_cfg (
   // clk_cfg samples the answer, so it has no asynchronous clear and falls
   // only when the request drops. nothing completes while the domain is in reset
   always_ff @(posedge clk) begin
-    cfg_ack <= cfg_req & (cfg_ack | (done & rst_n));
+    cfg_ack <= request & (cfg_ack | (done & rst_n));
   end
 
   always_ff @(posedge clk) begin

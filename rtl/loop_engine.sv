@@ -3,6 +3,7 @@ module loop_engine
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic cfg_rst,
   input  logic [NUM_CHANNELS-1:0] pending_set,
   input  logic [15:0] kp,
   input  logic [4:0] kp_shift,
@@ -118,11 +119,26 @@ module loop_engine
   logic [31:0] carrier_partial;
   logic [31:0] code_rate;
 
+  logic [15:0] gain_kp;
+  logic [4:0] gain_kp_shift;
+  logic [15:0] gain_ki;
+  logic [4:0] gain_ki_shift;
+  logic [15:0] gain_kc;
+  logic [4:0] gain_kc_shift;
+
   logic [23:0] return_magnitude;
   logic [4:0] shift;
   logic [31:0] shifted_product;
   logic [25:0] dll_denominator;
   logic [25:0] dll_difference;
+
+  // gains read as 0 while the clk_cfg domain is in reset
+  assign gain_kp = cfg_rst ? 16'd0 : kp;
+  assign gain_kp_shift = cfg_rst ? 5'd0 : kp_shift;
+  assign gain_ki = cfg_rst ? 16'd0 : ki;
+  assign gain_ki_shift = cfg_rst ? 5'd0 : ki_shift;
+  assign gain_kc = cfg_rst ? 16'd0 : kc;
+  assign gain_kc_shift = cfg_rst ? 5'd0 : kc_shift;
 
   assign return_magnitude = m_rdata[23] ? 24'd0 - m_rdata[23:0] : m_rdata[23:0];
   assign dll_denominator = {1'b0, early_sum} + {1'b0, late_sum};
@@ -368,15 +384,15 @@ module loop_engine
       case (multiply_step)
         3'd0: begin
           multiplicand <= phase_error;
-          multiplier <= ki;
+          multiplier <= gain_ki;
         end
         3'd1: begin
           multiplicand <= phase_error;
-          multiplier <= kp;
+          multiplier <= gain_kp;
         end
         3'd2: begin
           multiplicand <= code_error;
-          multiplier <= kc;
+          multiplier <= gain_kc;
         end
         3'd4: integral_term <= shifted_product;
         3'd5: proportional_term <= shifted_product;
@@ -389,9 +405,9 @@ module loop_engine
 
   always_comb begin
     case (multiply_step)
-      3'd4: shift = ki_shift;
-      3'd5: shift = kp_shift;
-      default: shift = kc_shift;
+      3'd4: shift = gain_ki_shift;
+      3'd5: shift = gain_kp_shift;
+      default: shift = gain_kc_shift;
     endcase
   end
 

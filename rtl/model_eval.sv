@@ -3,6 +3,8 @@ module model_eval
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic sync_rst,
+  input  logic cfg_rst,
   input  logic [NUM_CHANNELS-1:0] dump_event,
   output logic [NUM_CHANNELS-1:0] eval_done,
   input  logic [2*NUM_CHANNELS-1:0] half_valid,
@@ -81,14 +83,33 @@ module model_eval
   logic [31:0] square_term;
   logic [31:0] partial_sum;
 
+  logic [2*NUM_CHANNELS-1:0] valid_seen;
   logic active_valid;
   logic active_half;
   logic in_segment;
+  logic swap_due;
+  logic next_half;
+  logic activate;
+  logic [2*NUM_CHANNELS-1:0] pair;
+
+  // the valid flags read as 0 while the clk_cfg domain is in reset
+  assign valid_seen = cfg_rst ? '0 : half_valid;
 
   assign active_valid = half_active[2*channel] | half_active[2*channel+1];
   assign active_half = half_active[2*channel+1];
   assign current_end = {1'b0, current_start} + {1'b0, current_length};
   assign in_segment = (target >= {1'b0, current_start}) && (target < current_end);
+
+  // activate the first valid half, or swap at the end of the active one
+  assign swap_due = !active_valid || target >= current_end;
+  assign next_half = active_valid ? !active_half : !valid_seen[2*channel];
+  assign activate = (state == DECIDE) && swap_due && valid_seen[2*channel + {4'd0, next_half}];
+
+  always_comb begin
+    pair = '0;
+    pair[2*channel] = 1'b1;
+    pair[2*channel+1] = 1'b1;
+  end
 
   // sequencing
   always_ff @(posedge clk or negedge rst_n) begin
@@ -99,9 +120,6 @@ module model_eval
       load_step <= 3'd0;
       evaluate_phase <= 1'b0;
       bits_left <= 16'd0;
-      half_active <= '0;
-      half_clear <= '0;
-      clear_second <= 1'b0;
       eval_done <= '0;
       sram_cs <= 1'b0;
       sram_addr <= 9'd0;
@@ -113,14 +131,6 @@ module model_eval
       logic [NUM_CHANNELS-1:0] served;
       served = '0;
       eval_done <= '0;
-
-      // clear requests are held for two cycles so that clk_cfg samples them once
-      if (clear_second) begin
-        half_clear <= '0;
-        clear_second <= 1'b0;
-      end else if (|half_clear) begin
-        clear_second <= 1'b1;
-      end
 
       case (state)
         IDLE: begin
@@ -154,20 +164,9 @@ module model_eval
           state <= DECIDE;
         end
 
-        // activate the first valid half, or swap at the end of the active one
         DECIDE: begin
-          if (!active_valid || target >= current_end) begin
-            logic [2*NUM_CHANNELS-1:0] pair;
-            logic next_half;
-            pair = '0;
-            pair[2*channel] = 1'b1;
-            pair[2*channel+1] = 1'b1;
-            next_half = active_valid ? !active_half : !half_valid[2*channel];
-            if (half_valid[2*channel + {4'd0, next_half}]) begin
-              if (active_valid) begin
-                half_clear <= pair & half_active;
-              end
-              half_active <= (half_active & ~pair) | ((2*NUM_CHANNELS)'(1) << (2*channel + {4'd0, next_half}));
+          if (swap_due) begin
+            if (activate) begin
               load_step <= 3'd0;
               sram_cs <= 1'b1;
               sram_addr <= {channel, next_half, 4'd0};
@@ -231,6 +230,29 @@ module model_eval
       endcase
 
       pending <= (pending & ~served) | dump_event;
+    end
+  end
+
+  // cleared on the clock only, because clk_cfg reads the half flags. clear
+  // requests are held for two cycles so that clk_cfg samples them once
+  always_ff @(posedge clk) begin
+    if (sync_rst) begin
+      half_active <= '0;
+      half_clear <= '0;
+      clear_second <= 1'b0;
+    end else begin
+      if (clear_second) begin
+        half_clear <= '0;
+        clear_second <= 1'b0;
+      end else if (|half_clear) begin
+        clear_second <= 1'b1;
+      end
+      if (activate) begin
+        if (active_valid) begin
+          half_clear <= pair & half_active;
+        end
+        half_active <= (half_active & ~pair) | ((2*NUM_CHANNELS)'(1) << (2*channel + {4'd0, next_half}));
+      end
     end
   end
 

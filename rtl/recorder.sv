@@ -3,6 +3,7 @@ module recorder
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic sync_rst,
   input  logic [NUM_CHANNELS-1:0] ring_ready,
   output logic rec_valid,
   output logic [31:0] rec_data,
@@ -74,10 +75,12 @@ module recorder
   logic [9:0] write_pointer;
   logic [9:0] read_pointer;
   logic staging_write;
+  logic write_step;
   logic [8:0] staging_write_address;
   logic [31:0] staging_write_data;
   logic [31:0] staging_read_data;
   logic read_request;
+  logic read_step;
   logic [8:0] read_address;
   logic read_pending;
   logic capture_valid;
@@ -215,41 +218,33 @@ module recorder
   end
 
   // records into the staging fifo
+  assign write_step = hold_valid || (word_valid && (entry_words_left[channel] != 2'd0 || !is_marker || is_switch));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       open_loop <= '0;
       hold_valid <= 1'b0;
       staging_write <= 1'b0;
-      write_pointer <= 10'd0;
       for (int index = 0; index < NUM_CHANNELS; index++) begin
         next_index[index] <= 16'd0;
         entry_words_left[index] <= 2'd0;
       end
     end else begin
-      staging_write <= 1'b0;
+      staging_write <= write_step;
       hold_valid <= 1'b0;
-      if (hold_valid) begin
-        staging_write <= 1'b1;
-        write_pointer <= write_pointer + 10'd1;
-      end else if (word_valid) begin
+      if (!hold_valid && word_valid) begin
         if (entry_words_left[channel] != 2'd0) begin
           entry_words_left[channel] <= entry_words_left[channel] - 2'd1;
-          staging_write <= 1'b1;
-          write_pointer <= write_pointer + 10'd1;
         end else if (is_switch) begin
           entry_words_left[channel] <= 2'd3;
           open_loop[channel] <= !word[16];
           next_index[channel] <= word[15:0];
-          staging_write <= 1'b1;
-          write_pointer <= write_pointer + 10'd1;
         end else if (is_marker) begin
           open_loop[channel] <= word[16];
           next_index[channel] <= word[15:0];
         end else begin
           next_index[channel] <= next_index[channel] + 16'd1;
           hold_valid <= 1'b1;
-          staging_write <= 1'b1;
-          write_pointer <= write_pointer + 10'd1;
         end
       end
     end
@@ -305,25 +300,37 @@ module recorder
   // rec_ready arrives late from the port, so it enters at the last gate rather than the sum
   assign read_room = (backlog < 3'd4) || (transfer && (backlog == 3'd4));
 
+  assign read_step = (level != 10'd0) && read_room;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_pointer <= 10'd0;
       read_request <= 1'b0;
       read_pending <= 1'b0;
       capture_valid <= 1'b0;
       queue_count <= 2'd0;
       rec_valid <= 1'b0;
-      words_sent <= 32'd0;
     end else begin
-      read_request <= 1'b0;
-      if (level != 10'd0 && read_room) begin
-        read_request <= 1'b1;
-        read_pointer <= read_pointer + 10'd1;
-      end
+      read_request <= read_step;
       read_pending <= read_request;
       capture_valid <= read_pending;
       rec_valid <= head_free ? (queue_count != 2'd0 || capture_valid) : 1'b1;
       queue_count <= queue_count - {1'b0, take_queue} + {1'b0, push_capture};
+    end
+  end
+
+  // cleared on the clock only, because clk_cfg reads the level and the word count
+  always_ff @(posedge clk) begin
+    if (sync_rst) begin
+      write_pointer <= 10'd0;
+      read_pointer <= 10'd0;
+      words_sent <= 32'd0;
+    end else begin
+      if (write_step) begin
+        write_pointer <= write_pointer + 10'd1;
+      end
+      if (read_step) begin
+        read_pointer <= read_pointer + 10'd1;
+      end
       if (transfer) begin
         words_sent <= words_sent + 32'd1;
       end

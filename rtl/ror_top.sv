@@ -52,6 +52,12 @@ module ror_top
   logic core_peer_rst;
   logic cfg_core_rst;
   logic cfg_smp_rst;
+  logic core_cfg_up;
+  logic core_cfg_rst;
+  logic core_own_up;
+  logic core_sync_rst;
+  logic cfg_own_up;
+  logic cfg_sync_rst;
 
   logic [3:0] bcast_i;
   logic [3:0] bcast_q;
@@ -199,10 +205,36 @@ module ror_top
     .q(cfg_smp_up)
   );
 
+  sync_2ff u_core_cfg_sync (
+    .clk(core_clk),
+    .rst_n(1'b1),
+    .d(rst_cfg_n),
+    .q(core_cfg_up)
+  );
+
   assign smp_peer_rst = ~smp_core_up;
   assign core_peer_rst = ~core_smp_up;
   assign cfg_core_rst = ~cfg_core_up;
   assign cfg_smp_rst = ~cfg_smp_up;
+  assign core_cfg_rst = ~core_cfg_up;
+
+  // own reset states of clk_core and clk_cfg, for flops that the other domain reads
+  sync_2ff u_core_own_sync (
+    .clk(core_clk),
+    .rst_n(1'b1),
+    .d(rst_core_n),
+    .q(core_own_up)
+  );
+
+  sync_2ff u_cfg_own_sync (
+    .clk(cfg_clk),
+    .rst_n(1'b1),
+    .d(rst_cfg_n),
+    .q(cfg_own_up)
+  );
+
+  assign core_sync_rst = ~core_own_up;
+  assign cfg_sync_rst = ~cfg_own_up;
 
   // samples
   sample_in u_sample_in (
@@ -242,6 +274,7 @@ module ror_top
   chan_bus u_chan_bus (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .cfg_rst(core_cfg_rst),
     .rec_req(rec_req),
     .rec_write(rec_write),
     .rec_chan(rec_chan),
@@ -286,6 +319,7 @@ module ror_top
   loop_engine u_loop_engine (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .cfg_rst(core_cfg_rst),
     .pending_set(eval_done),
     .kp(kp),
     .kp_shift(kp_shift),
@@ -306,6 +340,8 @@ module ror_top
   model_eval u_model_eval (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .sync_rst(core_sync_rst),
+    .cfg_rst(core_cfg_rst),
     .dump_event(dump_event),
     .eval_done(eval_done),
     .half_valid(half_valid),
@@ -327,6 +363,7 @@ module ror_top
   recorder u_recorder (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .sync_rst(core_sync_rst),
     .ring_ready(ring_ready),
     .rec_valid(rec_valid),
     .rec_data(rec_data),
@@ -347,6 +384,7 @@ module ror_top
   axi_regs u_axi_regs (
     .clk(cfg_clk),
     .rst_n(cfg_rst_n),
+    .sync_rst(cfg_sync_rst),
     .core_rst(cfg_core_rst),
     .smp_rst(cfg_smp_rst),
     .axi_awaddr(axi_awaddr),

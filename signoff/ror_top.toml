@@ -32,12 +32,12 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
 reason = "the SRAM views limit these pins to 0.04 ns of slew, which no kit cell meets on a net of that length, so they are held to the 1.5 ns limit of the constraints"
 
-# peer reset states: a raw reset port through two flops of the other domain, with no clear
+# reset states: a raw reset port through two flops with no clear, in another domain or in its own
 [[crossing]]
 scheme = "synchroniser"
-from = ["rst_smp_n", "rst_core_n"]
-to = ["u_smp_peer_sync.*", "u_core_peer_sync.*", "u_cfg_core_sync.*", "u_cfg_smp_sync.*"]
-reason = "peer reset state of another domain, as the specification's clocks and resets section states"
+from = ["rst_smp_n", "rst_core_n", "rst_cfg_n"]
+to = ["u_smp_peer_sync.*", "u_core_peer_sync.*", "u_cfg_core_sync.*", "u_cfg_smp_sync.*", "u_core_cfg_sync.*", "u_core_own_sync.*", "u_cfg_own_sync.*"]
+reason = "reset state of a domain, which changes only on the edges of the clock that samples it, for the synchronous clears of the flops that another domain reads, as the specification's clocks and resets section states"
 
 [[crossing]]
 scheme = "reset"
