@@ -18,7 +18,7 @@ SCAN_CHAIN_LIST ?= $(wildcard $(dir $(SCAN_NETLIST))scan_chains.txt)
 CLOCK_SIM_FILES := rtl/sync_2ff.sv rtl/clock_gate.sv rtl/clock_ctrl.sv tb/clock_ctrl_tb.sv
 CLOCK_SIM_LOG := $(CHECKS_DIR)/clock_ctrl.log
 
-.PHONY: xprop scan-shift clock-sim
+.PHONY: xprop scan-shift clock-sim reset-phase
 
 xprop:
 	@mkdir -p $(CHECKS_DIR)
@@ -43,3 +43,11 @@ clock-sim:
 	  grep -E '^(ERROR|FATAL|clock_ctrl)|ns, clk_' $(CLOCK_SIM_LOG) | tail -25; \
 	  test $$status -eq 0 && ! grep -qE '^(ERROR|FATAL)' $(CLOCK_SIM_LOG) && grep -qx 'clock_ctrl sweep PASSED' $(CLOCK_SIM_LOG)
 	BUILD_DIR=$(CHECKS_DIR)/clock_ctrl_verilator scripts/run_clock_ctrl_sim.sh
+
+# reset of one domain at many phases of the other clock: no flop that the other domain samples may
+# change off its own clock edge
+reset-phase:
+	@mkdir -p $(CHECKS_DIR)
+	$(CHECK_SIM) $(RTL_FILES) tests/reset_phase_tb.sv --top reset_phase_tb > $(CHECKS_DIR)/reset_phase.log 2>&1; \
+	  status=$$?; grep -E '^(ERROR|phase:|PHASE)' $(CHECKS_DIR)/reset_phase.log | tail -25; \
+	  test $$status -eq 0 && ! grep -q '^ERROR' $(CHECKS_DIR)/reset_phase.log && grep -qx 'PHASE PASS' $(CHECKS_DIR)/reset_phase.log
