@@ -24,6 +24,7 @@ step model python3 -m pytest -q model
 step function make function-signoff
 step clock-sim make clock-sim
 step xprop make xprop
+step reset-phase make reset-phase
 step place make place
 step floorplan make check_floorplan
 step scan-shift make scan-shift
