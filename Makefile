@@ -27,6 +27,7 @@ all: synth
 # synthesis, layout and the project's own checks
 include tools/synth.mk
 include tools/pnr.mk
+include tools/route.mk
 include tools/checks.mk
 
 ci:

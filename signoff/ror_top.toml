@@ -7,8 +7,8 @@ related_clocks = [["clk_cfg", "clk_core"]]
 
 [files]
 synth = "build/ror_top/synth/ror_top.v"
-def = "build/ror_top/route/ror_top.def"
-gds = "build/ror_top/route/ror_top.gds"
+def = "build/ror_top/finish/ror_top.def"
+gds = "build/ror_top/finish/ror_top.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,358 @@
+source [file dirname [info script]]/settings.tcl
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $sram_lefs {
+  read_lef $lef
+}
+read_liberty $slow_lib
+foreach lib $sram_libs {
+  read_liberty $lib
+}
+read_db $::env(FLOW_PLACED)
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_extraction_rules_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set band_middle [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+
+# mean of early and late clock arrival at a pin, at the slow corner
+proc mean_arrival {pin} {
+  expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}
+}
+
+proc mean_of {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+proc median_of {values} {
+  set sorted [lsort -real $values]
+  lindex $sorted [expr {[llength $sorted] / 2}]
+}
+
+proc pin_x {pin} {
+  lindex [[sta::sta_to_db_pin $pin] getAvgXY] 1
+}
+
+proc pin_y {pin} {
+  lindex [[sta::sta_to_db_pin $pin] getAvgXY] 2
+}
+
+proc pins_of_net {net {direction input}} {
+  get_pins -of_objects $net -filter "direction == $direction"
+}
+
+proc is_clock_gate {pin} {
+  string match *dlclkp* [get_property [$pin instance] ref_name]
+}
+
+proc mean_arrival_of {pins} {
+  mean_of [lmap pin $pins {mean_arrival $pin}]
+}
+
+# register clock pins in the fanout of a pin
+proc sinks_behind {pin} {
+  get_pins -filter "is_register_clock" [get_fanout -from $pin -endpoints_only]
+}
+
+# Clock delay cells go ahead of the loads until the early sinks are within the tolerance of the late
+# ones. A cell that overshoots is swapped for the next smaller one on the ladder, and taken out again
+# if even the smallest leaves a wider gap than none. The cells are kept from later repair once every
+# match is made.
+set delay_ladder {
+  sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s18_2
+  sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_8
+}
+
+set delay_cells {}
+
+proc arrival_gap {early late} {
+  estimate_parasitics -placement
+  expr {[mean_arrival_of $late] - [mean_arrival_of $early]}
+}
+
+proc delay_to_match {name loads early late tolerance} {
+  global delay_ladder delay_cells
+  set gap [arrival_gap $early $late]
+  set added {}
+  while {$gap > $tolerance && [llength $added] < 10} {
+    set delay [insert_buffer -buffer_cell [lindex $delay_ladder 0] -load_pins $loads -buffer_name ${name}_delay]
+    lappend added $delay
+    set best [list [lindex $delay_ladder 0] [arrival_gap $early $late]]
+    foreach cell [lrange $delay_ladder 1 end] {
+      if {[lindex $best 1] > -$tolerance} {
+        break
+      }
+      replace_cell $delay $cell
+      set next [arrival_gap $early $late]
+      if {abs($next) < abs([lindex $best 1])} {
+        set best [list $cell $next]
+      }
+    }
+    if {abs([lindex $best 1]) >= abs($gap)} {
+      remove_buffers $delay
+      set added [lrange $added 0 end-1]
+      break
+    }
+    replace_cell $delay [lindex $best 0]
+    set gap [arrival_gap $early $late]
+    set loads [get_pins [get_full_name $delay]/A]
+  }
+  lappend delay_cells {*}$added
+  puts [format "cts: %s within %.3f ns with %d delay cells" $name $gap [llength $added]]
+  return $gap
+}
+
+# The clk_smp controller stands by its port at the west end of the band, where its trunk starts.
+foreach inst [get_cells u_clkctrl_smp.*] {
+  place_inst -name [get_full_name $inst] -location [list [expr {[$core xMin] / $dbu + 20.0}] $band_middle]
+}
+detailed_placement
+
+# Each controller drives a trunk of inverters along the middle of the band: a root at the controller,
+# repeaters to a middle inverter, and a branch to each side that drives the taps of that side, so
+# that every tap sits behind the same stages. Inverters drive the long wires faster than buffers at
+# the slow corner, and every way to a tap crosses an even number of them. Each channel has a tap,
+# and one more takes the rest (the west end for clk_smp, the hub for clk_core) with the sinks
+# nearest it. A tap with a clock gate behind it also drives a balance buffer for the free
+# registers, which is delayed later to match the gate.
+set inverter_cell sky130_fd_sc_hd__clkinv_16
+set balance_cell sky130_fd_sc_hd__clkbuf_16
+set trunk_repeater_spacing 1000.0
+create_ndr -name clock_trunk -spacing {met3 0.6 met4 0.6}
+
+# an inverter ahead of the loads, at a place in um, driving a net of its own name
+proc insert_inverter {loads x y name} {
+  global block dbu inverter_cell
+  set input [[sta::sta_to_db_pin [lindex $loads 0]] getNet]
+  set inverter [odb::dbInst_create $block [[ord::get_db] findMaster $inverter_cell] $name]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  foreach pin $loads {
+    set iterm [sta::sta_to_db_pin $pin]
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$inverter findITerm A] connect $input
+  [$inverter findITerm Y] connect $output
+  $inverter setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inverter setPlacementStatus PLACED
+  return $inverter
+}
+
+proc build_trunk {domain controller strip_y} {
+  global balance_cell trunk_repeater_spacing dbu balance_pairs taps
+  set root [get_nets -of_objects [get_pins $controller.u_mux/X]]
+  set mux_box [[sta::sta_to_db_inst [get_cells $controller.u_mux]] getBBox]
+  set start_x [expr {[$mux_box xMax] / double($dbu)}]
+  set start_y [expr {[$mux_box yMin] / double($dbu)}]
+  set driver [insert_inverter [pins_of_net $root] $start_x $start_y ${domain}_trunk_root]
+  set feed [get_nets ${domain}_trunk_root]
+
+  set groups [dict create]
+  set rest {}
+  foreach pin [pins_of_net $feed] {
+    if {[regexp {^g_chan\[(\d+)\]\.} [get_full_name $pin] -> channel]} {
+      dict lappend groups chan$channel $pin
+    } else {
+      lappend rest $pin
+    }
+  }
+  set tap_x [dict create]
+  dict for {name pins} $groups {
+    dict set tap_x $name [mean_of [lmap pin $pins {pin_x $pin}]]
+  }
+  dict set tap_x rest [median_of [lmap pin $rest {pin_x $pin}]]
+  foreach pin $rest {
+    set x [pin_x $pin]
+    set nearest rest
+    dict for {name position} $tap_x {
+      if {abs($position - $x) < abs([dict get $tap_x $nearest] - $x)} {
+        set nearest $name
+      }
+    }
+    dict lappend groups $nearest $pin
+  }
+
+  set trunk_cells [list $driver]
+  set tree_nets {}
+  set tap_pins {}
+  dict for {name pins} $groups {
+    set x [expr {[dict get $tap_x $name] / $dbu}]
+    set tap [insert_inverter $pins $x $strip_y ${domain}_tap_$name]
+    lappend trunk_cells $tap
+    lappend tap_pins [list $x [get_pins ${domain}_tap_$name/A]]
+    dict set taps $domain $name ${domain}_tap_$name
+    set gates {}
+    set free {}
+    foreach pin $pins {
+      if {[is_clock_gate $pin]} {
+        lappend gates $pin
+      } else {
+        lappend free $pin
+      }
+    }
+    if {[llength $gates]} {
+      set balance [insert_buffer -buffer_cell $balance_cell -load_pins $free -buffer_name ${domain}_balance_$name \
+        -net_name ${domain}_balance_$name -location [list $x $strip_y]]
+      lappend balance_pairs [list ${domain}_$name [get_full_name $balance] [lmap gate $gates {get_full_name $gate}]]
+      lappend tree_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $balance]/X]]]
+    } else {
+      lappend tree_nets ${domain}_tap_$name
+    }
+    puts "cts: $domain tap $name at x [format %.0f $x] um, [llength $pins] sinks, [llength $gates] clock gates"
+  }
+
+  set span [lsort -real [lmap tap $tap_pins {lindex $tap 0}]]
+  set middle [expr {([lindex $span 0] + [lindex $span end]) / 2.0}]
+  set branch_inputs {}
+  foreach side {west east} {
+    set loads {}
+    set positions {}
+    foreach tap $tap_pins {
+      if {([lindex $tap 0] < $middle) == ($side eq "west")} {
+        lappend loads [lindex $tap 1]
+        lappend positions [lindex $tap 0]
+      }
+    }
+    set positions [lsort -real $positions]
+    set centre [expr {([lindex $positions 0] + [lindex $positions end]) / 2.0}]
+    lappend trunk_cells [insert_inverter $loads $centre $strip_y ${domain}_trunk_$side]
+    lappend branch_inputs [get_pins ${domain}_trunk_$side/A]
+  }
+  lappend trunk_cells [insert_inverter $branch_inputs $middle $strip_y ${domain}_trunk_middle]
+
+  # repeaters from the root along the way up to the strip and along it to the middle, an even number
+  set rise [expr {abs($strip_y - $start_y)}]
+  set length [expr {$rise + abs($middle - $start_x)}]
+  set repeaters [expr {2 * round(($length / $trunk_repeater_spacing - 1.0) / 2.0)}]
+  set loads [get_pins ${domain}_trunk_middle/A]
+  for {set index $repeaters} {$index >= 1} {incr index -1} {
+    set along [expr {$length * $index / ($repeaters + 1)}]
+    if {$along < $rise} {
+      set x $start_x
+      set y [expr {$start_y + ($strip_y > $start_y ? $along : -$along)}]
+    } else {
+      set x [expr {$start_x + ($middle > $start_x ? 1 : -1) * ($along - $rise)}]
+      set y $strip_y
+    }
+    lappend trunk_cells [insert_inverter $loads $x $y ${domain}_trunk_repeater_$index]
+    set loads [get_pins ${domain}_trunk_repeater_$index/A]
+  }
+
+  foreach cell $trunk_cells {
+    set net [[$cell findITerm Y] getNet]
+    if {![string match ${domain}_tap_* [$cell getName]]} {
+      assign_ndr -ndr clock_trunk -net [$net getName]
+      $net setDoNotTouch 1
+    }
+    $cell setDoNotTouch 1
+  }
+  return $tree_nets
+}
+
+set balance_pairs {}
+set taps [dict create]
+set smp_trees [build_trunk smp u_clkctrl_smp [expr {$band_middle - 8.0}]]
+set core_trees [build_trunk core u_clkctrl_core [expr {$band_middle + 5.0}]]
+global_connect
+detailed_placement
+
+# local trees below the taps and behind the channels' clock gates, and clk_cfg's from its test mux
+set gated_nets {}
+foreach gate [get_cells -filter "ref_name =~ sky130_fd_sc_hd__*dlclkp*" *] {
+  if {![string match u_clkctrl_* [get_full_name $gate]]} {
+    lappend gated_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]]]
+  }
+}
+set cfg_root [get_nets -of_objects [get_pins u_cfg_mux/X]]
+set local_skew 0.4
+clock_tree_synthesis -clk_nets [concat $smp_trees $core_trees $gated_nets [get_full_name $cfg_root]] \
+  -max_skew $local_skew -sink_clustering_size 32 -sink_clustering_max_diameter 80
+detailed_placement
+
+# free registers of a gated channel wait for the clock gate
+set gate_tolerance 0.05
+foreach pair $balance_pairs {
+  lassign $pair name balance gates
+  set gated [concat {*}[lmap gate $gates {sinks_behind [get_pins [string map {/CLK /GCLK} $gate]]}]]
+  set free [sinks_behind [get_pins $balance/X]]
+  delay_to_match ${name}_gate [get_pins $balance/A] $free $gated $gate_tolerance
+}
+
+# the few registers at the west end of clk_smp's band hang on their own tap, and wait for the channels
+set west_tolerance 0.1
+set channel_smp {}
+dict for {name tap} [dict get $taps smp] {
+  if {$name ne "rest"} {
+    lappend channel_smp {*}[sinks_behind [get_pins $tap/Y]]
+  }
+}
+set west_root [get_nets -of_objects [get_pins [dict get $taps smp rest]/Y]]
+delay_to_match smp_west [pins_of_net $west_root] [sinks_behind [get_pins [dict get $taps smp rest]/Y]] \
+  $channel_smp $west_tolerance
+
+# clk_cfg's registers sit among clk_core's in the hub, so its tree waits for clk_core's there
+set cfg_tolerance 0.1
+set hub_core [sinks_behind [get_pins [dict get $taps core rest]/Y]]
+delay_to_match cfg [pins_of_net $cfg_root] [all_registers -clock clk_cfg -clock_pins -edge_triggered] $hub_core $cfg_tolerance
+detailed_placement
+
+# Repeaters along the south edge and up the west end, from a port at the south edge to loads at the
+# clk_smp controller; a list of the new cells comes back.
+proc lay_repeaters {port loads cell spacing name} {
+  global block core dbu
+  set start_x [expr {[[[$block findBTerm $port] getBBox] xMin] / double($dbu)}]
+  set end_x [expr {[pin_x [lindex $loads 0]] / double($dbu)}]
+  set end_y [expr {[pin_y [lindex $loads 0]] / double($dbu)}]
+  set edge_y [expr {[$core yMin] / double($dbu) + 4.0}]
+  set path_length [expr {($start_x - $end_x) + ($end_y - $edge_y)}]
+  set repeaters [expr {int(ceil($path_length / $spacing))}]
+  set placed {}
+  for {set index $repeaters} {$index >= 1} {incr index -1} {
+    set along [expr {$path_length * ($index - 0.5) / $repeaters}]
+    if {$along < $start_x - $end_x} {
+      set location [list [expr {$start_x - $along}] $edge_y]
+    } else {
+      set location [list $end_x [expr {$edge_y + $along - ($start_x - $end_x)}]]
+    }
+    set repeater [insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name $name -location $location]
+    lappend placed $repeater
+    set loads [get_pins [get_full_name $repeater]/A]
+  }
+  return $placed
+}
+
+# test_mode reaches the clk_smp controller at the far end of the die, over repeaters
+set test_pins [get_pins -of_objects [get_nets -of_objects [get_ports test_mode]] -filter "direction == input"]
+set smp_test_pins [lsearch -all -inline -glob [lmap pin $test_pins {get_full_name $pin}] u_clkctrl_smp.*]
+lay_repeaters test_mode [get_pins $smp_test_pins] sky130_fd_sc_hd__buf_8 800.0 test_mode_repeater
+
+# scan_clk enters at the south-east corner and runs to both controllers. Repeaters carry it to the
+# clk_smp controller, and delay cells ahead of the clk_core controller and the clk_cfg test mux
+# match that, so that the two trees agree in shift. The func constraints hold scan_clk still, so a
+# clock of its own times it here.
+set smp_scan_pin [get_pins u_clkctrl_smp.u_scan_gate.u_icg/CLK]
+foreach repeater [lay_repeaters scan_clk $smp_scan_pin sky130_fd_sc_hd__clkbuf_8 800.0 scan_clk_repeater] {
+  set_dont_touch $repeater
+}
+detailed_placement
+
+unset_case_analysis [get_ports scan_clk]
+create_clock -name scan_clk_probe -period 40.0 [get_ports scan_clk]
+set_propagated_clock [get_clocks scan_clk_probe]
+set scan_tolerance 0.1
+set core_scan_pin [get_pins u_clkctrl_core.u_scan_gate.u_icg/CLK]
+delay_to_match scan_clk [list $core_scan_pin [get_pins u_cfg_mux/A1]] $core_scan_pin $smp_scan_pin $scan_tolerance
+detailed_placement
+
+foreach delay $delay_cells {
+  set_dont_touch $delay
+}
+write_db $result_dir/$design.odb
+report_cts -out_file $result_dir/cts.rpt

@@ -1,0 +1,70 @@
+source [file dirname [info script]]/settings.tcl
+
+set fast_lib $pdk_lib/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+define_corners ss ff
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $sram_lefs {
+  read_lef $lef
+}
+read_liberty -corner ss $slow_lib
+read_liberty -corner ff $fast_lib
+foreach lib $sram_libs {
+  read_liberty -corner ss $lib
+  read_liberty -corner ff $lib
+}
+read_db $::env(FLOW_ROUTED)
+set ::clock_tree_built 1
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+
+# plain fill in every gap of the rows; decap cells after routing could break spacing to the wires
+set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+filler_placement $fill_cells
+global_connect
+
+# final checks
+check_placement -report_file_name $result_dir/placement.rpt
+set antennas [check_antennas -report_file $result_dir/antenna.rpt]
+set wiring [check_wiring]
+detailed_route -check_only -output_drc $result_dir/drc.rpt
+set report [open $result_dir/drc.rpt]
+set violations [regexp -all -line {^violation type:} [read $report]]
+close $report
+puts "finish: $antennas antenna violations, $wiring wiring faults, $violations router violations"
+
+write_db $result_dir/$design.odb
+write_def $result_dir/$design.def
+write_verilog -remove_cells [concat $fill_cells $tap_master] $result_dir/$design.v
+
+# Timing on extracted wires, after the database is written: the slow corner on the kit's maximum
+# wire rules and the fast corner on its minimum ones.
+set rc_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set report [open $result_dir/timing.txt w]
+puts $report "# clock corner setup_wns setup_tns hold_wns hold_tns (ns)"
+foreach {corner rules} {ss max ff min} {
+  extract_parasitics -ext_model_file $rc_dir/rules.openrcx.sky130A.$rules.calibre -for_timing
+  foreach clock [get_clocks *] {
+    set name [get_property $clock name]
+    set figures {}
+    foreach delay {max min} {
+      set paths [find_timing_paths -path_group $name -path_delay $delay -scenes $corner -sort_by_slack]
+      set worst [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 0.0}]
+      set total 0.0
+      foreach path [find_timing_paths -path_group $name -path_delay $delay -scenes $corner -slack_max 0 \
+          -group_path_count 100000 -endpoint_path_count 1] {
+        set total [expr {$total + [get_property $path slack]}]
+      }
+      lappend figures [format %.3f $worst] [format %.2f $total]
+    }
+    set line [format "%-9s %s %s" $name $corner [join $figures " "]]
+    puts $report $line
+    puts "finish: $line"
+  }
+  report_check_types -scenes $corner -max_slew -max_capacitance -max_fanout -violators > $result_dir/electrical_$corner.txt
+}
+close $report
+
+if {$antennas + $wiring + $violations > 0} {
+  error "finish: $antennas antenna violations, $wiring wiring faults, $violations router violations"
+}

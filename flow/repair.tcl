@@ -1,0 +1,67 @@
+source [file dirname [info script]]/settings.tcl
+
+# setup at the slow corner, hold at both
+set fast_lib $pdk_lib/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+define_corners ss ff
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $sram_lefs {
+  read_lef $lef
+}
+read_liberty -corner ss $slow_lib
+read_liberty -corner ff $fast_lib
+foreach lib $sram_libs {
+  read_liberty -corner ss $lib
+  read_liberty -corner ff $lib
+}
+read_db $::env(FLOW_CTS)
+
+# the port budgets count from the mean clock arrival of the built tree
+set ::clock_tree_built 1
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_extraction_rules_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+estimate_parasitics -placement
+
+proc report_slack {stage} {
+  global result_dir
+  set report [open $result_dir/timing_$stage.txt w]
+  puts $report "# clock corner setup_wns setup_tns hold_wns hold_tns (ns)"
+  foreach clock [get_clocks *] {
+    set name [get_property $clock name]
+    foreach corner {ss ff} {
+      set figures {}
+      foreach delay {max min} {
+        set paths [find_timing_paths -path_group $name -path_delay $delay -scenes $corner -sort_by_slack]
+        set worst [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 0.0}]
+        set total 0.0
+        foreach path [find_timing_paths -path_group $name -path_delay $delay -scenes $corner -slack_max 0 \
+            -group_path_count 100000 -endpoint_path_count 1] {
+          set total [expr {$total + [get_property $path slack]}]
+        }
+        lappend figures [format %.3f $worst] [format %.2f $total]
+      }
+      set line [format "%-9s %s %s" $name $corner [join $figures " "]]
+      puts $report $line
+      puts "repair: $stage $line"
+    }
+  }
+  close $report
+}
+
+report_slack cts
+
+# slew and load after the tree, scan_en and test_mode included
+repair_design -case_ports
+repair_timing -setup
+set hold_margin 0.1
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_slack repair
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $result_dir/electrical.txt
+write_db $result_dir/$design.odb
