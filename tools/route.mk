@@ -1,0 +1,86 @@
+ROUTE_THREADS ?= 8
+PYTHON_EXE ?= python3
+KIT_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
+GDS_TECH = $(PLATFORM_DIR)/sky130hd.lyt
+GDS_LEFS = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEFS)
+ROUTE_VIEWS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib \
+  $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
+  $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre /opt/signoff/sdc.tcl
+
+# Each stage hashes the content of its inputs, the database of the stage before included, and runs
+# again only when that hash changes. The stage's run time goes to runtime.txt beside its results, and
+# a stage that fails removes its database, so that the next call runs it again.
+CTS_INPUTS = $(ROUTE_VIEWS) $(LAYOUT_DIR)/place/ror_top.def $(FLOW_SDC_FILES) $(SRAM_VIEWS) $(KIT_VIEWS) flow/settings.tcl flow/cts.tcl
+REPAIR_INPUTS = $(ROUTE_VIEWS) $(LAYOUT_DIR)/cts/ror_top.odb $(FLOW_SDC_FILES) $(SRAM_VIEWS) $(KIT_VIEWS) flow/settings.tcl flow/repair.tcl
+ROUTE_INPUTS = $(ROUTE_VIEWS) $(LAYOUT_DIR)/repair/ror_top.odb $(FLOW_SDC_FILES) $(SRAM_VIEWS) $(KIT_VIEWS) flow/settings.tcl flow/route.tcl
+FINISH_INPUTS = $(ROUTE_VIEWS) $(LAYOUT_DIR)/route/ror_top.odb $(FLOW_SDC_FILES) $(SRAM_VIEWS) $(KIT_VIEWS) flow/settings.tcl flow/finish.tcl
+GDS_INPUTS = $(LAYOUT_DIR)/finish/ror_top.def $(GDS_TECH) $(GDS_LEFS) $(KIT_GDS) scripts/gds_merge.py
+CLOCK_REPORT_INPUTS = $(ROUTE_VIEWS) $(LAYOUT_DIR)/finish/ror_top.odb $(FLOW_SDC_FILES) $(SRAM_VIEWS) $(KIT_VIEWS) flow/settings.tcl \
+  scripts/clock_report.tcl
+
+define stage_hash
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define timed
+	@start=$$(date +%s); $(1) || { rm -f $@; exit 1; }; echo "$$(( $$(date +%s) - start )) s" > $(@D)/runtime.txt
+endef
+
+$(LAYOUT_DIR)/cts/inputs.sha256: FORCE | $(LAYOUT_DIR)/place/ror_top.odb
+	$(call stage_hash,$(CTS_INPUTS))
+
+$(LAYOUT_DIR)/repair/inputs.sha256: FORCE | $(LAYOUT_DIR)/cts/ror_top.odb
+	$(call stage_hash,$(REPAIR_INPUTS))
+
+$(LAYOUT_DIR)/route/inputs.sha256: FORCE | $(LAYOUT_DIR)/repair/ror_top.odb
+	$(call stage_hash,$(ROUTE_INPUTS))
+
+$(LAYOUT_DIR)/finish/inputs.sha256: FORCE | $(LAYOUT_DIR)/route/ror_top.odb
+	$(call stage_hash,$(FINISH_INPUTS))
+
+$(LAYOUT_DIR)/finish/gds_inputs.sha256: FORCE | $(LAYOUT_DIR)/finish/ror_top.odb
+	$(call stage_hash,$(GDS_INPUTS))
+
+$(LAYOUT_DIR)/finish/clock_inputs.sha256: FORCE | $(LAYOUT_DIR)/finish/ror_top.odb
+	$(call stage_hash,$(CLOCK_REPORT_INPUTS))
+
+$(LAYOUT_DIR)/cts/ror_top.odb: $(LAYOUT_DIR)/cts/inputs.sha256
+	$(call timed,FLOW_RESULT_DIR=$(abspath $(@D)) FLOW_PLACED=$(abspath $(LAYOUT_DIR)/place/ror_top.odb) \
+	  $(PNR) -exit -threads $(ROUTE_THREADS) -log $(@D)/cts.log flow/cts.tcl)
+
+$(LAYOUT_DIR)/repair/ror_top.odb: $(LAYOUT_DIR)/repair/inputs.sha256
+	$(call timed,FLOW_RESULT_DIR=$(abspath $(@D)) FLOW_CTS=$(abspath $(LAYOUT_DIR)/cts/ror_top.odb) \
+	  $(PNR) -exit -threads $(ROUTE_THREADS) -log $(@D)/repair.log flow/repair.tcl)
+
+$(LAYOUT_DIR)/route/ror_top.odb: $(LAYOUT_DIR)/route/inputs.sha256
+	$(call timed,FLOW_RESULT_DIR=$(abspath $(@D)) FLOW_REPAIRED=$(abspath $(LAYOUT_DIR)/repair/ror_top.odb) \
+	  $(PNR) -exit -threads $(ROUTE_THREADS) -log $(@D)/route.log flow/route.tcl)
+
+$(LAYOUT_DIR)/finish/ror_top.odb: $(LAYOUT_DIR)/finish/inputs.sha256
+	$(call timed,FLOW_RESULT_DIR=$(abspath $(@D)) FLOW_ROUTED=$(abspath $(LAYOUT_DIR)/route/ror_top.odb) \
+	  $(PNR) -exit -threads $(ROUTE_THREADS) -log $(@D)/finish.log flow/finish.tcl)
+
+$(LAYOUT_DIR)/finish/ror_top.gds: $(LAYOUT_DIR)/finish/gds_inputs.sha256
+	$(PYTHON_EXE) scripts/gds_merge.py --def $(LAYOUT_DIR)/finish/ror_top.def --tech $(GDS_TECH) \
+	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(KIT_GDS)) --out $@
+
+# insertion delay and skew of each domain at the slow corner, against the specification's limits
+$(LAYOUT_DIR)/finish/clock_report.txt: $(LAYOUT_DIR)/finish/clock_inputs.sha256
+	CLOCK_REPORT=$(abspath $@).new CLOCK_REPORT_DB=$(abspath $(LAYOUT_DIR)/finish/ror_top.odb) FLOW_RESULT_DIR=$(abspath $(@D)) \
+	  $(PNR) -exit -threads $(PNR_THREADS) -log $(@D)/clock_report.log scripts/clock_report.tcl
+	mv $@.new $@
+
+.PHONY: cts repair route finish gds clock_report routed_picture
+cts: $(LAYOUT_DIR)/cts/ror_top.odb
+repair: $(LAYOUT_DIR)/repair/ror_top.odb
+route: $(LAYOUT_DIR)/route/ror_top.odb
+finish: $(LAYOUT_DIR)/finish/ror_top.odb
+gds: $(LAYOUT_DIR)/finish/ror_top.gds
+clock_report: $(LAYOUT_DIR)/finish/clock_report.txt
+
+routed_picture: $(LAYOUT_DIR)/finish/ror_top.odb
+	python3 scripts/layout_picture.py --def $(LAYOUT_DIR)/finish/ror_top.def --out $(LAYOUT_DIR)/finish/ror_top.png
