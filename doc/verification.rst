@@ -37,7 +37,23 @@ Run                                       What it shows
                                           at the epochs
 ``test=vectors +case=return_off_model``   a signal returning 10 Hz and 200 Hz off the
                                           model; switch back without a rate jump
+``test=capture`` (own build)              test mode: exactly two clk_smp pulses per
+                                          capture, counted through the correlations, and
+                                          the single clk_cfg capture edge accepting an AXI
+                                          read
 ========================================  =================================================
+
+Every run checks each channel's prompt correlations, NBP, WBP and
+LOCK_STATUS against the bench's model after every dump, and the workload
+writes and reads back every rw register of every channel.
+
+The sign-off mutant run of commit 05c4f54 caught 25 of 30 mutants over all
+modules. With the checks above, a run on the working tree that followed
+caught 28 of 30 over all modules and 18 of 20 in control logic, with line
+coverage of 96.9% and branch coverage of 94.6%. The survivors are a dump
+index of 254 or more in the model evaluator (about 12.7 ms of simulation at
+the shortest dump), and a recorder burst of more than 16 words while another
+ring waits. No test shows the count of clk_core capture pulses at the ports.
 
 The reference model's own tests run with ``python3 -m pytest model``.
 
@@ -89,5 +105,5 @@ that fails on them.
 * A model segment cannot span a wrap of the 16-bit dump index.
 * An AXI read of RING_POP inside a switch entry breaks the recorder's framing
   of that entry (stated in the interface description).
-* The bench checks the clock controllers only through the clock-controller
-  simulation; no bench run uses test mode.
+* The capture run counts the clk_smp pulses; the clk_core pulses are shown
+  only by the clock-controller simulation.

@@ -20,6 +20,25 @@ step() {
   fi
 }
 
+# a check whose miss the pending list names must still miss, and is counted as open
+listed() {
+  local key=$1
+  shift
+  if ! grep -q "^$key " signoff/pending; then
+    "$@"
+    return
+  fi
+  local name=$2
+  echo "=== $name (open: $key)"
+  if "${@:3}"; then
+    failed=$((failed + 1))
+    failures+=("$name passes, so the pending row $key must go")
+  else
+    passed=$((passed + 1))
+    echo "=== $name: open, listed as $key"
+  fi
+}
+
 step model python3 -m pytest -q model
 step function make function-signoff
 step clock-sim make clock-sim
@@ -28,6 +47,9 @@ step reset-phase make reset-phase
 step place make place
 step floorplan make check_floorplan
 step scan-shift make scan-shift
+step route make finish
+step routed-slack python3 scripts/check_routed_slack.py build/ror_top/finish/timing.txt --pending signoff/pending
+listed clock_insertion step clock-report make clock_report
 step early make early-placed
 step equivalence make equivalence
 

@@ -10,6 +10,13 @@ synth = "build/ror_top/synth/ror_top.v"
 def = "build/ror_top/finish/ror_top.def"
 gds = "build/ror_top/finish/ror_top.gds"
 
+# the capture run writes test_mode, which slows every run that shares its build, so it has a build of its own
+[[extra_bench]]
+top = "ror_tb"
+files = ["tb/ror_tb_pkg.sv", "tb/ror_tb_model.sv", "tb/ror_tb_axi.sv", "tb/ror_tb_stream.sv", "tb/ror_tb.sv"]
+defines = ["ROR_TB_CAPTURE"]
+plusargs = ["+test=capture"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/clocks_func.sdc"]

@@ -24,6 +24,8 @@ module ror_tb;
   localparam int WINDOWS = 'h0A;
   localparam int STATUS = 'h10;
   localparam int EARLY_I = 'h11;
+  localparam int PROMPT_I = 'h13;
+  localparam int PROMPT_Q = 'h14;
   localparam int EPOCH_INDEX = 'h19;
   localparam int COUNTS = 'h1A;
   localparam int NBP = 'h1B;
@@ -83,7 +85,18 @@ module ror_tb;
     end
   end
 
+`ifdef ROR_TB_CAPTURE
+  // A capture stops scan_clk low and gives its single edge by hand. The test inputs are written only
+  // in this build, because the simulator takes an input that the bench never writes as constant and
+  // the other runs are then about 15% faster.
+  bit scan_clk_free = 1;
+
+  always #20
+    if (scan_clk_free)
+      scan_clk = ~scan_clk;
+`else
   always #20 scan_clk = ~scan_clk;
+`endif
 
   // design
 
@@ -601,6 +614,12 @@ module ror_tb;
     bit [31:0] status_again;
     bit [31:0] epoch;
     bit [31:0] counts;
+    bit [31:0] lock [5];
+    int unsigned serial;
+    bit lock_read;
+    int unsigned polled_serial [MAX_CHANNELS];
+    for (int c = 0; c < MAX_CHANNELS; c++)
+      polled_serial[c] = 0;
     forever begin
       wait (poll_on);
       poll_busy = 1;
@@ -608,20 +627,47 @@ module ror_tb;
         chan_read(c, STATUS, status);
         chan_read(c, EPOCH_INDEX, epoch);
         chan_read(c, COUNTS, counts);
+
+        // the lock registers once for each dump, settled by the time the epoch index is read
+        serial = u_model.dump_serial[c];
+        lock_read = serial != polled_serial[c] && u_model.lock_known[c] && u_model.certain[c] && model_compare
+                    && status[15:0] == 16'(u_model.last_dump_index[c]);
+        if (lock_read) begin
+          chan_read(c, PROMPT_I, lock[0]);
+          chan_read(c, PROMPT_Q, lock[1]);
+          chan_read(c, NBP, lock[2]);
+          chan_read(c, WBP, lock[3]);
+          chan_read(c, LOCK_STATUS, lock[4]);
+        end
         chan_read(c, STATUS, status_again);
         if (status_again[18:17] == 0)
           board[c].history_seen = 1;
         if (counts[31:16] != 0)
           fail($sformatf("channel %0d COUNTS 0x%08h shows overruns or dump overflows", c, counts));
         if (status == status_again && u_model.dump_count[c] > 0 && u_model.certain[c] && model_compare
-            && status[15:0] == 16'(u_model.last_dump_index[c]))
+            && status[15:0] == 16'(u_model.last_dump_index[c])) begin
           expect_equal($sformatf("channel %0d EPOCH_INDEX of dump %0d", c, status[15:0]), epoch,
                        u_model.dump_epoch[c][status[15:0]]);
+          if (lock_read && serial == u_model.dump_serial[c]) begin
+            compare_lock(c, status[15:0], lock);
+            polled_serial[c] = serial;
+          end
+        end
       end
       poll_busy = 0;
       #(poll_interval_us * 1000.0);
     end
   endtask
+
+  // the lock detector's inputs and results for the last dump
+  function automatic void compare_lock(int c, int unsigned d, bit [31:0] lock [5]);
+    string dump = $sformatf("channel %0d dump %0d", c, d);
+    expect_equal({dump, " PROMPT_I"}, lock[0], 32'(signed'(u_model.dump_corr[c][2])));
+    expect_equal({dump, " PROMPT_Q"}, lock[1], 32'(signed'(u_model.dump_corr[c][3])));
+    expect_equal({dump, " NBP"}, lock[2], u_model.nbp_register(c));
+    expect_equal({dump, " WBP"}, lock[3], 32'(u_model.last_wbp[c]));
+    expect_equal({dump, " LOCK_STATUS"}, lock[4] & 32'h1_FFFF, u_model.lock_status(c));
+  endfunction
 
   task automatic poll_stop();
     poll_on = 0;
@@ -648,14 +694,11 @@ module ror_tb;
     chan_read(c, EPOCH_INDEX, value);
     expect_equal($sformatf("channel %0d EPOCH_INDEX", c), value, u_model.dump_epoch[c][d]);
     chan_read(c, LOCK_STATUS, value);
-    expect_equal($sformatf("channel %0d LOCK_STATUS of dump %0d", c, d), value & 32'h1_FFFF,
-                 {15'b0, u_model.last_pass[c], 8'(u_model.pass_run[c]), 8'(u_model.fail_run[c])});
-    if (d != 0) begin
-      chan_read(c, NBP, value);
-      expect_equal($sformatf("channel %0d NBP", c), value, 32'(u_model.last_nbp[c]));
-      chan_read(c, WBP, value);
-      expect_equal($sformatf("channel %0d WBP", c), value, 32'(u_model.last_wbp[c]));
-    end
+    expect_equal($sformatf("channel %0d LOCK_STATUS of dump %0d", c, d), value & 32'h1_FFFF, u_model.lock_status(c));
+    chan_read(c, NBP, value);
+    expect_equal($sformatf("channel %0d NBP of dump %0d", c, d), value, u_model.nbp_register(c));
+    chan_read(c, WBP, value);
+    expect_equal($sformatf("channel %0d WBP of dump %0d", c, d), value, 32'(u_model.last_wbp[c]));
   endtask
 
   task automatic check_handover_registers(int c);
@@ -682,9 +725,15 @@ module ror_tb;
 
   // channel set-up
 
+  int unsigned channel_prn [MAX_CHANNELS];
+
+  initial
+    for (int c = 0; c < MAX_CHANNELS; c++)
+      channel_prn[c] = c + 1;
+
   task automatic setup_channel(int c, bit [31:0] carrier, bit [31:0] open_rate, bit [31:0] loop,
                                bit [31:0] lock, bit [31:0] power, bit [31:0] windows);
-    chan_write(c, CTRL, 32'h1 | (32'(c + 1) << 8));
+    chan_write(c, CTRL, 32'h1 | (32'(channel_prn[c] % 32) << 8));
     chan_write(c, CODE_NOMINAL, FAST_CODE_RATE);
     chan_write(c, CODE_RATE, FAST_CODE_RATE);
     chan_write(c, CARRIER_RATE, carrier);
@@ -697,17 +746,19 @@ module ror_tb;
 
   task automatic start_channel(int c, bit [31:0] start);
     u_model.signal_on[c] = 1;
-    u_model.signal_prn[c] = c + 1;
+    u_model.signal_prn[c] = channel_prn[c];
     u_model.signal_start[c] = start;
-    u_model.signal_quadrature[c] = c[0];
+    u_model.signal_gain_i[c] = 1;
+    u_model.signal_gain_q[c] = c[0];
     chan_write(c, START_INDEX, start);
     chan_write(c, COMMAND, 32'h1);
   endtask
 
   task automatic check_shadows(int c, bit [31:0] carrier, bit [31:0] open_rate, bit [31:0] loop,
                                bit [31:0] lock, bit [31:0] power, bit [31:0] windows);
-    reg_check(chan_addr(c, CTRL), 32'h1 | (32'(c + 1) << 8), 32'h1F01);
+    reg_check(chan_addr(c, CTRL), 32'h1 | (32'(channel_prn[c] % 32) << 8), 32'h1F01);
     reg_check(chan_addr(c, CODE_NOMINAL), FAST_CODE_RATE);
+    reg_check(chan_addr(c, CODE_RATE), FAST_CODE_RATE);
     reg_check(chan_addr(c, CARRIER_RATE), carrier);
     reg_check(chan_addr(c, OPEN_RATE), open_rate);
     reg_check(chan_addr(c, LOOP_CTRL), loop, 32'h3);
@@ -761,7 +812,43 @@ module ror_tb;
                      board[c].switch_next, u_model.switch_count[c]));
   endtask
 
+  // every rw register of every channel, each with its own value, so that a write reaching
+  // the wrong register shows in another one
+  localparam int RW_WORDS [10] = '{CTRL, START_INDEX, CARRIER_RATE, CODE_RATE, OPEN_RATE, CODE_NOMINAL,
+                                   LOOP_CTRL, LOCK_CTRL, POWER_MIN, WINDOWS};
+
+  function automatic bit [31:0] rw_mask(int word);
+    case (word)
+      CTRL: return 32'h0000_1F01;
+      LOOP_CTRL: return 32'h0000_0003;
+      LOCK_CTRL: return 32'h000F_FFFF;
+      WINDOWS: return 32'h0000_FFFF;
+      default: return 32'hFFFF_FFFF;
+    endcase
+  endfunction
+
+  function automatic bit [31:0] rw_pattern(int c, int k);
+    bit [31:0] value = 32'h9E37_79B9 * 32'(c * 16 + k + 1);
+    value = value ^ (value >> 13);
+    if (RW_WORDS[k] == CTRL)
+      value[0] = 0;
+    return value & rw_mask(RW_WORDS[k]);
+  endfunction
+
+  task automatic sweep_registers();
+    for (int c = 0; c < num_channels; c++)
+      for (int k = 0; k < 10; k++)
+        chan_write(c, RW_WORDS[k], rw_pattern(c, k));
+    for (int c = 0; c < num_channels; c++)
+      for (int k = 0; k < 10; k++)
+        reg_check(chan_addr(c, RW_WORDS[k]), rw_pattern(c, k), rw_mask(RW_WORDS[k]));
+  endtask
+
   // sustained workload: tracking, then every ring drained under backpressure
+
+  // signal levels of the workload's channels, which keep |Q16| well below |I16| for the phase test
+  localparam int WORKLOAD_GAIN_I [7] = '{1, 2, 3, 1, 2, 3, 2};
+  localparam int WORKLOAD_GAIN_Q [7] = '{0, 2, 1, 1, 0, 2, 1};
 
   task automatic test_workload();
     bit [31:0] start;
@@ -779,29 +866,62 @@ module ror_tb;
     check_channel_resets(0);
     check_channel_resets(num_channels - 1);
     check_decoding();
+    sweep_registers();
     core_from = u_stream.cycles;
 
-    for (int c = 0; c < num_channels; c++)
+    for (int c = 0; c < num_channels; c++) begin
+      channel_prn[c] = (4 * c + 1) % 32 + 1;
       setup_channel(c, 0, 32'h0001_0000 * (c + 1), 32'h3, 32'h0002_0302, 0, 32'h0404);
-    check_shadows(0, 0, 32'h0001_0000, 32'h3, 32'h0002_0302, 0, 32'h0404);
-    start = next_start(800);
+    end
     for (int c = 0; c < num_channels; c++)
+      check_shadows(c, 0, 32'h0001_0000 * (c + 1), 32'h3, 32'h0002_0302, 0, 32'h0404);
+    start = next_start(800);
+    for (int c = 0; c < num_channels; c++) begin
       start_channel(c, start + c * 171);
-    poll_on = 1;
+      u_model.signal_gain_i[c] = WORKLOAD_GAIN_I[c % 7];
+      u_model.signal_gain_q[c] = WORKLOAD_GAIN_Q[c % 7];
+      reg_check(chan_addr(c, START_INDEX), start + c * 171);
+    end
 
-    wait_dump(num_channels - 1, 2);
+    // the lock detector of every channel at its first dump, which fails, and the next
+    for (int d = 1; d <= 2; d++)
+      for (int c = 0; c < num_channels; c++) begin
+        wait_dump(c, d);
+        check_dump_registers(c);
+      end
+
+    // From the second dump on every dump of a channel holds the same samples, so a threshold of
+    // 2 (I16^2 + Q16^2) leaves NBP - WBP - POWER_MIN at exactly 0, and one more fails the test.
+    for (int c = 0; c < num_channels; c++)
+      safe_write(c, POWER_MIN, 32'(2 * (u_model.previous_i[c] * u_model.previous_i[c]
+                                         + u_model.previous_q[c] * u_model.previous_q[c])));
+    for (int c = 0; c < num_channels; c++) begin
+      wait_dump(c, 3);
+      check_dump_registers(c);
+      if (!u_model.last_pass[c] || u_model.last_nbp[c] - u_model.last_wbp[c] != longint'(signed'(u_model.power_min[c])))
+        fail($sformatf("workload: channel %0d dump 2 is not a pass at the POWER_MIN threshold", c));
+      safe_write(c, POWER_MIN, u_model.power_min[c] + 1);
+    end
+    // The lock test then fails everywhere, so every ring drains. Even channels lose lock a dump
+    // ahead of the odd ones, so that the recorder takes the odd channels' index markers between
+    // two open-loop records of an even channel.
+    for (int c = 0; c < num_channels; c++) begin
+      wait_dump(c, 4);
+      check_dump_registers(c);
+      if (u_model.last_pass[c])
+        fail($sformatf("workload: channel %0d dump 3 passed one above the POWER_MIN threshold", c));
+      safe_write(c, POWER_MIN, c[0] ? u_model.power_min[c] - 1 : 32'h7FFF_FFFF);
+    end
     note("channels tracking");
     for (int c = 0; c < num_channels; c++)
       if (u_model.switch_count[c] != 0)
         fail($sformatf("workload: channel %0d lost lock while tracking", c));
-    poll_stop();
-    check_dump_registers(0);
-    check_dump_registers(num_channels - 1);
-
-    // the lock test fails everywhere, so every ring drains
-    for (int c = 0; c < num_channels; c++)
-      safe_write(c, POWER_MIN, 32'h7FFF_FFFF);
     u_stream.ready_percent = 45;
+    for (int c = 1; c < num_channels; c += 2) begin
+      wait_dump(c, 5);
+      safe_write(c, LOCK_CTRL, 32'h0002_0301);
+      safe_write(c, POWER_MIN, 32'h7FFF_FFFF);
+    end
     poll_on = 1;
     for (int c = 0; c < num_channels; c++)
       wait (u_model.open_loop[c]);
@@ -1581,6 +1701,89 @@ module ror_tb;
     $display("vectors: case %s, %0d samples, %0d stream words", case_name, sample_count, u_stream.word_count);
   endtask
 
+`ifdef ROR_TB_CAPTURE
+  // Capture in test mode. No shift edge is given, so the design keeps its state and the run
+  // goes on in function mode.
+
+  task automatic wait_clocks_low();
+    do begin
+      @(negedge clk_core);
+      #0.1;
+    end while (clk_smp || clk_core || clk_cfg || scan_clk);
+  endtask
+
+  task automatic capture_cycle();
+    bit [31:0] data;
+    bit [1:0] resp;
+    if (scan_clk_free) begin
+      @(negedge scan_clk);
+      scan_clk_free = 0;
+    end
+    wait_clocks_low();
+    test_mode = 1;
+    u_model.test_hold = 1;
+    #30;
+    scan_en = 1;
+    #100;
+
+    // a read address stands for the capture edge, which must take it
+    u_axi.present_read(G_ID);
+    if (!axi_arready)
+      fail("capture: axi_arready low before the capture edge");
+    scan_en = 0;
+    #100;
+    scan_clk = 1;
+    #1;
+    if (axi_arready)
+      fail("capture: the clk_cfg capture edge did not take the read address");
+    u_axi.withdraw_read();
+    #19;
+    scan_clk = 0;
+    #20;
+    scan_en = 1;
+    #20;
+
+    // back to function mode with every clock low
+    wait_clocks_low();
+    test_mode = 0;
+    scan_en = 0;
+    u_model.resume(2);
+    u_axi.collect_read(data, resp);
+    expect_equal("read taken at the capture edge", data, 32'h524F_5231);
+    expect_equal("response of the read taken at the capture edge", 32'(resp), 32'(OKAY));
+    note("capture done");
+  endtask
+
+  task automatic test_capture();
+    bit [31:0] start;
+    int last = num_channels - 1;
+
+    // before any channel runs, so the start sample shows the two clk_smp pulses
+    capture_cycle();
+    channel_prn[0] = 30;
+    channel_prn[last] = 29;
+    for (int c = 0; c < num_channels; c += last)
+      setup_channel(c, 32'h0002_0000 * (c + 1), 32'h0001_0000 * (c + 1), 0, 32'h0002_0505, 0, 32'h8080);
+    start = next_start(800);
+    for (int c = 0; c < num_channels; c += last)
+      start_channel(c, start + c * 171);
+    for (int c = 0; c < num_channels; c += last) begin
+      wait_dump(c, 1);
+      check_dump_registers(c);
+    end
+
+    // inside an integration, which then holds exactly the two samples of the pulses
+    for (int c = 0; c < num_channels; c += last)
+      wait_safe(c);
+    capture_cycle();
+    for (int c = 0; c < num_channels; c += last) begin
+      wait_dump(c, 2);
+      check_dump_registers(c);
+    end
+  endtask
+
+`endif
+
   // run selection
 
   initial begin
@@ -1611,6 +1814,9 @@ module ror_tb;
           "collide": test_collide();
           "stall": test_stall();
           "vectors": test_vectors();
+`ifdef ROR_TB_CAPTURE
+          "capture": test_capture();
+`endif
           default: fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();

@@ -188,4 +188,38 @@ module ror_tb_axi (
     read_busy = 0;
   endtask
 
+  // a read address left standing for a clock edge that the caller gives
+  task automatic present_read(input bit [15:0] addr);
+    while (read_busy)
+      next_edge();
+    read_busy = 1;
+    axi_araddr = addr;
+    axi_arvalid = 1;
+    axi_rready = 1;
+  endtask
+
+  task automatic withdraw_read();
+    axi_arvalid = 0;
+  endtask
+
+  task automatic collect_read(output bit [31:0] data, output bit [1:0] resp);
+    int unsigned cycles = 0;
+    resp = ABORTED;
+    data = 0;
+    forever begin
+      @(negedge clk_cfg);
+      if (axi_rvalid) begin
+        data = axi_rdata;
+        resp = axi_rresp;
+        next_edge();
+        break;
+      end
+      if (++cycles > TIMEOUT) begin
+        report("axi read data never came");
+        break;
+      end
+    end
+    read_busy = 0;
+  endtask
+
 endmodule

@@ -20,16 +20,18 @@ module ror_tb_model
   bit    [7:0] vector_data [int unsigned];
   int unsigned vector_count = 0;
   bit          signal_on [MAX_CHANNELS];
-  bit          signal_quadrature [MAX_CHANNELS];
+  int          signal_gain_i [MAX_CHANNELS];
+  int          signal_gain_q [MAX_CHANNELS];
   int unsigned signal_prn [MAX_CHANNELS];
   bit   [31:0] signal_start [MAX_CHANNELS];
   bit   [31:0] signal_code_rate;
   bit   [31:0] fade_from [MAX_CHANNELS][2];
   bit   [31:0] fade_to [MAX_CHANNELS][2];
 
-  // sample index as the design counts it
+  // sample index as the design counts it, held while a capture runs
   int unsigned smp_edges = 0;
   bit   [31:0] smp_index = 0;
+  bit          test_hold = 0;
 
   // clk_smp side of each channel
   bit          enabled [MAX_CHANNELS];
@@ -54,6 +56,7 @@ module ror_tb_model
   bit          pend_ol_set [MAX_CHANNELS];
   bit   [23:0] acc [MAX_CHANNELS][8];
   int unsigned dump_count [MAX_CHANNELS];
+  int unsigned dump_serial [MAX_CHANNELS];
   bit   [31:0] capture_theta [MAX_CHANNELS];
   bit   [31:0] capture_rate [MAX_CHANNELS];
   bit   [31:0] last_epoch [MAX_CHANNELS];
@@ -76,6 +79,7 @@ module ror_tb_model
   int          previous_i [MAX_CHANNELS];
   int          previous_q [MAX_CHANNELS];
   bit          last_pass [MAX_CHANNELS];
+  bit          lock_known [MAX_CHANNELS];
   longint      last_nbp [MAX_CHANNELS];
   longint      last_wbp [MAX_CHANNELS];
   bit          certain [MAX_CHANNELS];
@@ -129,7 +133,9 @@ module ror_tb_model
       half_active[c] = -1;
       certain[c] = 1;
       signal_on[c] = 0;
-      signal_quadrature[c] = 0;
+      signal_gain_i[c] = 1;
+      signal_gain_q[c] = 0;
+      lock_known[c] = 1;
       enabled[c] = 0;
       start_armed[c] = 0;
       running[c] = 0;
@@ -139,6 +145,7 @@ module ror_tb_model
       pend_code_set[c] = 0;
       pend_ol_set[c] = 0;
       dump_count[c] = 0;
+      dump_serial[c] = 0;
       switch_count[c] = 0;
       last_epoch[c] = 0;
       last_dump_index[c] = 0;
@@ -175,6 +182,7 @@ module ror_tb_model
     have_previous[c] = 0;
     last_pass[c] = 0;
     closed_known[c] = 1;
+    lock_known[c] = 0;
   endfunction
 
   // signal
@@ -200,9 +208,8 @@ module ror_tb_model
     for (int c = 0; c < MAX_CHANNELS; c++) begin
       if (signal_on[c] && !faded(c, n)) begin
         int x = signal_chip(c, n);
-        i += x;
-        if (signal_quadrature[c])
-          q += x;
+        i += signal_gain_i[c] * x;
+        q += signal_gain_q[c] * x;
       end
     end
     if (i > 7) i = 7;
@@ -216,7 +223,7 @@ module ror_tb_model
   always @(posedge clk_smp or negedge rst_smp_n) begin
     if (!rst_smp_n)
       smp_edges <= 0;
-    else
+    else if (!test_hold)
       smp_edges <= smp_edges + 1;
   end
 
@@ -224,7 +231,6 @@ module ror_tb_model
 
   // bench writes made during the reset survive it, so clear only on its assertion
   always @(negedge clk_smp) begin
-    bit [7:0] sample;
     if (rst_smp_n)
       in_reset = 0;
     if (!rst_smp_n && !in_reset) begin
@@ -234,20 +240,36 @@ module ror_tb_model
         start_armed[c] = 0;
         load_armed[c] = 0;
         epoch_next[c] = 0;
+        lock_known[c] = 0;
       end
     end
-    if (rst_smp_n && smp_edges >= 2) begin
-      smp_index = smp_edges - 2;
-      sample = make_sample(smp_index);
-      smp_i <= sample[7:4];
-      smp_q <= sample[3:0];
-      for (int c = 0; c < MAX_CHANNELS; c++)
-        channel_sample(c, smp_index, 32'(signed'(sample[7:4])), 32'(signed'(sample[3:0])));
-    end else begin
-      smp_i <= 4'(smp_edges * 3);
-      smp_q <= 4'(smp_edges * 5);
-    end
+    if (!test_hold)
+      {smp_i, smp_q} <= next_sample();
   end
+
+  function automatic bit [7:0] next_sample();
+    bit [7:0] sample;
+    if (!rst_smp_n || smp_edges < 2)
+      return {4'(smp_edges * 3), 4'(smp_edges * 5)};
+    smp_index = smp_edges - 2;
+    sample = make_sample(smp_index);
+    for (int c = 0; c < MAX_CHANNELS; c++)
+      channel_sample(c, smp_index, 32'(signed'(sample[7:4])), 32'(signed'(sample[3:0])));
+    return sample;
+  endfunction
+
+  // The first capture pulse takes the sample driven before the hold, and the second takes the same
+  // pins again because nothing is driven while held. Call it with clk_smp low.
+  task automatic resume(int unsigned pulses);
+    bit [31:0] held_i = 32'(signed'(smp_i));
+    bit [31:0] held_q = 32'(signed'(smp_q));
+    for (int unsigned k = 1; k < pulses; k++)
+      for (int c = 0; c < MAX_CHANNELS; c++)
+        channel_sample(c, smp_edges - 2 + k, held_i, held_q);
+    smp_edges += pulses;
+    test_hold = 0;
+    {smp_i, smp_q} = next_sample();
+  endtask
 
   // clk_smp side of one channel
 
@@ -374,6 +396,7 @@ module ror_tb_model
     last_dump_index[c] = d;
     for (int k = 0; k < 8; k++)
       acc[c][k] = 0;
+    dump_serial[c]++;
     core_dump(c, d, n);
     dump_count[c]++;
   endfunction
@@ -411,6 +434,9 @@ module ror_tb_model
     int unsigned shift = lock_ctrl[c][19:16];
     bit forced_fail = signed'(power_min[c]) > 32'sd1_000_000_000;
 
+    // the first dump after a start sees a previous dump of zero
+    last_nbp[c] = pw;
+    last_wbp[c] = pw;
     if (have_previous[c]) begin
       longint si = i16 + previous_i[c];
       longint sq = q16 + previous_q[c];
@@ -558,6 +584,14 @@ module ror_tb_model
       'h0A: windows[c] = value;
       default: ;
     endcase
+  endfunction
+
+  function automatic bit [31:0] nbp_register(int c);
+    return (last_nbp[c] > 64'hFFFF_FFFF) ? 32'hFFFF_FFFF : 32'(last_nbp[c]);
+  endfunction
+
+  function automatic bit [31:0] lock_status(int c);
+    return {15'b0, last_pass[c], 8'(pass_run[c]), 8'(fail_run[c])};
   endfunction
 
   function automatic int unsigned pre_window(int c);
