@@ -45,3 +45,21 @@ standard cells without SRAMs.
      - 0
      - not run
      - 99,848 cells before the margin; 1.21 mm2 placed
+   * - `route-n12 <route-n12.rst>`_
+     - flow stages before 9142516, on the N = 12 placement
+     - routed, finished, GDS
+     - +1.446 / +0.205 / +2.077 (routed, ss)
+     - 0
+     - +0.079 (ff)
+     - 0
+     - 0
+     - N = 12 netlist
+   * - `route-n7 <route-n7.rst>`_
+     - 9142516
+     - routed, finished, GDS, N = 7
+     - +1.195 / +0.242 / +2.997 (routed, ss)
+     - 0
+     - +0.074 (ff)
+     - 0
+     - 0
+     - 103,511 cells

@@ -49,7 +49,7 @@ step floorplan make check_floorplan
 step scan-shift make scan-shift
 step route make finish
 step routed-slack python3 scripts/check_routed_slack.py build/ror_top/finish/timing.txt --pending signoff/pending
-listed clock_insertion step clock-report make clock_report
+listed clock_tree step clock-report make clock_report
 step early make early-placed
 step equivalence make equivalence
 
