@@ -126,12 +126,13 @@ set balance_cell sky130_fd_sc_hd__clkbuf_16
 set trunk_repeater_spacing 1000.0
 create_ndr -name clock_trunk -spacing {met3 0.6 met4 0.6}
 
-# an inverter ahead of the loads, at a place in um, driving a net of its own name
+# an inverter ahead of the loads, at a place in um, driving a net named after it; the net takes a
+# suffix because a netlist cannot hold a wire and an instance of one name
 proc insert_inverter {loads x y name} {
   global block dbu inverter_cell
   set input [[sta::sta_to_db_pin [lindex $loads 0]] getNet]
   set inverter [odb::dbInst_create $block [[ord::get_db] findMaster $inverter_cell] $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   foreach pin $loads {
     set iterm [sta::sta_to_db_pin $pin]
@@ -203,7 +204,7 @@ proc build_trunk {domain controller strip_y} {
       lappend balance_pairs [list ${domain}_$name [get_full_name $balance] [lmap gate $gates {get_full_name $gate}]]
       lappend tree_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $balance]/X]]]
     } else {
-      lappend tree_nets ${domain}_tap_$name
+      lappend tree_nets ${domain}_tap_${name}_net
     }
     puts "cts: $domain tap $name at x [format %.0f $x] um, [llength $pins] sinks, [llength $gates] clock gates"
   }

@@ -5,7 +5,7 @@ set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
 set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 set sram_small sky130_sram_1kbyte_1rw1r_32x256_8
 set sram_large sky130_sram_2kbyte_1rw1r_32x512_8
-set sram_lefs [list $pdk_lib/sky130_sram_macros/lef/$sram_small.lef $pdk_lib/sky130_sram_macros/lef/$sram_large.lef]
+set sram_lefs [list $::env(FLOW_LIB_DIR)/$sram_small.lef $::env(FLOW_LIB_DIR)/$sram_large.lef]
 set slow_lib $pdk_lib/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 set sram_libs [glob $::env(FLOW_LIB_DIR)/sky130_sram_*_TT_1p8V_25C.lib]
 set site unithd

@@ -29,11 +29,14 @@ sdc = ["constraints/clocks_shift.sdc"]
 name = "capture"
 sdc = ["constraints/clocks_capture.sdc"]
 
+# run-time copies of the kit's abstracts with an antenna gate area on each input pin, made by the flow
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/ror_top/lib/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/ror_top/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[timing.macro_pin]]
 name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
