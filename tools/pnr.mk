@@ -18,6 +18,13 @@ $(LIB_DIR)/%.lib: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/%.lib
 	sed '/max_transition *: *0\.04 *;/d' $< > $@
 endif
 
+# run-time copies of the SRAM abstracts with an antenna gate area on every input pin, so that the
+# antenna check and repair see the nets into the SRAMs
+SRAM_RUN_LEFS = $(LIB_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lef $(LIB_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+$(LIB_DIR)/%.lef: $(SRAM_LEF_DIR)/%.lef
+	mkdir -p $(@D)
+	awk '{ print } /DIRECTION INPUT ;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
+
 export PLATFORM_DIR FLOW_NETLIST FLOW_SDC
 export FLOW_LIB_DIR = $(abspath $(LIB_DIR))
 
@@ -25,7 +32,7 @@ export FLOW_LIB_DIR = $(abspath $(LIB_DIR))
 # hash of its inputs and rewrites it only when it differs; the placed stage hashes the floorplan's DEF.
 FLOW_SDC_FILES ?= $(wildcard $(dir $(FLOW_SDC))*.sdc)
 KIT_VIEWS = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
-  $(PLATFORM_DIR)/make_tracks.tcl $(PLATFORM_DIR)/setRC.tcl $(SRAM_LEFS) \
+  $(PLATFORM_DIR)/make_tracks.tcl $(PLATFORM_DIR)/setRC.tcl $(SRAM_LEFS) $(SRAM_RUN_LEFS) \
   $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC_FILES) $(SRAM_VIEWS) $(KIT_VIEWS) \
   $(addprefix flow/,settings.tcl regions.tcl floorplan.tcl scan_insert.tcl macros.tcl pdn.tcl pins.tcl)
@@ -37,7 +44,7 @@ ROUTE_ESTIMATE_INPUTS = $(LAYOUT_DIR)/place/ror_top.def $(FLOW_SDC_FILES) $(SRAM
 .PHONY: FORCE
 FORCE:
 
-$(LAYOUT_DIR)/floorplan/inputs.sha256: FORCE | $(FLOW_NETLIST) $(SRAM_VIEWS)
+$(LAYOUT_DIR)/floorplan/inputs.sha256: FORCE | $(FLOW_NETLIST) $(SRAM_VIEWS) $(SRAM_RUN_LEFS)
 	@mkdir -p $(@D)
 	@sha256sum $(FLOORPLAN_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
