@@ -32,11 +32,12 @@ set trigger [at_mean_arrival scan_clk]
 set_input_delay {*}$trigger -max 16.0 [get_ports scan_en]
 set_input_delay {*}$trigger -min 0.0 [get_ports scan_en]
 
-# scan_en falls with scan_clk low and the controllers' synchronizers start the pulses from it, so its
-# paths into the pulsed domains are asynchronous with no hold check. They are counted from the scan_clk
-# edge, so each bound is the 16 ns port budget plus the destination period.
-set_max_delay 28.218 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk_smp]
-set_max_delay 25.433 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk_core]
+# scan_en changes with scan_clk low and must settle at the SCE pins of the scan flops and clock gates
+# before the next scan_clk edge, so it is bounded at one scan_clk period from the edge its port delay
+# counts from. Its fall starts the pulses through each controller's synchronizer, and the first pulse
+# comes three functional periods after that samples it (28.3 ns in clk_core), later than the 24 ns the
+# bound leaves. These paths are asynchronous to the pulses and have no hold check.
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks {clk_smp clk_core}]
 set_false_path -hold -from [get_ports scan_en] -to [get_clocks {clk_smp clk_core}]
 
 # The clk_cfg registers run on scan_clk here, and the test controller gives its capture edge at least

@@ -19,13 +19,21 @@ module chan_bus_cfg (
   input  logic [31:0] m_rdata
 );
 
+  logic cfg_req_core;
   logic request;
   logic read_wait;
   logic write_taken;
   logic done;
 
+  // Register the request before the arbiter, because a clk_cfg launch through the grant into the
+  // loop engine does not fit one clk_core cycle. It has no clear, so cfg_ack still falls only after
+  // the request drops.
+  always_ff @(posedge clk) begin
+    cfg_req_core <= cfg_req;
+  end
+
   // the request is ignored while the clk_cfg domain is in reset
-  assign request = cfg_req & ~cfg_rst;
+  assign request = cfg_req_core & ~cfg_rst;
   assign m_req = request & ~cfg_ack & ~read_wait;
   assign m_write = cfg_write;
   assign m_chan = cfg_chan;
