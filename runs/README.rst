@@ -63,3 +63,12 @@ standard cells without SRAMs.
      - 0
      - 0
      - 103,511 cells
+   * - `signoff-full1 <signoff-full1.rst>`_
+     - 9142516, flow of fe9d369
+     - whole sign-off, three modes, ss, tt, ff
+     - setup -8.221 (capture), -0.622 (func)
+     - not read
+     - -0.856 (shift, ss)
+     - 0
+     - 15 (npc.2, KLayout)
+     - 103,511 cells; 1.29 mm2 placed
