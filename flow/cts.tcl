@@ -10,6 +10,9 @@ foreach lib $sram_libs {
   read_liberty $lib
 }
 read_db $::env(FLOW_PLACED)
+
+# tie cells abutting some cells break the implant spacing rule npc.2
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 set_extraction_rules_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
@@ -153,7 +156,7 @@ proc build_trunk {domain controller strip_y} {
   set start_x [expr {[$mux_box xMax] / double($dbu)}]
   set start_y [expr {[$mux_box yMin] / double($dbu)}]
   set driver [insert_inverter [pins_of_net $root] $start_x $start_y ${domain}_trunk_root]
-  set feed [get_nets ${domain}_trunk_root]
+  set feed [get_nets ${domain}_trunk_root_net]
 
   set groups [dict create]
   set rest {}

@@ -16,6 +16,9 @@ foreach lib $sram_libs {
 }
 read_db $::env(FLOW_CTS)
 
+# tie cells abutting some cells break the implant spacing rule npc.2
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
 # the port budgets count from the mean clock arrival of the built tree
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -52,6 +55,13 @@ proc report_slack {stage} {
 }
 
 report_slack cts
+
+# A buffer at every input port that switches. The command leaves clock ports out, so clk_cfg,
+# which meets its test mux straight from the port, gets a clock buffer by hand.
+buffer_ports -inputs
+set cfg_port_loads [get_pins -of_objects [get_nets -of_objects [get_ports clk_cfg]] -filter "direction == input"]
+insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins $cfg_port_loads -buffer_name clk_cfg_port \
+  -net_name clk_cfg_port
 
 # slew and load after the tree, scan_en and test_mode included
 repair_design -case_ports

@@ -14,6 +14,9 @@ foreach lib $sram_libs {
   read_liberty -corner ff $lib
 }
 read_db $::env(FLOW_REPAIRED)
+
+# tie cells abutting some cells break the implant spacing rule npc.2
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set ::clock_tree_built 1
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
@@ -50,8 +53,10 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 set hold_margin 0.1
+set slew_margin 20
+set cap_margin 20
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -66,6 +71,14 @@ set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_margin 30
 global_route -start_incremental
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
+detailed_placement
+global_route -end_incremental
+
+# Antenna repair adds repeaters and jumpers after the repair above, and their nets broke the slew
+# limit once routed, so slew and load are repaired again on the updated routes.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 global_route -end_incremental
 set antennas [check_antennas -report_file $result_dir/antenna_global.rpt]
