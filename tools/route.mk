@@ -15,7 +15,8 @@ ROUTE_VIEWS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__
 CTS_INPUTS = $(ROUTE_VIEWS) $(LAYOUT_DIR)/place/ror_top.def $(FLOW_SDC_FILES) $(SRAM_VIEWS) $(KIT_VIEWS) flow/settings.tcl flow/cts.tcl
 REPAIR_INPUTS = $(ROUTE_VIEWS) $(LAYOUT_DIR)/cts/ror_top.odb $(FLOW_SDC_FILES) $(SRAM_VIEWS) $(KIT_VIEWS) flow/settings.tcl flow/repair.tcl
 ROUTE_INPUTS = $(ROUTE_VIEWS) $(LAYOUT_DIR)/repair/ror_top.odb $(FLOW_SDC_FILES) $(SRAM_VIEWS) $(KIT_VIEWS) flow/settings.tcl flow/route.tcl
-FINISH_INPUTS = $(ROUTE_VIEWS) $(LAYOUT_DIR)/route/ror_top.odb $(FLOW_SDC_FILES) $(SRAM_VIEWS) $(KIT_VIEWS) flow/settings.tcl flow/finish.tcl
+ECO_INPUTS = $(ROUTE_VIEWS) $(LAYOUT_DIR)/route/ror_top.odb $(FLOW_SDC_FILES) $(SRAM_VIEWS) $(KIT_VIEWS) flow/settings.tcl flow/eco.tcl
+FINISH_INPUTS = $(ROUTE_VIEWS) $(LAYOUT_DIR)/eco/ror_top.odb $(FLOW_SDC_FILES) $(SRAM_VIEWS) $(KIT_VIEWS) flow/settings.tcl flow/finish.tcl
 GDS_INPUTS = $(LAYOUT_DIR)/finish/ror_top.def $(GDS_TECH) $(GDS_LEFS) $(KIT_GDS) scripts/gds_merge.py
 CLOCK_REPORT_INPUTS = $(ROUTE_VIEWS) $(LAYOUT_DIR)/finish/ror_top.odb $(FLOW_SDC_FILES) $(SRAM_VIEWS) $(KIT_VIEWS) flow/settings.tcl \
   scripts/clock_report.tcl
@@ -39,7 +40,10 @@ $(LAYOUT_DIR)/repair/inputs.sha256: FORCE | $(LAYOUT_DIR)/cts/ror_top.odb
 $(LAYOUT_DIR)/route/inputs.sha256: FORCE | $(LAYOUT_DIR)/repair/ror_top.odb
 	$(call stage_hash,$(ROUTE_INPUTS))
 
-$(LAYOUT_DIR)/finish/inputs.sha256: FORCE | $(LAYOUT_DIR)/route/ror_top.odb
+$(LAYOUT_DIR)/eco/inputs.sha256: FORCE | $(LAYOUT_DIR)/route/ror_top.odb
+	$(call stage_hash,$(ECO_INPUTS))
+
+$(LAYOUT_DIR)/finish/inputs.sha256: FORCE | $(LAYOUT_DIR)/eco/ror_top.odb
 	$(call stage_hash,$(FINISH_INPUTS))
 
 $(LAYOUT_DIR)/finish/gds_inputs.sha256: FORCE | $(LAYOUT_DIR)/finish/ror_top.odb
@@ -60,8 +64,17 @@ $(LAYOUT_DIR)/route/ror_top.odb: $(LAYOUT_DIR)/route/inputs.sha256
 	$(call timed,FLOW_RESULT_DIR=$(abspath $(@D)) FLOW_REPAIRED=$(abspath $(LAYOUT_DIR)/repair/ror_top.odb) \
 	  $(PNR) -exit -threads $(ROUTE_THREADS) -log $(@D)/route.log flow/route.tcl)
 
+# Repair on the extracted routes, one mode after the other, each on the database of the one before.
+# Hold is repaired in every mode, slew and load in func.
+ECO_MODES = shift capture func
+$(LAYOUT_DIR)/eco/ror_top.odb: $(LAYOUT_DIR)/eco/inputs.sha256
+	$(call timed,(input=$(abspath $(LAYOUT_DIR)/route/ror_top.odb); for mode in $(ECO_MODES); do \
+	  FLOW_RESULT_DIR=$(abspath $(@D)) FLOW_ECO_INPUT=$$input FLOW_ECO_MODE=$$mode FLOW_SDC=$(dir $(FLOW_SDC))clocks_$$mode.sdc \
+	  $(PNR) -exit -threads $(ROUTE_THREADS) -log $(@D)/eco_$$mode.log flow/eco.tcl || exit 1; \
+	  input=$(abspath $(@D))/ror_top_$$mode.odb; done; cp $$input $@))
+
 $(LAYOUT_DIR)/finish/ror_top.odb: $(LAYOUT_DIR)/finish/inputs.sha256
-	$(call timed,FLOW_RESULT_DIR=$(abspath $(@D)) FLOW_ROUTED=$(abspath $(LAYOUT_DIR)/route/ror_top.odb) \
+	$(call timed,FLOW_RESULT_DIR=$(abspath $(@D)) FLOW_ROUTED=$(abspath $(LAYOUT_DIR)/eco/ror_top.odb) \
 	  $(PNR) -exit -threads $(ROUTE_THREADS) -log $(@D)/finish.log flow/finish.tcl)
 
 $(LAYOUT_DIR)/finish/ror_top.gds: $(LAYOUT_DIR)/finish/gds_inputs.sha256
@@ -74,10 +87,11 @@ $(LAYOUT_DIR)/finish/clock_report.txt: $(LAYOUT_DIR)/finish/clock_inputs.sha256
 	  $(PNR) -exit -threads $(PNR_THREADS) -log $(@D)/clock_report.log scripts/clock_report.tcl
 	mv $@.new $@
 
-.PHONY: cts repair route finish gds clock_report routed_picture
+.PHONY: cts repair route eco finish gds clock_report routed_picture
 cts: $(LAYOUT_DIR)/cts/ror_top.odb
 repair: $(LAYOUT_DIR)/repair/ror_top.odb
 route: $(LAYOUT_DIR)/route/ror_top.odb
+eco: $(LAYOUT_DIR)/eco/ror_top.odb
 finish: $(LAYOUT_DIR)/finish/ror_top.odb
 gds: $(LAYOUT_DIR)/finish/ror_top.gds
 clock_report: $(LAYOUT_DIR)/finish/clock_report.txt
