@@ -72,3 +72,12 @@ standard cells without SRAMs.
      - 0
      - 15 (npc.2, KLayout)
      - 103,511 cells; 1.29 mm2 placed
+   * - `route-1f035f3 <route-1f035f3.rst>`_
+     - 1f035f3
+     - routed, repaired in every mode, finished (CI)
+     - +0.867 / +0.253 / +2.444 (routed, ss)
+     - 0
+     - +0.094 (ff)
+     - 0
+     - not run
+     - 102,845 cells

@@ -10,54 +10,73 @@ valid/ready stream. It is one flat sky130 block, `ror_top`, with
 sky130_fd_sc_hd cells and nine sky130_sram_macros, clocked at 106 MHz
 (clk_core) and 81.84 MHz (clk_smp).
 
-![Placed layout](doc/images/ror_top_placed.png)
+![Routed layout](doc/images/ror_top_routed.png)
 
-The picture shows the placed design (CI run of commit 05c4f54): four ring
-SRAMs along the north edge and three along the south, the channel logic in
-the band between them, and the hub with the staging and model SRAMs at the
+The picture shows the routed block of commit 1f035f3, coloured by unit: four
+ring SRAMs along the north edge and three along the south, the channel logic
+in the band between them, and the hub with the staging and model SRAMs at the
 east end.
 
-**The block is not signed off.** It is placed at full size with scan chains;
-the clock tree, routing and GDS are not yet in the flow.
+**The block is not signed off.** It is routed at full size with scan chains
+and merged to GDS by make. The one whole sign-off run so far (runs/signoff-full1.rst,
+on the routed design of 9142516) ended SIGNOFF FAIL with 17 checks passed;
+the fixes it called for are in, and no whole run has been made on them.
 
 ## Targets and results
 
-Figures come from the CI run of commit 05c4f54 (`bash .ci/run` in a clean
-clone), unless the row names another run. Slack is at ss (1.60 V, 100 C)
-with ideal clocks, after global placement.
+Figures come from the CI run of commit 1f035f3 (`bash .ci/run` in a clean
+clone, 23 minutes, 13 passed, 0 failed) unless the row names another run.
+Routed slack is the flow's own extraction with the kit's maximum and minimum
+wire rules, in func mode.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS in func, shift and capture | not run (no routed layout) | |
+| Sign-off verdict | SIGNOFF PASS in func, shift and capture | FAIL, 17 checks passed | signoff-full1, 9142516 |
 | Channels N | 7 to 13, nearest 85,000 cells | 7 | runs/synth-n12.rst |
-| Synthesized cells | about 85,000 | 102,678 (23,878 registers) | CI, 05c4f54 |
-| Placed WNS clk_smp | no worse than -0.61 ns | -0.238 ns (sample inputs, before clock insertion) | CI, 05c4f54 |
-| Placed WNS clk_core | no worse than -0.47 ns | -0.212 ns | CI, 05c4f54 |
-| Placed WNS clk_cfg | no worse than -0.94 ns | +3.348 ns | CI, 05c4f54 |
-| Utilization | 54% | 52.2% core; columns 48.4, 43.7, 50.8, 71.6%; hub 52.2% | CI, 05c4f54 |
-| Aspect ratio | 3.5:1 | 3893.4 x 1112.5 um die, 3.50:1 | CI, 05c4f54 |
-| Global-route overflow | 0 | 0 | runs/place-n7.rst |
-| sample_rate_permille | 1000 | 1000 | CI, 05c4f54 |
-| records_dropped | 0 | 0 | CI, 05c4f54 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 25 of 30; control draw passed | CI, 05c4f54 |
-| Clock-controller simulation | two full pulses per capture, no runt | 2,000 of 2,000 captures | make clock-sim, 275bf72 |
-| Equivalence, synthesized netlist to RTL | equivalent | equivalent | CI, 05c4f54 |
+| Synthesized cells | about 85,000 | 102,845 (23,885 registers) | CI, 1f035f3 |
+| Placed WNS clk_smp / clk_core / clk_cfg at ss | no worse than -0.61 / -0.47 / -0.94 ns | -0.238 / -0.212 / +3.348 ns | CI, 05c4f54 (runs/place-n7.rst) |
+| The same, after the AXI request register | as above | -0.238 / -2.051 / +3.109 ns (missed: lock detector rounding) | CI, 1f035f3 |
+| Routed setup WNS at ss | >= 0 | +0.867 / +0.253 / +2.444 ns | CI, 1f035f3 |
+| Routed setup WNS at ff | >= 0 | +0.930 / +2.924 / +7.019 ns | CI, 1f035f3 |
+| Routed hold WNS at ss / ff | >= 0 | +0.478 / +0.094 ns worst | CI, 1f035f3 |
+| Hold in shift and capture | >= 0 | >= +0.101 ns (flow's repair stage) | closure run, 4bdee91 |
+| Router violations, antennas, overflow | 0 | 0, 0, 0 | CI, 1f035f3 |
+| DRC (KLayout deck) | 0 | 15 npc.2 markers | signoff-full1, 9142516 |
+| LVS | clean | clean | signoff-full1, 9142516 |
+| Insertion clk_smp / clk_core at ss | at most 4.0 ns | 4.096 / 3.812 ns | CI, 1f035f3 |
+| Skew clk_smp / clk_core at ss | at most 0.6 ns | 0.707 / 0.463 ns | CI, 1f035f3 |
+| Utilization | 54% | 52.3% core; columns 51.3, 43.2, 51.4, 69.0%; hub 50.7% | CI, 1f035f3 |
+| Aspect ratio | 3.5:1 | 3893.4 x 1112.5 um die, 3.50:1 | CI, 1f035f3 |
+| IR drop, power | 3% per rail | not measured (the whole run could not read the netlist) | signoff-full1 |
+| sample_rate_permille | 1000 | 1000 | CI, 1f035f3 |
+| records_dropped | 0 | 0 | CI, 1f035f3 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | CI, 1f035f3 |
+| Coverage, bench alone | 90% of lines and branches | 96.6%, 94.2% | signoff-full1 |
+| Clock-controller simulation | two full pulses per capture, no runt | 2,000 of 2,000 captures, both controllers | CI, 1f035f3 |
+| Equivalence, synthesized netlist to RTL | equivalent | equivalent | CI, 1f035f3 |
 
 ## What is closed and what is open
 
 Closed: the specification, interface description, reference model and
-testbench (all eight runs pass); the RTL of every unit at N = 7; the
-constraints of the three modes, which pass the early sign-off on the
-synthesized netlist and on the placed design; placement at full size with
-nine scan chains that shift clean; the clock-controller simulation; the
-placed timing goal of 5% of each period.
+testbench; the RTL of every unit at N = 7; the constraints of the three
+modes, which pass the early sign-off on the synthesized netlist and on the
+placed design; placement, clock tree, routing with repair in every mode, and
+the GDS merge at full size; nine scan chains that shift clean; the
+clock-controller simulation; mutants and coverage.
 
 Open, each listed in signoff/pending with its figure:
 
-* no routed layout, so timing, clock, layout, DRC, LVS and power checks of
-  the sign-off have not run;
-* one mutant short of the bar (25 of 30 caught over all modules);
-* columns 1 and 3 outside 54% +/- 10 points after timing-driven placement.
+* a whole sign-off run on the current layout; the first one failed on a
+  name clash of the clock-tree stage (since fixed), slew after routing, hold
+  in shift, the capture bound on scan_en and 15 npc.2 markers, each fixed in
+  the flow or the constraints and not yet confirmed by a whole run;
+* clk_smp insertion (4.096 ns against 4.0) and skew (0.707 ns against 0.6);
+* columns 1 and 3 outside 54% +/- 10 points after timing-driven placement;
+* placed clk_core slack at 1f035f3 (-2.05 ns before repair, on the lock
+  detector's rounding; -0.21 ns at 05c4f54), which repair closes by routing.
+
+The locked limits give a planned size of 170,000 cells, twice the
+requirement's estimate; the size check passes either way.
 
 Known weaknesses that no test yet shows are listed in doc/verification.rst.
 
@@ -91,4 +110,4 @@ sign-off's lock, design, bench and mutant checks, the clock-controller and
 four-state reset simulations, synthesis and placement at full size, the
 floorplan and scan check, the scan shift simulation, the early sign-off on
 the placed design and the equivalence check, and ends with a line
-`N passed, M failed`. It took 16 minutes on this machine.
+`N passed, M failed`. It took 23 minutes on this machine.
