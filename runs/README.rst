@@ -81,3 +81,12 @@ standard cells without SRAMs.
      - 0
      - not run
      - 102,845 cells
+   * - `signoff-partial2 <signoff-partial2.rst>`_
+     - 1f035f3 (CI layout)
+     - sign-off slack, electrical, parasitics
+     - all 72 slack items pass
+     - 0
+     - all pass
+     - 0
+     - not run
+     - 102,845 cells

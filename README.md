@@ -39,7 +39,8 @@ wire rules, in func mode.
 | Routed setup WNS at ss | >= 0 | +0.867 / +0.253 / +2.444 ns | CI, 1f035f3 |
 | Routed setup WNS at ff | >= 0 | +0.930 / +2.924 / +7.019 ns | CI, 1f035f3 |
 | Routed hold WNS at ss / ff | >= 0 | +0.478 / +0.094 ns worst | CI, 1f035f3 |
-| Hold in shift and capture | >= 0 | >= +0.101 ns (flow's repair stage) | closure run, 4bdee91 |
+| Sign-off slack, func, shift, capture at ss, tt, ff | setup, hold, recovery, removal >= 0 | all 72 items pass | signoff --only slack, electrical, clocks, parasitics on the CI layout of 1f035f3 |
+| Sign-off electrical | no slew, capacitance or fanout miss; a buffer at each port | 27 of 28 items pass; clk_core and clk_smp have no port buffer | same run |
 | Router violations, antennas, overflow | 0 | 0, 0, 0 | CI, 1f035f3 |
 | DRC (KLayout deck) | 0 | 15 npc.2 markers | signoff-full1, 9142516 |
 | LVS | clean | clean | signoff-full1, 9142516 |
@@ -69,7 +70,10 @@ Open, each listed in signoff/pending with its figure:
 * a whole sign-off run on the current layout; the first one failed on a
   name clash of the clock-tree stage (since fixed), slew after routing, hold
   in shift, the capture bound on scan_en and 15 npc.2 markers, each fixed in
-  the flow or the constraints and not yet confirmed by a whole run;
+  the flow or the constraints; a partial run on the current layout passes
+  slack in every mode and corner, parasitics and 27 of 28 electrical items,
+  and DRC, LVS, power, IR drop and the netlist checks have not been rerun;
+* no buffer on the clk_smp and clk_core ports;
 * clk_smp insertion (4.096 ns against 4.0) and skew (0.707 ns against 0.6);
 * columns 1 and 3 outside 54% +/- 10 points after timing-driven placement;
 * placed clk_core slack at 1f035f3 (-2.05 ns before repair, on the lock
