@@ -74,6 +74,8 @@ Open, each listed in signoff/pending with its figure:
   slack in every mode and corner, parasitics and 27 of 28 electrical items,
   and DRC, LVS, power, IR drop and the netlist checks have not been rerun;
 * no buffer on the clk_smp and clk_core ports;
+* RTL freeze is not declared, so the outline is still derived from each
+  synthesis;
 * clk_smp insertion (4.096 ns against 4.0) and skew (0.707 ns against 0.6);
 * columns 1 and 3 outside 54% +/- 10 points after timing-driven placement;
 * placed clk_core slack at 1f035f3 (-2.05 ns before repair, on the lock
