@@ -14,7 +14,9 @@ slack           PASS      72 items of setup, hold, recovery, removal, gating and
                           which is now removed
 electrical      FAIL      27 of 28: slew, capacitance and fanout pass everywhere;
                           port_buffers fails on clk_core and clk_smp
-clocks          not read  the check had not finished when this record was written
+clocks          FAIL      five registers per clock on a controller's net with no
+                          tree (the sample capture registers among them), and 16
+                          clock pins at 221.5 ps of slew at tt against 150
 ==============  ========  ======================================================
 
 ::
@@ -24,6 +26,9 @@ clocks          not read  the check had not finished when this record was writte
    PASS  parasitics   3 of 3 items passed, 751 s
    FAIL  slack        72 of 73 items passed, 755 s
            fail pending/*: nothing fails under the pending row ror_top:slack: remove the row
+           fail tree/func: clk_core, clk_smp: drives 5 registers with no tree between
+           fail slew/func/tt_025C_1v80: 221.48 ps (at most 150), u_sample_in.pin_q[2]$_DFF_P_/CLK
+   figures: period_ns=9.433 setup_slack_ns=0.055373 hold_slack_ns=0.044571
 
 Against signoff-full1, the capture bound on scan_en, the hold repair in every
 mode, the repair after routing and the renamed trunk nets cleared every

@@ -39,7 +39,8 @@ wire rules, in func mode.
 | Routed setup WNS at ss | >= 0 | +0.867 / +0.253 / +2.444 ns | CI, 1f035f3 |
 | Routed setup WNS at ff | >= 0 | +0.930 / +2.924 / +7.019 ns | CI, 1f035f3 |
 | Routed hold WNS at ss / ff | >= 0 | +0.478 / +0.094 ns worst | CI, 1f035f3 |
-| Sign-off slack, func, shift, capture at ss, tt, ff | setup, hold, recovery, removal >= 0 | all 72 items pass | signoff --only slack, electrical, clocks, parasitics on the CI layout of 1f035f3 |
+| Sign-off slack, func, shift, capture at ss, tt, ff | setup, hold, recovery, removal >= 0 | all 72 items pass; worst setup +0.055 ns, hold +0.045 ns | signoff --only slack, electrical, clocks, parasitics on the CI layout of 1f035f3 |
+| Sign-off clocks | built trees, clock-pin slew at most 150 ps at tt | five registers per clock without a tree; 221.5 ps on the sample capture registers | same run |
 | Sign-off electrical | no slew, capacitance or fanout miss; a buffer at each port | 27 of 28 items pass; clk_core and clk_smp have no port buffer | same run |
 | Router violations, antennas, overflow | 0 | 0, 0, 0 | CI, 1f035f3 |
 | DRC (KLayout deck) | 0 | 15 npc.2 markers | signoff-full1, 9142516 |
@@ -73,7 +74,9 @@ Open, each listed in signoff/pending with its figure:
   the flow or the constraints; a partial run on the current layout passes
   slack in every mode and corner, parasitics and 27 of 28 electrical items,
   and DRC, LVS, power, IR drop and the netlist checks have not been rerun;
-* no buffer on the clk_smp and clk_core ports;
+* no buffer on the clk_smp and clk_core ports, and five registers per clock
+  (the sample capture registers among them) on a controller's net with no
+  tree;
 * RTL freeze is not declared, so the outline is still derived from each
   synthesis;
 * clk_smp insertion (4.096 ns against 4.0) and skew (0.707 ns against 0.6);
