@@ -16,3 +16,19 @@ read_db $design_db
 
 # tie cells abutting some cells break the implant spacing rule npc.2
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# worst and total setup and hold slack of one clock at one corner, as a line of the timing tables
+proc clock_slack_line {name corner} {
+  set figures {}
+  foreach delay {max min} {
+    set paths [find_timing_paths -path_group $name -path_delay $delay -scenes $corner -sort_by_slack]
+    set worst [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 0.0}]
+    set total 0.0
+    foreach path [find_timing_paths -path_group $name -path_delay $delay -scenes $corner -slack_max 0 \
+        -group_path_count 100000 -endpoint_path_count 1] {
+      set total [expr {$total + [get_property $path slack]}]
+    }
+    lappend figures [format %.3f $worst] [format %.2f $total]
+  }
+  return [format "%-9s %s %s" $name $corner [join $figures " "]]
+}

@@ -20,18 +20,7 @@ proc report_slack {stage} {
   foreach clock [get_clocks *] {
     set name [get_property $clock name]
     foreach corner {ss ff} {
-      set figures {}
-      foreach delay {max min} {
-        set paths [find_timing_paths -path_group $name -path_delay $delay -scenes $corner -sort_by_slack]
-        set worst [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 0.0}]
-        set total 0.0
-        foreach path [find_timing_paths -path_group $name -path_delay $delay -scenes $corner -slack_max 0 \
-            -group_path_count 100000 -endpoint_path_count 1] {
-          set total [expr {$total + [get_property $path slack]}]
-        }
-        lappend figures [format %.3f $worst] [format %.2f $total]
-      }
-      set line [format "%-9s %s %s" $name $corner [join $figures " "]]
+      set line [clock_slack_line $name $corner]
       puts $report $line
       puts "repair: $stage $line"
     }
