@@ -90,3 +90,21 @@ standard cells without SRAMs.
      - 0
      - not run
      - 102,845 cells
+   * - `mutants-05c4f54 <mutants-05c4f54.rst>`_
+     - 05c4f54
+     - sign-off mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 25 of 30 caught (bar 26)
+   * - `clock-sim-simulators <clock-sim-simulators.rst>`_
+     - parent of 795f4bc
+     - clock-controller simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - failed in four states, passed in two

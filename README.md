@@ -32,7 +32,7 @@ wire rules, in func mode.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS in func, shift and capture | FAIL, 17 checks passed | signoff-full1, 9142516 |
-| Channels N | 7 to 13, nearest 85,000 cells | 7 | runs/synth-n12.rst |
+| Channels N | 7 to 13, nearest 85,000 cells | 7 | runs/synth-n12.rst, decided in 3b40524 |
 | Synthesized cells | about 85,000 | 102,845 (23,885 registers) | CI, 1f035f3 |
 | Placed WNS clk_smp / clk_core / clk_cfg at ss | no worse than -0.61 / -0.47 / -0.94 ns | -0.238 / -0.212 / +3.348 ns | CI, 05c4f54 (runs/place-n7.rst) |
 | The same, after the AXI request register | as above | -0.238 / -2.051 / +3.109 ns (missed: lock detector rounding) | CI, 1f035f3 |
@@ -49,11 +49,11 @@ wire rules, in func mode.
 | Skew clk_smp / clk_core at ss | at most 0.6 ns | 0.707 / 0.463 ns | CI, 1f035f3 |
 | Utilization | 54% | 52.3% core; columns 51.3, 43.2, 51.4, 69.0%; hub 50.7% | CI, 1f035f3 |
 | Aspect ratio | 3.5:1 | 3893.4 x 1112.5 um die, 3.50:1 | CI, 1f035f3 |
-| IR drop, power | 3% per rail | not measured (the whole run could not read the netlist) | signoff-full1 |
+| IR drop, power | 3% per rail | not measured (the whole run could not read the netlist) | signoff-full1, 9142516 |
 | sample_rate_permille | 1000 | 1000 | CI, 1f035f3 |
 | records_dropped | 0 | 0 | CI, 1f035f3 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | CI, 1f035f3 |
-| Coverage, bench alone | 90% of lines and branches | 96.6%, 94.2% | signoff-full1 |
+| Coverage, bench alone | 90% of lines and branches | 96.6%, 94.2% | signoff-full1, 9142516 |
 | Clock-controller simulation | two full pulses per capture, no runt | 2,000 of 2,000 captures, both controllers | CI, 1f035f3 |
 | Equivalence, synthesized netlist to RTL | equivalent | equivalent | CI, 1f035f3 |
 
