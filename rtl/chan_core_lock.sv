@@ -23,19 +23,19 @@ module chan_core_lock (
 );
 
   // step k is high in the cycle after edge k, edge 0 being the dump register load
-  logic [10:1] step;
+  logic [11:1] step;
 
   logic [15:0] round_i;
   logic [15:0] round_q;
+  logic [15:0] magnitude_i;
+  logic [15:0] magnitude_q;
   logic [15:0] i16;
   logic [15:0] q16;
   logic [15:0] i16_last;
   logic [15:0] q16_last;
   logic [16:0] sum_i;
   logic [16:0] sum_q;
-  logic [15:0] operand [4];
-  logic [1:0] select;
-  logic [15:0] factor;
+  logic [15:0] operand [3];
   logic [31:0] product;
   logic [31:0] square_i;
   logic [31:0] square_si;
@@ -54,70 +54,94 @@ module chan_core_lock (
     if (!rst_n) begin
       step <= '0;
     end else begin
-      step <= {step[9:1], dump_loaded};
+      step <= {step[10:1], dump_loaded};
     end
   end
 
-  // edge 1: prompt to 16 bits
+  // edges 1 and 2: prompt to 16 bits, and its magnitude
   chan_core_round #(.LOW(-16'sd32767)) u_round_i (
+    .clk(clk),
+    .load(dump_loaded),
     .value(prompt_i),
-    .rounded(round_i)
+    .rounded(round_i),
+    .magnitude(magnitude_i)
   );
 
   chan_core_round #(.LOW(-16'sd32767)) u_round_q (
+    .clk(clk),
+    .load(dump_loaded),
     .value(prompt_q),
-    .rounded(round_q)
+    .rounded(round_q),
+    .magnitude(magnitude_q)
   );
 
-  always_ff @(posedge clk) begin
-    if (dump_loaded) begin
-      i16 <= round_i;
-      q16 <= round_q;
-      i16_last <= i16;
-      q16_last <= q16;
-    end
-  end
-
-  // edge 2: magnitudes to square
-  // the first dump after a start has no previous dump, so its sums take zero
-  assign sum_i = {i16[15], i16} + (first ? 17'd0 : {i16_last[15], i16_last});
-  assign sum_q = {q16[15], q16} + (first ? 17'd0 : {q16_last[15], q16_last});
-
+  // The first dump after a start has no previous dump, so its sums take zero. The previous values
+  // are cleared as they are stored, which keeps first off the adders of edge 3.
   always_ff @(posedge clk) begin
     if (step[1]) begin
-      operand[0] <= i16[15] ? 16'(-i16) : i16;
-      operand[1] <= q16[15] ? 16'(-q16) : q16;
-      operand[2] <= sum_i[16] ? 16'(-sum_i) : sum_i[15:0];
-      operand[3] <= sum_q[16] ? 16'(-sum_q) : sum_q[15:0];
+      i16 <= round_i;
+      q16 <= round_q;
+      i16_last <= first ? 16'd0 : i16;
+      q16_last <= first ? 16'd0 : q16;
     end
   end
 
-  // edges 3 to 7: one multiplier, one square a cycle
-  assign select = {step[4] | step[5], step[3] | step[5]};
-  assign factor = operand[select];
+  // edge 3: sums
+  always_ff @(posedge clk) begin
+    if (step[2]) begin
+      sum_i <= {i16[15], i16} + {i16_last[15], i16_last};
+      sum_q <= {q16[15], q16} + {q16_last[15], q16_last};
+    end
+  end
 
+  // Edges 2 to 6 queue the magnitudes, so the multiplier reads operand[0] with no select in front.
+  // The magnitudes of the sums join the queue at edge 4.
+  always_ff @(posedge clk) begin
+    if (step[1]) begin
+      operand[0] <= magnitude_i;
+    end else if (step[3] || step[4] || step[5]) begin
+      operand[0] <= operand[1];
+    end
+    if (step[1]) begin
+      operand[1] <= magnitude_q;
+    end else if (step[3]) begin
+      operand[1] <= sum_i[16] ? 16'(-sum_i) : sum_i[15:0];
+    end else if (step[4]) begin
+      operand[1] <= operand[2];
+    end
+    if (step[3]) begin
+      operand[2] <= sum_q[16] ? 16'(-sum_q) : sum_q[15:0];
+    end
+  end
+
+  // edges 4 to 8: one multiplier, one square a cycle
   chan_core_mult u_mult (
     .clk(clk),
-    .a(factor),
-    .b(factor),
+    .a(operand[0]),
+    .b(operand[0]),
     .product(product)
   );
 
+  // The previous power counts as zero for the first dump too. It is cleared at edge 6, before the
+  // wide sum reads it, so first stays off that adder as well.
   always_ff @(posedge clk) begin
-    if (step[4]) begin
+    if (step[5]) begin
       square_i <= product;
     end
-    if (step[5]) begin
-      power <= square_i + product;
-      difference <= $signed(square_i) - $signed(product);
-      wide <= square_i + product + (first ? 32'd0 : power);
+    if (step[5] && first) begin
+      power <= 32'd0;
     end
     if (step[6]) begin
+      power <= square_i + product;
+      difference <= $signed(square_i) - $signed(product);
+      wide <= square_i + product + power;
+    end
+    if (step[7]) begin
       square_si <= product;
       power_shifted <= power >> pli_shift;
       margin_base <= $signed({2'd0, product}) - $signed({2'd0, wide}) - 34'($signed(power_min));
     end
-    if (step[7]) begin
+    if (step[8]) begin
       narrow <= {1'b0, square_si} + {1'b0, product};
       test_pass <= !first && (difference >= $signed(power_shifted)) && (margin >= 35'sd0);
     end
@@ -128,7 +152,7 @@ module chan_core_lock (
   assign nbp = narrow[32] ? 32'hFFFFFFFF : narrow[31:0];
   assign wbp = wide;
 
-  // edge 9: decision
+  // edge 10: decision
   assign fail_next = (fail_run == 8'hFF) ? 8'hFF : fail_run + 8'd1;
   assign pass_next = (pass_run == 8'hFF) ? 8'hFF : pass_run + 8'd1;
 
@@ -145,7 +169,7 @@ module chan_core_lock (
       switch_cmd <= 1'b0;
       loss <= 1'b0;
       reacq <= 1'b0;
-      if (step[8]) begin
+      if (step[9]) begin
         passed <= test_pass;
         if (!open_loop && !test_pass && (fail_next >= loss_count)) begin
           open_loop <= 1'b1;
@@ -169,6 +193,6 @@ module chan_core_lock (
     end
   end
 
-  assign dump_event = step[10];
+  assign dump_event = step[11];
 
 endmodule
