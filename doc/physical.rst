@@ -114,12 +114,24 @@ overflow. The nominal 80 samples per chip uses under a third of that range.
 Clock structure
 ---------------
 
-clk_smp enters at the west end and clk_core in the hub. Each controller drives
-a designed trunk along the band's centre line with a tap at each column, and
-the tree builder builds each tap's local tree. The ring SRAMs' clock pins hang
-on their column's clk_core tree. clk_cfg's tree in the hub is matched to
-clk_core's insertion there within 0.2 ns, and scan_clk reaches the two
-controllers over routes of matched delay.
+clk_smp enters at the west end and clk_core in the hub, each through a clock
+buffer at its port, which also clocks the controller's own registers. Each
+controller drives a trunk along the band's centre line: an inverter at the
+controller, an inverter for each half of the band at the centre of that
+half's taps, and a clock buffer at each tap. Each channel has a tap, and one
+more takes the rest (the west end for clk_smp, the hub for clk_core). A group
+of more than a thousand sinks is cut along x into parts of equal count, each
+with a tap of its own, so that no local tree grows deeper than the others.
+The tree builder builds each tap's local tree within 0.4 ns of skew. The ring
+SRAMs' clock pins hang on their column's clk_core tree.
+
+The local trees come out with different latencies, so clock delay cells ahead
+of each tap make it wait for the latest tap of its domain, within 0.05 ns.
+Inside a tap with a clock gate, the free registers and the gated ones wait
+for each other in the same way. clk_cfg's tree in the hub is matched to
+clk_core's insertion there, and scan_clk reaches the two controllers over
+routes of matched delay. A strong buffer drives the loads behind every chain
+of delay cells, whose own outputs are too weak for the clock slew limit.
 
 ==========================================  =================  =================
 Budget at ss                                clk_smp            clk_core
@@ -130,9 +142,13 @@ planned insertion: controller, trunk, tree  1.3 + 0.7 + 0.8    1.3 + 0.7 + 0.8
 planned skew: trunk, local tree             0.1 + 0.4          0.1 + 0.4
 ==========================================  =================  =================
 
-A met3 spine of 3.2 mm at 1.2 um width is about 127 ohm and 0.31 pF, a few
-tens of picoseconds from the first tap to the last when driven by one strong
-clock buffer.
+The plan's alternative, one met3 spine driven by one strong buffer, was
+built and routed. At 0.8 um width (the widest that passes between the via
+stacks under the met4 straps) the extracted spine carried 0.83 pF over about
+2.9 mm, not the 0.31 pF estimated from its area alone, and its 1.2 ns edge
+made the taps slow. On one placement, with taps matched in both, the trunk of
+inverters gave 0.65 ns less insertion on clk_smp and 0.27 ns less on
+clk_core.
 
 Power
 -----

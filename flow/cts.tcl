@@ -83,6 +83,15 @@ proc delay_to_match {name loads early late tolerance} {
   global delay_ladder delay_cells
   set gap [arrival_gap $early $late]
   set added {}
+
+  # delay cells have weak outputs, so a strong buffer drives the loads behind them
+  if {$gap > $tolerance} {
+    set drive [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins $loads -buffer_name ${name}_drive \
+      -net_name ${name}_drive]
+    lappend added $drive
+    set loads [get_pins [get_full_name $drive]/A]
+    set gap [arrival_gap $early $late]
+  }
   while {$gap > $tolerance && [llength $added] < 10} {
     set delay [insert_buffer -buffer_cell [lindex $delay_ladder 0] -load_pins $loads -buffer_name ${name}_delay]
     lappend added $delay
@@ -117,24 +126,35 @@ foreach inst [get_cells u_clkctrl_smp.*] {
 }
 detailed_placement
 
-# Each controller drives a trunk of inverters along the middle of the band: a root at the controller,
-# repeaters to a middle inverter, and a branch to each side that drives the taps of that side, so
-# that every tap sits behind the same stages. Inverters drive the long wires faster than buffers at
-# the slow corner, and every way to a tap crosses an even number of them. Each channel has a tap,
-# and one more takes the rest (the west end for clk_smp, the hub for clk_core) with the sinks
-# nearest it. A tap with a clock gate behind it also drives a balance buffer for the free
-# registers, which is delayed later to match the gate.
+# a clock buffer at each functional clock port, by the port, drives its controller
+foreach port {clk_smp clk_core} {
+  set port_box [[$block findBTerm $port] getBBox]
+  set x [expr {min(max(([$port_box xMin] + [$port_box xMax]) / 2.0, [$core xMin] + 4.0 * $dbu), [$core xMax] - 8.0 * $dbu) / $dbu}]
+  set y [expr {min(max(([$port_box yMin] + [$port_box yMax]) / 2.0, [$core yMin] + 4.0 * $dbu), [$core yMax] - 8.0 * $dbu) / $dbu}]
+  set port_buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins [pins_of_net [get_nets -of_objects [get_ports $port]]] \
+    -buffer_name ${port}_port_buffer -net_name ${port}_port -location [list $x $y]]
+  set_dont_touch $port_buffer
+}
+detailed_placement
+
+# Each controller drives a trunk along the middle of the band: an inverter at the controller, an
+# inverter for each half of the band at the centre of that half's taps, and a buffer at each tap.
+# Each channel has a tap, and one more takes the rest (the west end for clk_smp, the hub for clk_core)
+# with the sinks nearest it. A tap with a clock gate behind it also drives a balance buffer for the
+# free registers, which is delayed later to match the gate. Inverters drive the long wires faster
+# than buffers at the slow corner, and the taps are buffers because their input is a fifth of an
+# inverter's load on the half's wire.
 set inverter_cell sky130_fd_sc_hd__clkinv_16
+set tap_cell sky130_fd_sc_hd__clkbuf_16
 set balance_cell sky130_fd_sc_hd__clkbuf_16
-set trunk_repeater_spacing 1000.0
 create_ndr -name clock_trunk -spacing {met3 0.6 met4 0.6}
 
-# an inverter ahead of the loads, at a place in um, driving a net named after it; the net takes a
+# a clock cell ahead of the loads, at a place in um, driving a net named after it; the net takes a
 # suffix because a netlist cannot hold a wire and an instance of one name
-proc insert_inverter {loads x y name} {
-  global block dbu inverter_cell
+proc insert_clock_cell {master loads x y name} {
+  global block dbu
   set input [[sta::sta_to_db_pin [lindex $loads 0]] getNet]
-  set inverter [odb::dbInst_create $block [[ord::get_db] findMaster $inverter_cell] $name]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   foreach pin $loads {
@@ -142,21 +162,27 @@ proc insert_inverter {loads x y name} {
     $iterm disconnect
     $iterm connect $output
   }
-  [$inverter findITerm A] connect $input
-  [$inverter findITerm Y] connect $output
-  $inverter setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  $inverter setPlacementStatus PLACED
-  return $inverter
+  [$cell findITerm A] connect $input
+  foreach iterm [$cell getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $output
+    }
+  }
+  $cell setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $cell setPlacementStatus PLACED
+  return $cell
 }
 
 proc build_trunk {domain controller strip_y} {
-  global balance_cell trunk_repeater_spacing dbu balance_pairs taps
+  global inverter_cell tap_cell balance_cell balance_pairs taps trunk_nets trunk_cells dbu
   set root [get_nets -of_objects [get_pins $controller.u_mux/X]]
   set mux_box [[sta::sta_to_db_inst [get_cells $controller.u_mux]] getBBox]
   set start_x [expr {[$mux_box xMax] / double($dbu)}]
   set start_y [expr {[$mux_box yMin] / double($dbu)}]
-  set driver [insert_inverter [pins_of_net $root] $start_x $start_y ${domain}_trunk_root]
+  set driver [insert_clock_cell $inverter_cell [pins_of_net $root] $start_x $start_y ${domain}_trunk_root]
   set feed [get_nets ${domain}_trunk_root_net]
+  lappend trunk_cells $driver
+  lappend trunk_nets [$driver findITerm Y]
 
   set groups [dict create]
   set rest {}
@@ -183,12 +209,29 @@ proc build_trunk {domain controller strip_y} {
     dict lappend groups $nearest $pin
   }
 
-  set trunk_cells [list $driver]
+  # A tap takes at most a thousand sinks, so that no local tree grows deeper than the others. A larger
+  # group is cut along x into parts of equal count, each with a tap at its mean.
+  set tap_sinks_max 1000
+  set parts_of [dict create]
+  dict for {name pins} $groups {
+    set parts [expr {int(ceil([llength $pins] / double($tap_sinks_max)))}]
+    if {$parts <= 1} {
+      dict set parts_of $name $pins
+      continue
+    }
+    set sorted [lsort -real -index 0 [lmap pin $pins {list [pin_x $pin] $pin}]]
+    set size [expr {int(ceil([llength $sorted] / double($parts)))}]
+    for {set part 0} {$part < $parts} {incr part} {
+      set slice [lrange $sorted [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+      dict set parts_of ${name}_$part [lmap entry $slice {lindex $entry 1}]
+    }
+  }
+
   set tree_nets {}
   set tap_pins {}
-  dict for {name pins} $groups {
-    set x [expr {[dict get $tap_x $name] / $dbu}]
-    set tap [insert_inverter $pins $x $strip_y ${domain}_tap_$name]
+  dict for {name pins} $parts_of {
+    set x [expr {[mean_of [lmap pin $pins {pin_x $pin}]] / $dbu}]
+    set tap [insert_clock_cell $tap_cell $pins $x $strip_y ${domain}_tap_$name]
     lappend trunk_cells $tap
     lappend tap_pins [list $x [get_pins ${domain}_tap_$name/A]]
     dict set taps $domain $name ${domain}_tap_$name
@@ -212,9 +255,9 @@ proc build_trunk {domain controller strip_y} {
     puts "cts: $domain tap $name at x [format %.0f $x] um, [llength $pins] sinks, [llength $gates] clock gates"
   }
 
+  # the two halves of the band, split at the middle of the taps' span
   set span [lsort -real [lmap tap $tap_pins {lindex $tap 0}]]
   set middle [expr {([lindex $span 0] + [lindex $span end]) / 2.0}]
-  set branch_inputs {}
   foreach side {west east} {
     set loads {}
     set positions {}
@@ -226,42 +269,17 @@ proc build_trunk {domain controller strip_y} {
     }
     set positions [lsort -real $positions]
     set centre [expr {([lindex $positions 0] + [lindex $positions end]) / 2.0}]
-    lappend trunk_cells [insert_inverter $loads $centre $strip_y ${domain}_trunk_$side]
-    lappend branch_inputs [get_pins ${domain}_trunk_$side/A]
-  }
-  lappend trunk_cells [insert_inverter $branch_inputs $middle $strip_y ${domain}_trunk_middle]
-
-  # repeaters from the root along the way up to the strip and along it to the middle, an even number
-  set rise [expr {abs($strip_y - $start_y)}]
-  set length [expr {$rise + abs($middle - $start_x)}]
-  set repeaters [expr {2 * round(($length / $trunk_repeater_spacing - 1.0) / 2.0)}]
-  set loads [get_pins ${domain}_trunk_middle/A]
-  for {set index $repeaters} {$index >= 1} {incr index -1} {
-    set along [expr {$length * $index / ($repeaters + 1)}]
-    if {$along < $rise} {
-      set x $start_x
-      set y [expr {$start_y + ($strip_y > $start_y ? $along : -$along)}]
-    } else {
-      set x [expr {$start_x + ($middle > $start_x ? 1 : -1) * ($along - $rise)}]
-      set y $strip_y
-    }
-    lappend trunk_cells [insert_inverter $loads $x $y ${domain}_trunk_repeater_$index]
-    set loads [get_pins ${domain}_trunk_repeater_$index/A]
-  }
-
-  foreach cell $trunk_cells {
-    set net [[$cell findITerm Y] getNet]
-    if {![string match ${domain}_tap_* [$cell getName]]} {
-      assign_ndr -ndr clock_trunk -net [$net getName]
-      $net setDoNotTouch 1
-    }
-    $cell setDoNotTouch 1
+    set branch [insert_clock_cell $inverter_cell $loads $centre $strip_y ${domain}_trunk_$side]
+    lappend trunk_cells $branch
+    lappend trunk_nets [$branch findITerm Y]
   }
   return $tree_nets
 }
 
 set balance_pairs {}
 set taps [dict create]
+set trunk_nets {}
+set trunk_cells {}
 set smp_trees [build_trunk smp u_clkctrl_smp [expr {$band_middle - 8.0}]]
 set core_trees [build_trunk core u_clkctrl_core [expr {$band_middle + 5.0}]]
 global_connect
@@ -280,13 +298,40 @@ clock_tree_synthesis -clk_nets [concat $smp_trees $core_trees $gated_nets [get_f
   -max_skew $local_skew -sink_clustering_size 32 -sink_clustering_max_diameter 80
 detailed_placement
 
-# free registers of a gated channel wait for the clock gate
+# free and gated registers of a channel wait for each other, whichever tree came out later
 set gate_tolerance 0.05
 foreach pair $balance_pairs {
   lassign $pair name balance gates
   set gated [concat {*}[lmap gate $gates {sinks_behind [get_pins [string map {/CLK /GCLK} $gate]]}]]
   set free [sinks_behind [get_pins $balance/X]]
-  delay_to_match ${name}_gate [get_pins $balance/A] $free $gated $gate_tolerance
+  if {[arrival_gap $free $gated] >= 0.0} {
+    delay_to_match ${name}_gate [get_pins $balance/A] $free $gated $gate_tolerance
+  } else {
+    delay_to_match ${name}_free [get_pins $gates] $gated $free $gate_tolerance
+  }
+}
+
+# The local trees below the taps come out with different latencies, so each channel's tap waits for
+# the latest one of its domain. The hub's tap of clk_core takes part; the west end of clk_smp is
+# matched below.
+set tap_tolerance 0.05
+foreach domain {smp core} {
+  set tap_sinks [dict create]
+  set tap_arrival [dict create]
+  dict for {name tap} [dict get $taps $domain] {
+    if {$domain eq "smp" && $name eq "rest"} {
+      continue
+    }
+    dict set tap_sinks $name [sinks_behind [get_pins $tap/X]]
+    dict set tap_arrival $name [mean_arrival_of [dict get $tap_sinks $name]]
+  }
+  set latest [lindex [lsort -stride 2 -index 1 -real -decreasing $tap_arrival] 0]
+  dict for {name sinks} $tap_sinks {
+    if {$name ne $latest} {
+      delay_to_match ${domain}_tap_${name} [get_pins [dict get $taps $domain $name]/A] $sinks \
+        [dict get $tap_sinks $latest] $tap_tolerance
+    }
+  }
 }
 
 # the few registers at the west end of clk_smp's band hang on their own tap, and wait for the channels
@@ -294,16 +339,21 @@ set west_tolerance 0.1
 set channel_smp {}
 dict for {name tap} [dict get $taps smp] {
   if {$name ne "rest"} {
-    lappend channel_smp {*}[sinks_behind [get_pins $tap/Y]]
+    lappend channel_smp {*}[sinks_behind [get_pins $tap/X]]
   }
 }
-set west_root [get_nets -of_objects [get_pins [dict get $taps smp rest]/Y]]
-delay_to_match smp_west [pins_of_net $west_root] [sinks_behind [get_pins [dict get $taps smp rest]/Y]] \
+set west_root [get_nets -of_objects [get_pins [dict get $taps smp rest]/X]]
+delay_to_match smp_west [pins_of_net $west_root] [sinks_behind [get_pins [dict get $taps smp rest]/X]] \
   $channel_smp $west_tolerance
 
 # clk_cfg's registers sit among clk_core's in the hub, so its tree waits for clk_core's there
 set cfg_tolerance 0.1
-set hub_core [sinks_behind [get_pins [dict get $taps core rest]/Y]]
+set hub_core {}
+dict for {name tap} [dict get $taps core] {
+  if {[string match rest* $name]} {
+    lappend hub_core {*}[sinks_behind [get_pins $tap/X]]
+  }
+}
 delay_to_match cfg [pins_of_net $cfg_root] [all_registers -clock clk_cfg -clock_pins -edge_triggered] $hub_core $cfg_tolerance
 detailed_placement
 
@@ -355,8 +405,17 @@ set core_scan_pin [get_pins u_clkctrl_core.u_scan_gate.u_icg/CLK]
 delay_to_match scan_clk [list $core_scan_pin [get_pins u_cfg_mux/A1]] $core_scan_pin $smp_scan_pin $scan_tolerance
 detailed_placement
 
+# the trunks, taps and delay cells are kept from later repair
 foreach delay $delay_cells {
   set_dont_touch $delay
+}
+foreach output $trunk_nets {
+  set net [$output getNet]
+  assign_ndr -ndr clock_trunk -net [$net getName]
+  $net setDoNotTouch 1
+}
+foreach cell $trunk_cells {
+  $cell setDoNotTouch 1
 }
 write_db $result_dir/$design.odb
 report_cts -out_file $result_dir/cts.rpt
