@@ -30,8 +30,8 @@ core at 54%                              1.904 + 1.13 / 0.54 = 4.22 mm2
 At 3.5:1 the core is 3871.4 x 1090.7 um and the die 3893.4 x 1112.5 um
 (4.33 mm2). The two ring rows take 795 um of the core's height and leave a
 band of about 296 um for the channel logic and the east-west buses. The
-outline is provisional until RTL freeze, when it is derived again from the
-measured cell area.
+outline was derived again at RTL freeze from the measured cell area, and the
+specification gives the frozen die of 3932.29 x 1123.51 um.
 
 Regions
 -------
@@ -116,22 +116,26 @@ Clock structure
 
 clk_smp enters at the west end and clk_core in the hub, each through a clock
 buffer at its port, which also clocks the controller's own registers. Each
-controller drives a trunk along the band's centre line: an inverter at the
-controller, an inverter for each half of the band at the centre of that
-half's taps, and a clock buffer at each tap. Each channel has a tap, and one
-more takes the rest (the west end for clk_smp, the hub for clk_core). A group
-of more than a thousand sinks is cut along x into parts of equal count, each
-with a tap of its own, so that no local tree grows deeper than the others.
-The tree builder builds each tap's local tree within 0.4 ns of skew. The ring
-SRAMs' clock pins hang on their column's clk_core tree.
+controller drives a trunk along the band's centre line: two inverters at the
+controller, one for each half of the band, and an inverter for each half at
+the centre of that half's taps. Each channel has a tap, and one more takes the
+rest (the west end for clk_smp, the hub for clk_core). A tap is a clock buffer
+on the half's wire, except where the channel's registers sit behind a clock
+gate: there the gate and a balance buffer for the free registers hang on the
+wire directly. A group of more than a thousand sinks is cut along x into parts
+of equal count, each with a tap of its own, so that no local tree grows deeper
+than the others. The tree builder builds each tap's local tree within 0.4 ns
+of skew. The ring SRAMs' clock pins hang on their column's clk_core tree.
 
-The local trees come out with different latencies, so clock delay cells ahead
-of each tap make it wait for the latest tap of its domain, within 0.05 ns.
-Inside a tap with a clock gate, the free registers and the gated ones wait
-for each other in the same way. clk_cfg's tree in the hub is matched to
-clk_core's insertion there, and scan_clk reaches the two controllers over
-routes of matched delay. A strong buffer drives the loads behind every chain
-of delay cells, whose own outputs are too weak for the clock slew limit.
+The local trees come out with different latencies. Clock delay cells ahead of
+each tap that is more than 0.2 ns ahead of the latest tap of its domain make
+it wait, and none may pass the latest by more than 0.05 ns, because the latest
+tap sets the insertion delay. Inside a tap with a clock gate, the free and the
+gated registers wait for each other in the same way within 0.1 ns. clk_cfg's
+tree in the hub is matched to clk_core's insertion there, and scan_clk
+reaches the two controllers over routes of matched delay. A strong buffer
+drives the loads behind every chain of delay cells, whose own outputs are too
+weak for the clock slew limit.
 
 ==========================================  =================  =================
 Budget at ss                                clk_smp            clk_core

@@ -63,10 +63,10 @@ proc sinks_behind {pin} {
   get_pins -filter "is_register_clock" [get_fanout -from $pin -endpoints_only]
 }
 
-# Clock delay cells go ahead of the loads until the early sinks are within the tolerance of the late
-# ones. A cell that overshoots is swapped for the next smaller one on the ladder, and taken out again
-# if even the smallest leaves a wider gap than none. The cells are kept from later repair once every
-# match is made.
+# Clock delay cells go ahead of the loads until the early sinks arrive no more than the upper bound
+# before the late ones, and never more than the lower bound after them. Each cell is the largest of
+# the ladder that keeps to the lower bound, and the matching stops where even the smallest would not.
+# The cells are kept from later repair once every match is made.
 set delay_ladder {
   sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s18_2
   sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_8
@@ -79,44 +79,57 @@ proc arrival_gap {early late} {
   expr {[mean_arrival_of $late] - [mean_arrival_of $early]}
 }
 
-proc delay_to_match {name loads early late tolerance} {
+proc delay_to_match {name loads early late upper lower} {
   global delay_ladder delay_cells
   set gap [arrival_gap $early $late]
   set added {}
 
-  # delay cells have weak outputs, so a strong buffer drives the loads behind them
-  if {$gap > $tolerance} {
+  # Delay cells have weak outputs, so a strong buffer drives the loads behind them as the first delay.
+  # It stands at the loads' centre, and a smaller one takes its place where it passes the lower bound.
+  if {$gap > $upper} {
+    set centre [list [expr {[mean_of [lmap pin $loads {pin_x $pin}]] / $::dbu}] \
+      [expr {[mean_of [lmap pin $loads {pin_y $pin}]] / $::dbu}]]
     set drive [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins $loads -buffer_name ${name}_drive \
-      -net_name ${name}_drive]
-    lappend added $drive
-    set loads [get_pins [get_full_name $drive]/A]
-    set gap [arrival_gap $early $late]
-  }
-  while {$gap > $tolerance && [llength $added] < 10} {
-    set delay [insert_buffer -buffer_cell [lindex $delay_ladder 0] -load_pins $loads -buffer_name ${name}_delay]
-    lappend added $delay
-    set best [list [lindex $delay_ladder 0] [arrival_gap $early $late]]
-    foreach cell [lrange $delay_ladder 1 end] {
-      if {[lindex $best 1] > -$tolerance} {
+      -net_name ${name}_drive -location $centre]
+    set driven [arrival_gap $early $late]
+    foreach cell {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_16} {
+      if {$driven >= $lower} {
         break
       }
+      replace_cell $drive $cell
+      set driven [arrival_gap $early $late]
+    }
+    if {$driven < $lower} {
+      puts [format "cts: %s drive buffer passes the late sinks by %.3f ns and is taken out" $name [expr {-$driven}]]
+      remove_buffers $drive
+    } else {
+      lappend added $drive
+      set loads [get_pins [get_full_name $drive]/A]
+      set gap $driven
+    }
+  }
+  while {[llength $added] > 0 && $gap > $upper && [llength $added] < 10} {
+    set delay [insert_buffer -buffer_cell [lindex $delay_ladder 0] -load_pins $loads -buffer_name ${name}_delay]
+    set chosen ""
+    foreach cell $delay_ladder {
       replace_cell $delay $cell
       set next [arrival_gap $early $late]
-      if {abs($next) < abs([lindex $best 1])} {
-        set best [list $cell $next]
+      if {$next >= $lower} {
+        set chosen $cell
+        set gap $next
+        break
       }
     }
-    if {abs([lindex $best 1]) >= abs($gap)} {
+    if {$chosen eq ""} {
       remove_buffers $delay
-      set added [lrange $added 0 end-1]
       break
     }
-    replace_cell $delay [lindex $best 0]
-    set gap [arrival_gap $early $late]
+    lappend added $delay
     set loads [get_pins [get_full_name $delay]/A]
   }
+  set gap [arrival_gap $early $late]
   lappend delay_cells {*}$added
-  puts [format "cts: %s within %.3f ns with %d delay cells" $name $gap [llength $added]]
+  puts [format "cts: %s %.3f ns before the late sinks with %d cells" $name $gap [llength $added]]
   return $gap
 }
 
@@ -139,6 +152,8 @@ detailed_placement
 
 # Each controller drives a trunk along the middle of the band: an inverter at the controller, an
 # inverter for each half of the band at the centre of that half's taps, and a buffer at each tap.
+# A channel whose registers sit behind a clock gate needs no tap buffer, since its gate and balance
+# buffer load the half's wire no more than a tap would.
 # Each channel has a tap, and one more takes the rest (the west end for clk_smp, the hub for clk_core)
 # with the sinks nearest it. A tap with a clock gate behind it also drives a balance buffer for the
 # free registers, which is delayed later to match the gate. Inverters drive the long wires faster
@@ -174,7 +189,7 @@ proc insert_clock_cell {master loads x y name} {
 }
 
 proc build_trunk {domain controller strip_y} {
-  global inverter_cell tap_cell balance_cell balance_pairs taps trunk_nets trunk_cells dbu
+  global inverter_cell tap_cell balance_cell balance_pairs taps trunk_nets trunk_cells dbu block
   set root [get_nets -of_objects [get_pins $controller.u_mux/X]]
   set mux_box [[sta::sta_to_db_inst [get_cells $controller.u_mux]] getBBox]
   set start_x [expr {[$mux_box xMax] / double($dbu)}]
@@ -227,14 +242,13 @@ proc build_trunk {domain controller strip_y} {
     }
   }
 
+  # A group with a clock gate hangs the gate and a balance buffer for its free registers on its half's
+  # wire directly, and any other group hangs there through a tap buffer. Each group keeps the pins
+  # that a delay goes ahead of and the pins that its registers hang behind.
   set tree_nets {}
   set tap_pins {}
   dict for {name pins} $parts_of {
     set x [expr {[mean_of [lmap pin $pins {pin_x $pin}]] / $dbu}]
-    set tap [insert_clock_cell $tap_cell $pins $x $strip_y ${domain}_tap_$name]
-    lappend trunk_cells $tap
-    lappend tap_pins [list $x [get_pins ${domain}_tap_$name/A]]
-    dict set taps $domain $name ${domain}_tap_$name
     set gates {}
     set free {}
     foreach pin $pins {
@@ -247,12 +261,24 @@ proc build_trunk {domain controller strip_y} {
     if {[llength $gates]} {
       set balance [insert_buffer -buffer_cell $balance_cell -load_pins $free -buffer_name ${domain}_balance_$name \
         -net_name ${domain}_balance_$name -location [list $x $strip_y]]
-      lappend balance_pairs [list ${domain}_$name [get_full_name $balance] [lmap gate $gates {get_full_name $gate}]]
-      lappend tree_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $balance]/X]]]
+      set balance [get_full_name $balance]
+      set gate_names [lmap gate $gates {get_full_name $gate}]
+      lappend balance_pairs [list ${domain}_$name $balance $gate_names]
+      lappend tree_nets [get_full_name [get_nets -of_objects [get_pins $balance/X]]]
+      set inputs [concat [list $balance/A] $gate_names]
+      set outputs [concat [list $balance/X] [lmap gate $gate_names {string map {/CLK /GCLK} $gate}]]
     } else {
+      set tap [insert_clock_cell $tap_cell $pins $x $strip_y ${domain}_tap_$name]
+      lappend trunk_cells $tap
       lappend tree_nets ${domain}_tap_${name}_net
+      set inputs [list ${domain}_tap_$name/A]
+      set outputs [list ${domain}_tap_$name/X]
     }
-    puts "cts: $domain tap $name at x [format %.0f $x] um, [llength $pins] sinks, [llength $gates] clock gates"
+    foreach input $inputs {
+      lappend tap_pins [list $x [get_pins $input]]
+    }
+    dict set taps $domain $name [dict create inputs $inputs outputs $outputs]
+    puts "cts: $domain group $name at x [format %.0f $x] um, [llength $pins] sinks, [llength $gates] clock gates"
   }
 
   # the two halves of the band, split at the middle of the taps' span
@@ -273,6 +299,21 @@ proc build_trunk {domain controller strip_y} {
     lappend trunk_cells $branch
     lappend trunk_nets [$branch findITerm Y]
   }
+
+  # The root's load of both halves' wire gave the half inverters a slow edge, so the east half gets
+  # a root inverter of its own beside the first, on the controller's output.
+  set east_root [odb::dbInst_create $block [[ord::get_db] findMaster $inverter_cell] ${domain}_trunk_root_east]
+  set east_net [odb::dbNet_create $block ${domain}_trunk_root_east_net]
+  $east_net setSigType CLOCK
+  set east_input [[ord::get_db_block] findInst ${domain}_trunk_east]
+  [$east_input findITerm A] disconnect
+  [$east_input findITerm A] connect $east_net
+  [$east_root findITerm Y] connect $east_net
+  [$east_root findITerm A] connect [[$driver findITerm A] getNet]
+  $east_root setLocation [lindex [$driver getLocation] 0] [lindex [$driver getLocation] 1]
+  $east_root setPlacementStatus PLACED
+  lappend trunk_cells $east_root
+  lappend trunk_nets [$east_root findITerm Y]
   return $tree_nets
 }
 
@@ -299,62 +340,84 @@ clock_tree_synthesis -clk_nets [concat $smp_trees $core_trees $gated_nets [get_f
 detailed_placement
 
 # free and gated registers of a channel wait for each other, whichever tree came out later
-set gate_tolerance 0.05
+set gate_window 0.1
 foreach pair $balance_pairs {
   lassign $pair name balance gates
   set gated [concat {*}[lmap gate $gates {sinks_behind [get_pins [string map {/CLK /GCLK} $gate]]}]]
   set free [sinks_behind [get_pins $balance/X]]
   if {[arrival_gap $free $gated] >= 0.0} {
-    delay_to_match ${name}_gate [get_pins $balance/A] $free $gated $gate_tolerance
+    delay_to_match ${name}_gate [get_pins $balance/A] $free $gated $gate_window 0.0
   } else {
-    delay_to_match ${name}_free [get_pins $gates] $gated $free $gate_tolerance
+    delay_to_match ${name}_free [get_pins $gates] $gated $free $gate_window 0.0
   }
 }
 
-# The local trees below the taps come out with different latencies, so each channel's tap waits for
-# the latest one of its domain. The hub's tap of clk_core takes part; the west end of clk_smp is
-# matched below.
-set tap_tolerance 0.05
+# The local trees below the taps come out with different latencies, so each tap that is more than
+# the window ahead of the latest one of its domain waits for it, and none passes it, because the
+# latest tap sets the insertion delay. The hub's taps of clk_core take part; the west end of clk_smp
+# is matched below.
+set tap_window 0.2
+
+# registers behind the output pins of a group
+proc group_sinks {group} {
+  concat {*}[lmap pin [dict get $group outputs] {sinks_behind [get_pins $pin]}]
+}
+
+# the input of the first of the delay cells that earlier matches put ahead of a pin, or the pin
+proc outermost {pin} {
+  global delay_cells
+  set names [lmap cell $delay_cells {get_full_name $cell}]
+  while {1} {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set cell [get_full_name [get_cells -of_objects $driver]]
+    if {$cell ni $names} {
+      return $pin
+    }
+    set pin [get_pins $cell/A]
+  }
+}
+
 foreach domain {smp core} {
   set tap_sinks [dict create]
   set tap_arrival [dict create]
-  dict for {name tap} [dict get $taps $domain] {
+  dict for {name group} [dict get $taps $domain] {
     if {$domain eq "smp" && $name eq "rest"} {
       continue
     }
-    dict set tap_sinks $name [sinks_behind [get_pins $tap/X]]
+    dict set tap_sinks $name [group_sinks $group]
     dict set tap_arrival $name [mean_arrival_of [dict get $tap_sinks $name]]
   }
   set latest [lindex [lsort -stride 2 -index 1 -real -decreasing $tap_arrival] 0]
   dict for {name sinks} $tap_sinks {
     if {$name ne $latest} {
-      delay_to_match ${domain}_tap_${name} [get_pins [dict get $taps $domain $name]/A] $sinks \
-        [dict get $tap_sinks $latest] $tap_tolerance
+      set inputs [lsort -unique [lmap pin [dict get $taps $domain $name inputs] {get_full_name [outermost [get_pins $pin]]}]]
+      set inputs [get_pins $inputs]
+      delay_to_match ${domain}_tap_${name} $inputs $sinks [dict get $tap_sinks $latest] $tap_window -0.05
     }
   }
 }
 
 # the few registers at the west end of clk_smp's band hang on their own tap, and wait for the channels
-set west_tolerance 0.1
+set west_window 0.15
 set channel_smp {}
-dict for {name tap} [dict get $taps smp] {
+dict for {name group} [dict get $taps smp] {
   if {$name ne "rest"} {
-    lappend channel_smp {*}[sinks_behind [get_pins $tap/X]]
+    lappend channel_smp {*}[group_sinks $group]
   }
 }
-set west_root [get_nets -of_objects [get_pins [dict get $taps smp rest]/X]]
-delay_to_match smp_west [pins_of_net $west_root] [sinks_behind [get_pins [dict get $taps smp rest]/X]] \
-  $channel_smp $west_tolerance
+set west_output [lindex [dict get $taps smp rest outputs] 0]
+set west_root [get_nets -of_objects [get_pins $west_output]]
+delay_to_match smp_west [pins_of_net $west_root] [sinks_behind [get_pins $west_output]] $channel_smp $west_window 0.0
 
 # clk_cfg's registers sit among clk_core's in the hub, so its tree waits for clk_core's there
-set cfg_tolerance 0.1
+set cfg_window 0.1
 set hub_core {}
-dict for {name tap} [dict get $taps core] {
+dict for {name group} [dict get $taps core] {
   if {[string match rest* $name]} {
-    lappend hub_core {*}[sinks_behind [get_pins $tap/X]]
+    lappend hub_core {*}[group_sinks $group]
   }
 }
-delay_to_match cfg [pins_of_net $cfg_root] [all_registers -clock clk_cfg -clock_pins -edge_triggered] $hub_core $cfg_tolerance
+delay_to_match cfg [pins_of_net $cfg_root] [all_registers -clock clk_cfg -clock_pins -edge_triggered] $hub_core $cfg_window -$cfg_window
 detailed_placement
 
 # Repeaters along the south edge and up the west end, from a port at the south edge to loads at the
@@ -400,9 +463,9 @@ detailed_placement
 unset_case_analysis [get_ports scan_clk]
 create_clock -name scan_clk_probe -period 40.0 [get_ports scan_clk]
 set_propagated_clock [get_clocks scan_clk_probe]
-set scan_tolerance 0.1
+set scan_window 0.1
 set core_scan_pin [get_pins u_clkctrl_core.u_scan_gate.u_icg/CLK]
-delay_to_match scan_clk [list $core_scan_pin [get_pins u_cfg_mux/A1]] $core_scan_pin $smp_scan_pin $scan_tolerance
+delay_to_match scan_clk [list $core_scan_pin [get_pins u_cfg_mux/A1]] $core_scan_pin $smp_scan_pin $scan_window -$scan_window
 detailed_placement
 
 # the trunks, taps and delay cells are kept from later repair

@@ -108,3 +108,12 @@ standard cells without SRAMs.
      - n/a
      - n/a
      - failed in four states, passed in two
+   * - `clock-ad57dad <clock-ad57dad.rst>`_
+     - 8fce63d, flow of ad57dad
+     - routed, finished (clock trunk and placement trials)
+     - +0.842 / +0.483 / +3.429 (routed, ss); -0.304 / -0.037 (placed)
+     - 0
+     - +0.091 (ff)
+     - 0
+     - not run
+     - 103,033 cells
