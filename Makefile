@@ -21,7 +21,7 @@ SRAM_VIEWS := $(SRAM_NAMES:%=$(LIB_DIR)/%_TT_1p8V_25C.lib)
 SIGNOFF_DIR := /opt/signoff
 FLOW_SDC := constraints/clocks_func.sdc
 
-.PHONY: all ci check function-signoff early early-placed
+.PHONY: all ci check function-signoff early early-placed outline
 all: synth
 
 # synthesis, layout and the project's own checks
@@ -38,7 +38,7 @@ check:
 	signoff lock
 
 function-signoff:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(THREADS)
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS)
 
 # constraints on the synthesized netlist, and on the placed layout
 early: $(SYNTH_DIR)/$(TOP).v
@@ -46,3 +46,8 @@ early: $(SYNTH_DIR)/$(TOP).v
 
 early-placed: place
 	signoff run signoff/$(TOP).toml --early $(LAYOUT_DIR)/place/$(TOP).def -j $(THREADS)
+
+# the die outline that the routed standard-cell area gives at the target utilization and aspect ratio
+outline: $(LAYOUT_DIR)/finish/ror_top.odb
+	python3 scripts/derive_outline.py --def $(LAYOUT_DIR)/finish/ror_top.def --settings flow/settings.tcl \
+	  --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(addprefix --lef ,$(SRAM_LEFS))

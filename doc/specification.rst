@@ -37,6 +37,30 @@ give 93,600. Synthesis now maps enables to a mux ahead of a plain flop
 7 is still the nearest value in the accepted range. ``ror_channel`` has no parameter; its channel number arrives on
 tied input pins.
 
+Outline
+-------
+
+The outline is fixed at RTL freeze from the measured standard-cell area, as
+the physical plan defines utilization: the placed standard cells with scan
+flops, clock tree and repair buffers, and without taps, fill and decap, over
+the core area that the SRAMs leave free, at 54% and an aspect ratio of 3.5:1.
+It was measured on the routed design of the frozen RTL (``make outline``,
+scripts/derive_outline.py).
+
+=================================  ==========================================
+Item                               Value
+=================================  ==========================================
+Standard cells                     116,479 cells, 1.298 mm2
+SRAMs                              1.904 mm2
+Core area at 54%                   1.904 + 1.298 / 0.54 = 4.308 mm2
+Core margin                        10.88 um on each side
+Die                                3932.29 x 1123.51 um, 4.418 mm2
+=================================  ==========================================
+
+With W = 3.5 H and a margin m, the core (W - 2m)(H - 2m) equals the core area,
+which gives H = (9m + sqrt(81m^2 - 14(4m^2 - A))) / 7 for a core area A. The
+flow rounds the core to whole rows and sites.
+
 Clocks and resets
 -----------------
 

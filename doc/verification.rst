@@ -55,6 +55,13 @@ index of 254 or more in the model evaluator (about 12.7 ms of simulation at
 the shortest dump), and a recorder burst of more than 16 words while another
 ring waits. No test shows the count of clk_core capture pulses at the ports.
 
+On the RTL of 8fce63d, whose lock detector rounds over two edges, the
+mutant run caught 27 of 30 and 18 of 20. The new survivor holds the high
+saturation flag of the lock detector's rounding at 0. That flag needs a
+prompt correlation of 2^23 - 128 or more, and an integration sums at most
+6.29 x 10^6 (physical plan, accumulator width), so no stimulus of the block can
+reach it and it stays a listed miss.
+
 The reference model's own tests run with ``python3 -m pytest model``.
 
 Own checks

@@ -20,8 +20,8 @@ set result_dir $::env(FLOW_RESULT_DIR)
 # floorplan
 set target_utilization 0.54
 set aspect_ratio 3.5
-# die width and height in um once the outline is fixed at RTL freeze; until then it follows the netlist
-set frozen_die {}
+# die width and height in um, fixed at RTL freeze from the routed cell area (make outline)
+set frozen_die {3932.29 1123.51}
 set core_margin 10.88
 set west_end_width 10.0
 set trunk_strip 30.0

@@ -57,6 +57,16 @@ wire rules, in func mode.
 | Clock-controller simulation | two full pulses per capture, no runt | 2,000 of 2,000 captures, both controllers | CI, 1f035f3 |
 | Equivalence, synthesized netlist to RTL | equivalent | equivalent | CI, 1f035f3 |
 
+## RTL freeze
+
+RTL freeze is declared at commit 8fce63d, whose only RTL change over the
+routed design of 1f035f3 splits the lock detector's rounding over two edges.
+From that commit the routed standard-cell area (116,479 cells, 1.298 mm2,
+`make outline`) gives the frozen die of 3932.29 x 1123.51 um at 54% and
+3.5:1, as the specification's outline section derives. An RTL change after
+the freeze needs a reason from a report, a review or a failing test, written
+in its commit message.
+
 ## What is closed and what is open
 
 Closed: the specification, interface description, reference model and
@@ -77,8 +87,6 @@ Open, each listed in signoff/pending with its figure:
 * no buffer on the clk_smp and clk_core ports, and five registers per clock
   (the sample capture registers among them) on a controller's net with no
   tree;
-* RTL freeze is not declared, so the outline is still derived from each
-  synthesis;
 * clk_smp insertion (4.096 ns against 4.0) and skew (0.707 ns against 0.6);
 * columns 1 and 3 outside 54% +/- 10 points after timing-driven placement;
 * placed clk_core slack at 1f035f3 (-2.05 ns before repair, on the lock
