@@ -91,8 +91,10 @@ module loop_engine
   logic [31:0] open_rate;
   logic [31:0] code_nominal;
 
-  // per-channel loop state
-  logic [31:0] integrator [NUM_CHANNELS];
+  // Per-channel loop state. The integrators are a packed array, because a register array without a
+  // reset is read as a memory, and readers of the RTL disagree on a memory's write at an index past
+  // its last word, which the channel register can hold though it never does.
+  logic [NUM_CHANNELS-1:0][31:0] integrator;
   logic [NUM_CHANNELS-1:0] previous_open;
 
   // discriminator datapath

@@ -59,12 +59,13 @@ module model_eval
   logic clear_second;
   logic evaluate_phase;
 
-  // segment copies taken at activation
-  logic [31:0] segment_rate [NUM_CHANNELS];
-  logic [31:0] segment_step [NUM_CHANNELS];
-  logic [31:0] segment_step2 [NUM_CHANNELS];
-  logic [15:0] segment_start [NUM_CHANNELS];
-  logic [15:0] segment_length [NUM_CHANNELS];
+  // Segment copies taken at activation, as packed arrays: a register array without a reset is read
+  // as a memory, and readers of the RTL disagree on a memory's write at an index past its last word.
+  logic [NUM_CHANNELS-1:0][31:0] segment_rate;
+  logic [NUM_CHANNELS-1:0][31:0] segment_step;
+  logic [NUM_CHANNELS-1:0][31:0] segment_step2;
+  logic [NUM_CHANNELS-1:0][15:0] segment_start;
+  logic [NUM_CHANNELS-1:0][15:0] segment_length;
 
   // working registers of the dump in hand
   logic [15:0] dump_index;
