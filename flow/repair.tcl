@@ -37,8 +37,8 @@ set cfg_port_loads [get_pins -of_objects [get_nets -of_objects [get_ports clk_cf
 insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins $cfg_port_loads -buffer_name clk_cfg_port \
   -net_name clk_cfg_port
 
-# slew and load after the tree, scan_en and test_mode included
-repair_design -case_ports
+# slew, load and wire length after the tree, scan_en and test_mode included
+repair_design -case_ports -max_wire_length $max_wire_length
 repair_timing -setup
 set hold_margin 0.1
 repair_timing -hold -hold_margin $hold_margin

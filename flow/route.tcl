@@ -41,7 +41,7 @@ set hold_margin 0.1
 set slew_margin 20
 set cap_margin 20
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -63,7 +63,7 @@ global_route -end_incremental
 # limit once routed, so slew and load are repaired again on the updated routes.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 detailed_placement
 global_route -end_incremental
 set antennas [check_antennas -report_file $result_dir/antenna_global.rpt]

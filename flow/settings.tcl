@@ -62,6 +62,9 @@ set tap_distance 14
 # routing
 set signal_layers met1-met4
 set clock_layers met3-met4
+# sign-off read twice the slew that the flow's extraction gives on a 2 mm net, so repair keeps every
+# net shorter than this, in um
+set max_wire_length 800
 
 # placement
 set place_density 0.62

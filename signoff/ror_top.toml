@@ -5,10 +5,14 @@ patience = 3
 # clk_cfg is clk_core divided by two outside the block, with rising edges on those of clk_core
 related_clocks = [["clk_cfg", "clk_core"]]
 
+# the build folder of the layout under judgement, build/ror_top unless -D layout=NAME names another
+[vars]
+layout = "ror_top"
+
 [files]
-synth = "build/ror_top/synth/ror_top.v"
-def = "build/ror_top/finish/ror_top.def"
-gds = "build/ror_top/finish/ror_top.gds"
+synth = "build/$layout/synth/ror_top.v"
+def = "build/$layout/finish/ror_top.def"
+gds = "build/$layout/finish/ror_top.gds"
 
 # the capture run writes test_mode, which slows every run that shares its build, so it has a build of its own
 [[extra_bench]]
@@ -32,11 +36,11 @@ sdc = ["constraints/clocks_capture.sdc"]
 # run-time copies of the kit's abstracts with an antenna gate area on each input pin, made by the flow
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "build/ror_top/lib/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef = "build/$layout/lib/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/ror_top/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "build/$layout/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[timing.macro_pin]]
 name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
