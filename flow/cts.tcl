@@ -11,8 +11,10 @@ foreach lib $sram_libs {
 }
 read_db $::env(FLOW_PLACED)
 
-# tie cells abutting some cells break the implant spacing rule npc.2
+# tie cells abutting some cells, and some cells abutting the left edge of and2_0, break the implant
+# spacing rule npc.2
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 set_extraction_rules_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre

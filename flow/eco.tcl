@@ -19,6 +19,7 @@ if {$fast_alone} {
   }
   read_db $design_db
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
   set rc_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
   set pass fast_$mode
 } else {

@@ -12,8 +12,10 @@ foreach lib $sram_libs {
 }
 read_db $::env(FLOW_FLOORPLAN)
 
-# tie cells abutting some cells break the implant spacing rule npc.2
+# tie cells abutting some cells, and some cells abutting the left edge of and2_0, break the implant
+# spacing rule npc.2
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers

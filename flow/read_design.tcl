@@ -14,8 +14,10 @@ foreach lib $sram_libs {
 }
 read_db $design_db
 
-# tie cells abutting some cells break the implant spacing rule npc.2
+# tie cells abutting some cells, and some cells abutting the left edge of and2_0, break the implant
+# spacing rule npc.2
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
 
 # worst and total setup and hold slack of one clock at one corner, as a line of the timing tables
 proc clock_slack_line {name corner} {

@@ -117,3 +117,12 @@ standard cells without SRAMs.
      - 0
      - not run
      - 103,033 cells
+   * - `signoff-full2 <signoff-full2.rst>`_
+     - cd8dbfb (frozen outline)
+     - whole sign-off, three modes, ss, tt, ff
+     - setup +0.414 (func ss); all setup items pass
+     - 0
+     - -0.003 (shift, ff; one endpoint)
+     - 0
+     - 10 (npc.2, KLayout)
+     - 103,020 cells; 1.32 mm2 placed
