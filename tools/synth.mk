@@ -25,7 +25,9 @@ $(SYNTH_DIR)/inputs.sha256: FORCE | $(SRAM_VIEWS)
 	@sha256sum $(SYNTH_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-SYNTH_ENV = SYNTH_TOP=$(TOP) SYNTH_THREADS=$(THREADS) SYNTH_RTL="$(RTL_FILES)" \
+# synthesis runs on a fixed thread count, whatever THREADS the checks take, so that every build maps alike
+SYNTH_THREADS = 4
+SYNTH_ENV = SYNTH_TOP=$(TOP) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_RTL="$(RTL_FILES)" \
 	SYNTH_SDC=$(SYNTH_SDC) SYNTH_SDC_DIR=$(SIGNOFF_DIR) SYNTH_CELL_LIB=$(CELL_LIB_SLOW) \
 	SYNTH_SRAM_LIBS="$(SRAM_VIEWS)" SYNTH_TECH_LEF=$(TECH_LEF)
 
