@@ -22,8 +22,12 @@ SDC          one set per mode: func, shift and capture
 pin order    edge and order of every pin
 ===========  ==================================================================
 
-``make handoff`` builds these views from a clean checkout. They are not kept
-in the repository.
+``make handoff`` builds these views from a clean checkout into
+``build/ror_top/handoff``. They are not kept in the repository. The Liberty
+views leave out the path exceptions that name -through or -to points, so
+they can be tighter than the block's own timing. The mode constraints source
+the sign-off command's SDC helpers (``sdc.tcl`` of its installation) for the
+port budgets that follow the clock tree.
 
 Clocks
 ------
@@ -33,8 +37,10 @@ asynchronous to the rest. clk_core comes from the SoC PLL, and clk_cfg is
 clk_core divided by two with its rising edges on rising edges of clk_core;
 the SoC clock controller must keep that phase, because paths between the two
 are timed as synchronous. scan_clk comes from the test controller. The
-insertion delay inside the block is at most 4.0 ns for clk_smp and clk_core,
-controller included, and the SoC balances its own trees against that figure.
+insertion delay inside the block is specified at most 4.0 ns for clk_smp and
+clk_core, controller included, and the SoC balances its own trees against
+that figure. The routed design of 68c7119 measures 3.937 ns on clk_smp and
+4.004 ns on clk_core at ss (listed as a miss in the README).
 
 Resets
 ------
