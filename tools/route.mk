@@ -95,7 +95,7 @@ $(LAYOUT_DIR)/finish/clock_report.txt: $(LAYOUT_DIR)/finish/clock_inputs.sha256
 	  $(PNR) -exit -threads $(PNR_THREADS) -log $(@D)/clock_report.log scripts/clock_report.tcl
 	mv $@.new $@
 
-.PHONY: cts repair route eco finish gds clock_report routed_picture
+.PHONY: cts repair route eco finish gds clock_report routed_picture handoff
 cts: $(LAYOUT_DIR)/cts/ror_top.odb
 repair: $(LAYOUT_DIR)/repair/ror_top.odb
 route: $(LAYOUT_DIR)/route/ror_top.odb
@@ -106,3 +106,15 @@ clock_report: $(LAYOUT_DIR)/finish/clock_report.txt
 
 routed_picture: $(LAYOUT_DIR)/finish/ror_top.odb
 	python3 scripts/layout_picture.py --def $(LAYOUT_DIR)/finish/ror_top.def --out $(LAYOUT_DIR)/finish/ror_top.png
+
+# Hand-off views: GDS, abstract, a Liberty view and parasitics for each corner (one session each),
+# the final netlist, the constraints of the three modes and the pin order.
+HANDOFF_DIR = $(LAYOUT_DIR)/handoff
+handoff: $(LAYOUT_DIR)/finish/ror_top.gds
+	mkdir -p $(HANDOFF_DIR)/sdc
+	for corner in ss tt ff; do \
+	  FLOW_RESULT_DIR=$(abspath $(HANDOFF_DIR)) FLOW_FINISHED=$(abspath $(LAYOUT_DIR)/finish/ror_top.odb) FLOW_HANDOFF_CORNER=$$corner \
+	  $(PNR) -exit -threads $(PNR_THREADS) -log $(HANDOFF_DIR)/handoff_$$corner.log flow/handoff.tcl || exit 1; done
+	cp $(LAYOUT_DIR)/finish/ror_top.gds $(LAYOUT_DIR)/finish/ror_top.v $(LAYOUT_DIR)/floorplan/pin_order.txt $(HANDOFF_DIR)/
+	cp constraints/*.sdc $(HANDOFF_DIR)/sdc/
+
