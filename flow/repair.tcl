@@ -37,24 +37,6 @@ set cfg_port_loads [get_pins -of_objects [get_nets -of_objects [get_ports clk_cf
 insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins $cfg_port_loads -buffer_name clk_cfg_port \
   -net_name clk_cfg_port
 
-# A buffer before every output port too. Repair after routing once took out the buffer that synthesis
-# had put before axi_wready, so every port buffer is kept from later repair.
-foreach port [get_ports -filter "direction == output"] {
-  set driver [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]
-  if {[llength $driver] == 1 && ![string match *buf* [get_property [get_cells -of_objects $driver] ref_name]]} {
-    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets -of_objects $port] \
-      -buffer_name [get_name $port]_port -net_name [get_name $port]_port
-  }
-}
-foreach port [get_ports -filter "direction == input || direction == output"] {
-  foreach pin [get_pins -of_objects [get_nets -of_objects $port]] {
-    set cell [get_cells -of_objects $pin]
-    if {[string match *buf* [get_property $cell ref_name]]} {
-      set_dont_touch $cell
-    }
-  }
-}
-
 # slew, load and wire length after the tree, scan_en and test_mode included
 repair_design -case_ports -max_wire_length $max_wire_length
 repair_timing -setup
