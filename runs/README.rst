@@ -126,3 +126,12 @@ standard cells without SRAMs.
      - 0
      - 10 (npc.2, KLayout)
      - 103,020 cells; 1.32 mm2 placed
+   * - `signoff-full4 <signoff-full4.rst>`_
+     - b6fe1c3 (layout of 68c7119)
+     - whole sign-off, three modes, ss, tt, ff: SIGNOFF OPEN
+     - setup +0.918 worst (func ff); all 72 slack items pass
+     - 0
+     - +0.042 (shift, ff)
+     - 0
+     - 0
+     - 103,305 cells; 1.32 mm2 placed
