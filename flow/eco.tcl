@@ -8,25 +8,15 @@ set fast_alone [expr {[info exists ::env(FLOW_ECO_FAST)] && $::env(FLOW_ECO_FAST
 # corners loaded the clocks through the controllers took part of the slow corner's latency, and a
 # shift-mode hold miss of 3 ps between the two trees stayed hidden behind the 0.1 ns margin below.
 if {$fast_alone} {
-  read_lef $tech_lef
-  read_lef $cell_lef
-  foreach lef $sram_lefs {
-    read_lef $lef
-  }
-  read_liberty $pdk_lib/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
-  foreach lib $sram_libs {
-    read_liberty $lib
-  }
-  read_db $design_db
-  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-  set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
+  set design_corners {ff}
   set rc_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
   set pass fast_$mode
 } else {
-  source [file dirname [info script]]/read_design.tcl
+  set design_corners {ss ff}
   set rc_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
   set pass $mode
 }
+source [file dirname [info script]]/read_design.tcl
 set ::clock_tree_built 1
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
@@ -49,10 +39,9 @@ repair_after_routing $rc_rules $hold_margin $route_args [expr {$mode eq "func" &
 
 # slack and limits of this mode on the new wires
 extract_parasitics -ext_model_file $rc_rules -for_timing
-foreach corner [expr {$fast_alone ? {ff} : {ss ff}}] {
-  set scene [expr {$fast_alone ? {} : [list -scenes $corner]}]
+foreach corner $design_corners {
   foreach delay {max min} {
-    set paths [find_timing_paths -path_delay $delay {*}$scene -sort_by_slack]
+    set paths [find_timing_paths -path_delay $delay -scenes $corner -sort_by_slack]
     set worst [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 0.0}]
     puts [format "eco: %s %s %s worst slack %.3f" $pass $corner $delay $worst]
   }

@@ -1,16 +1,22 @@
-# the kit and the SRAMs at the slow and fast corners, then the stage's database
-set fast_lib $pdk_lib/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
-define_corners ss ff
+# the kit and the SRAMs at the corners that the stage names, the slow and fast ones unless it names
+# others, then the stage's database
+set corner_libs [dict create ss $slow_lib \
+  tt $pdk_lib/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
+  ff $pdk_lib/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib]
+if {![info exists design_corners]} {
+  set design_corners {ss ff}
+}
+define_corners {*}$design_corners
 read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $sram_lefs {
   read_lef $lef
 }
-read_liberty -corner ss $slow_lib
-read_liberty -corner ff $fast_lib
-foreach lib $sram_libs {
-  read_liberty -corner ss $lib
-  read_liberty -corner ff $lib
+foreach corner $design_corners {
+  read_liberty -corner $corner [dict get $corner_libs $corner]
+  foreach lib $sram_libs {
+    read_liberty -corner $corner $lib
+  }
 }
 read_db $design_db
 
