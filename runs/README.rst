@@ -135,3 +135,12 @@ standard cells without SRAMs.
      - 0
      - 0
      - 103,305 cells; 1.32 mm2 placed
+   * - `outputs-f591fa7 <outputs-f591fa7.rst>`_
+     - f591fa7 (reverted in 799940e)
+     - routed with a buffer before every output port; CI from a clean clone
+     - capture setup -2.384 (scan_en bound) at ss
+     - not read
+     - not read
+     - 0
+     - not run
+     - n/a
