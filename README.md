@@ -58,8 +58,8 @@ mode; sign-off slack is the sign-off command's.
 | records_dropped | 0 | 0 | signoff-full4, b6fe1c3 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | signoff-full4, b6fe1c3 |
 | Coverage, bench alone | 90% of lines and branches | 96.9%, 94.8% | signoff-full4, b6fe1c3 |
-| Clock-controller simulation | two full pulses per capture, no runt | 2,000 of 2,000 captures, both controllers | CI from a clean clone, f591fa7 |
-| Equivalence, synthesized netlist to RTL | equivalent | equivalent | CI from a clean clone, f591fa7 |
+| Clock-controller simulation | two full pulses per capture, no runt | 2,000 of 2,000 captures, both controllers | CI from a clean clone, 0ccdc16 |
+| Equivalence, synthesized netlist to RTL | equivalent | equivalent | CI from a clean clone, 0ccdc16 |
 
 ## RTL freeze
 
@@ -138,7 +138,8 @@ flow through routing, repair after routing and finishing, the routed-slack
 check, the clock report (listed while clock_tree stands in the pending list),
 the early sign-off on the placed design and the equivalence check, and ends
 with a line `N passed, M failed`. From a clean clone with an empty HOME it
-took 26 minutes on this machine (commit f591fa7, 13 passed, 0 failed).
+took 24 minutes on this machine (commit 0ccdc16, 13 passed, 0 failed, with
+the clock report open as listed: 3.937 and 4.004 ns, as in the local build).
 
 `make signoff` builds every stage to GDS and runs the whole sign-off and the
 project's own checks; `make handoff` writes the hand-off views.
