@@ -69,3 +69,8 @@ min = 1000
 [[goal]]
 figure = "bench_records_dropped"
 max = 0
+
+# outline fixed at RTL freeze: 3932.29 x 1123.51 um, 3.5:1 at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 4418000
