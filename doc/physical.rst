@@ -62,6 +62,37 @@ wide. Column 3 holds only ring 3 and one channel, and is 509.7 um wide. The
 hub is 833.1 um wide, its minimum for the two stacked SRAMs and their port-1
 channels.
 
+Region density
+--------------
+
+The placement regions steer only the first global placement. Timing-driven
+placement runs after they are released and draws channel logic east, so the
+columns do not keep the density that they were sized for. In the layout of
+commit b6fe1c3 the columns hold 50.5, 41.6, 51.1 and 70.5% and the hub 49.0%,
+and column 3 holds part of channels 2 and 6 besides its own channel. Keeping
+the regions through timing-driven placement balances the columns, but
+clk_core then misses by 0.90 ns at placement on the recorder's channel select
+across the hub.
+
+The uneven columns cost no routing and no timing in that layout. The global
+route has no overflow, and column 3 has the lowest peak usage and the fewest
+GCells at capacity of all regions, because its south half holds no ring. The
+router leaves no violation, and the worst setup slack at ss is at least
+0.99 ns in every column (runs/columns-v2.rst). A region is therefore held to
+an upper bound alone:
+
+* The placed utilization of each column and of the hub is at most 72%.
+* The global route of the routing stage ends without overflow, or the stage
+  stops.
+
+On this kit a final 68% has routed and 74% has not. The clock tree and the
+repair and hold buffers add 2.6 to 4.1 points to a region after placement, and
+column 3 ended at 74.6% and routed clean. The bound lies 1.5 points above its
+placed 70.5%, so that a small change of placement does not open the check. A
+denser region needs congestion and timing evidence of its own before the bound
+is raised. No lower bound applies, because a sparse column costs only area that
+the frozen outline already holds.
+
 Pins
 ----
 

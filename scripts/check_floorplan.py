@@ -208,8 +208,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", action="append", required=True, help="cell and SRAM LEF files")
-    parser.add_argument("--region-tolerance", type=float, default=10.0,
-                        help="largest difference in points between a region's utilization and the target")
+    parser.add_argument("--region-limit", type=float, default=72.0,
+                        help="largest placed utilization of a column or of the hub, in percent")
     parser.add_argument("--tolerance", type=float, default=3.0,
                         help="largest difference in points between the core's utilization and the target")
     parser.add_argument("--pending", help="the pending list, whose rows keep a listed miss open")
@@ -331,8 +331,8 @@ def main():
                 break
     fail.check(inside == 0, f"{inside} cells lie in the keep-out around an SRAM")
 
-    # utilization by region: each column and the hub; with an odd ring count the last column holds one
-    # ring, centred, and can be no narrower than that ring, so only its upper bound is held
+    # utilization by region, each column and the hub, held to an upper bound only; with an odd ring count
+    # the last column holds one ring, centred
     centres = [(rings[c]["box"][0] + rings[c]["box"][2]) / 2 for c in range(columns)]
     pitch = (centres[pairs - 1] - centres[0]) / (pairs - 1) if pairs > 1 else 2 * (centres[0] - core[0])
     edges = [centres[0] - pitch / 2 + c * pitch for c in range(pairs + 1)]
@@ -340,7 +340,6 @@ def main():
         edges.append(2 * centres[-1] - edges[-1])
     regions = [(f"column{c}", (edges[c], core[1], edges[c + 1], core[3])) for c in range(columns)]
     regions.append(("hub", (edges[-1], core[1], core[2], core[3])))
-    single = {f"column{c}" for c in range(pairs, columns)}
     for name, (lx, ly, ux, uy) in regions:
         area = (ux - lx) * (uy - ly)
         for sram in srams.values():
@@ -349,9 +348,7 @@ def main():
         used = sum((b[2] - b[0]) * (b[3] - b[1]) for _, b in cells if lx <= (b[0] + b[2]) / 2 < ux)
         share = 100.0 * used / area if area > 0 else 100.0
         print(f"{name:8s} utilization {share:.1f}%")
-        low = -100.0 if name in single else -args.region_tolerance
-        fail.check(low <= share - target <= args.region_tolerance,
-                   f"{name} utilization {share:.1f}% is more than {args.region_tolerance} points from {target:.0f}%",
+        fail.check(share <= args.region_limit, f"{name} utilization {share:.1f}% is above {args.region_limit:.0f}%",
                    key=f"floorplan_{name}_utilization")
 
     # pin sides
