@@ -30,17 +30,22 @@ Run                                       What it shows
                                           masters, a write to the active model half
 ``test=stall``                            short windows, quick loss and reacquisition on
                                           several channels during a long stall; every
-                                          record sent once or counted as dropped
+                                          record sent once or counted as dropped; then a
+                                          loss on every channel at once with 17 or 18
+                                          ring words each, drained 16 ring words a burst
+                                          in round-robin order
 ``test=vectors +case=handover``           the model's case: history, switch entries and
                                           drained records bit for bit
 ``test=vectors +case=model_ramp``         open-loop rates from two model halves, applied
-                                          at the epochs
+                                          at the epochs, the second up to dump index 259
 ``test=vectors +case=return_off_model``   a signal returning 10 Hz and 200 Hz off the
                                           model; switch back without a rate jump
 ``test=capture`` (own build)              test mode: exactly two clk_smp pulses per
-                                          capture, counted through the correlations, and
-                                          the single clk_cfg capture edge accepting an AXI
-                                          read
+                                          capture, counted through the correlations;
+                                          exactly two clk_core pulses, counted in
+                                          REC_WORDS and in the moves of rec_data with
+                                          rec_ready high; the single clk_cfg capture edge
+                                          accepting an AXI read
 ========================================  =================================================
 
 Every run checks each channel's prompt correlations, NBP, WBP and
@@ -48,12 +53,8 @@ LOCK_STATUS against the bench's model after every dump, and the workload
 writes and reads back every rw register of every channel.
 
 The sign-off mutant run of commit 05c4f54 caught 25 of 30 mutants over all
-modules. With the checks above, a run on the working tree that followed
-caught 28 of 30 over all modules and 18 of 20 in control logic, with line
-coverage of 96.9% and branch coverage of 94.6%. The survivors are a dump
-index of 254 or more in the model evaluator (about 12.7 ms of simulation at
-the shortest dump), and a recorder burst of more than 16 words while another
-ring waits. No test shows the count of clk_core capture pulses at the ports.
+modules, and a run on the working tree that followed caught 28 of 30 over all
+modules and 18 of 20 in control logic.
 
 On the RTL of 8fce63d, whose lock detector rounds over two edges, the
 mutant run caught 27 of 30 and 18 of 20. The new survivor holds the high
@@ -61,6 +62,33 @@ saturation flag of the lock detector's rounding at 0. That flag needs a
 prompt correlation of 2^23 - 128 or more, and an integration sums at most
 6.29 x 10^6 (physical plan, accumulator width), so no stimulus of the block can
 reach it and it stays a listed miss.
+
+A run of the bench, coverage and mutant checks on the working tree of commit
+39c22af caught 29 of 30 mutants over all modules and 18 of 20 in control
+logic, with line coverage of 96.9% (1663 of 1717 lines) and branch coverage
+of 94.9% (801 of 844). The model_ramp case, which now runs to dump index 259
+(13.2 ms of simulation at the shortest dump of 4,092 samples), catches the
+evaluator's target index with bit 8 held at 0. The burst round of the stall
+run catches a burst limit of 18 words, and the capture run now also catches
+the clk_core controller's capture trigger held at 0, which an earlier run had
+set aside. Each of these checks was seen to fail on a copy of the RTL with
+its mutant, or with a clk_core controller that gives one pulse, applied by
+hand. Without the capture build, which a release does not count, the run
+catches 26 of 30 over all modules.
+
+The rounding flag above survives, and so do two control mutants that change
+no output although the prover did not decide them. One loads the evaluator's
+segment length in every state but FETCH instead of in FETCH. The value is the
+same, because the channel and its segment copy do not change between the
+status read and FETCH, and the load of a new half writes both. The other
+writes the counted tag of the second slot of a ring's holding queue when a
+word enters the empty queue instead of when it joins a waiting one. The tag
+is the same, because a word finds another one waiting only when a ring read
+has taken the SRAM port, which happens only in a drain mode. There every job
+is counted, and the last word to enter the empty queue was the freeze marker
+or a later word of the same drain.
+
+The runs took 89 s in all in Verilator, 53 s of it in the model_ramp case.
 
 The reference model's own tests run with ``python3 -m pytest model``.
 
@@ -96,10 +124,22 @@ Known weaknesses
 These were found by reasoning or by probes and are not covered by a test
 that fails on them.
 
-* Inside each domain, a flop with no clear whose input comes from an
-  asynchronously cleared flop can go metastable at its own edge when the
-  reset asserts near that edge. It has about one clk_core cycle to settle
-  before clk_cfg samples it. No check covers this.
+* A flop with no clear whose input comes from an asynchronously cleared flop
+  can go metastable at its own edge when the reset asserts near that edge.
+  Inside its domain nothing reads it while the reset stands. Its readers are
+  flops that the reset holds in clear until two edges after the release,
+  registers that the domain's own reset state clears within three edges, and
+  datapath registers whose loads wait for a cleared state or valid flag. A
+  value left between its old and new value can still be used after the
+  release where no reload comes first, as in the loop integrator and the lock
+  detector's previous dump of a channel that keeps running through a reset of
+  clk_core. clk_cfg and clk_core read some of these flops without a
+  synchronizer, however, in the up to two edges before the reading domain's
+  copy of the reset state asserts. clk_cfg reads the recorder's pointers and
+  word count, the evaluator's half flags and clear requests, and the channel
+  bus acknowledge and read data in this way, and clk_core reads the AXI
+  slave's bus request and held transfer data, the loop gains and MODEL_VALID.
+  Each has about one clk_core cycle to settle. No check covers this.
 * A reset pulse shorter than 60 ns may be missed by another domain's
   reset-state synchronizer. The specification requires 60 ns; no test drives
   a shorter pulse.
@@ -112,5 +152,3 @@ that fails on them.
 * A model segment cannot span a wrap of the 16-bit dump index.
 * An AXI read of RING_POP inside a switch entry breaks the recorder's framing
   of that entry (stated in the interface description).
-* The capture run counts the clk_smp pulses; the clk_core pulses are shown
-  only by the clock-controller simulation.

@@ -374,10 +374,11 @@ def model_ramp_case():
     before = hz(250000.0)
     first = rm.ModelHalf(start=4, length=16, rate=hz(251000.0), step=hz(15.0), step2=hz(0.5))
     continued = first.rate_at(20)
-    second = rm.ModelHalf(start=20, length=20, rate=continued + hz(50.0), step=hz(-10.0), step2=hz(-1.0))
+    # the second half runs past dump index 255, where the evaluator's target needs bit 8
+    second = rm.ModelHalf(start=20, length=240, rate=continued + hz(50.0), step=hz(-10.0), step2=hz(-1.0))
     rates = [before] * 4
     rates += [first.rate_at(index) for index in range(4, 20)]
-    rates += [second.rate_at(index) for index in range(20, 40)]
+    rates += [second.rate_at(index) for index in range(20, 260)]
     configs = [
         rm.ChannelConfig(channel=5, prn=31, start=start, carrier_rate=before, open_rate=before,
                          loop_ctrl=1, loss_count=3, reacq_count=255, power_min=2000,
@@ -390,8 +391,9 @@ def model_ramp_case():
     return Case(
         name="model_ramp",
         description="channel 5 enters open loop after a fade from the start, and its open-loop"
-                    " rate follows two model halves with rate steps and steps of the step",
-        seed=2, noise=1.2, dumps=46, configs=configs, signals=signals, checks=check_model_ramp)
+                    " rate follows two model halves with rate steps and steps of the step,"
+                    " the second up to dump index 259",
+        seed=2, noise=1.2, dumps=262, configs=configs, signals=signals, checks=check_model_ramp)
 
 
 def return_case():

@@ -424,6 +424,10 @@ module ror_tb;
 
   bit   [31:0] record_words [$];
 
+  // channels of the closed-loop records, in stream order, while order_on is set
+  bit          order_on = 0;
+  int          record_order [$];
+
   function automatic int unsigned body_length(bit [31:0] header);
     return (header[27:26] >= 2) ? 3 : 1;
   endfunction
@@ -495,6 +499,8 @@ module ror_tb;
     if (dropped_delta > 128)
       fail($sformatf("channel %0d dropped count went back from %0d to %0d", c, header[23:16] - dropped_delta, header[23:16]));
 
+    if (order_on && kind == 0)
+      record_order.push_back(c);
     if (kind >= 2) begin
       take_entry(c, kind, index);
       return;
@@ -1502,6 +1508,100 @@ module ror_tb;
         fail($sformatf("stall: channel %0d ring did not return to history", c));
     end
     reg_check(G_REC_LEVEL, 0, 32'h3FF);
+    burst_round();
+  endtask
+
+  // Every channel keeps 16 or 17 records and all lose lock at the same dump, so every ring holds
+  // 17 or 18 words at once (an index marker ahead of the records) while the others wait. The
+  // recorder must take 16 ring words a burst, the marker and 15 records, and then turn to the
+  // next ring in round-robin order.
+  task automatic burst_round();
+    bit [31:0] start;
+    int unsigned keep [MAX_CHANNELS];
+    int unsigned first_switch [MAX_CHANNELS];
+    int unsigned loss_dump;
+    int run_channel [$];
+    int run_length [$];
+
+    stop_all();
+    drain_stream(1000, 100000);
+    for (int c = 0; c < num_channels; c++) begin
+      if (u_model.open_loop[c])
+        fail($sformatf("burst: channel %0d is still in open loop", c));
+      channel_prn[c] = (4 * c + 1) % 32 + 1;
+      setup_channel(c, 0, 32'h0001_0000 * (c + 1), 0, 32'h0002_FF05, 0, {16'h0, 8'd2, 8'(16 + c % 2)});
+      board_reset(c, 1);
+      first_switch[c] = u_model.switch_count[c];
+    end
+    start = next_start(800);
+    for (int c = 0; c < num_channels; c++) begin
+      start_channel(c, start);
+      u_model.signal_gain_i[c] = WORKLOAD_GAIN_I[c % 7];
+      u_model.signal_gain_q[c] = WORKLOAD_GAIN_Q[c % 7];
+    end
+    while (u_model.smp_index <= start)
+      wait_samples(start + 1 - u_model.smp_index);
+
+    // the lock test fails from dump 17 on, and a single failing dump declares the loss
+    wait_dump(0, 17);
+    for (int c = 0; c < num_channels; c++) begin
+      safe_write(c, LOCK_CTRL, 32'h0002_FF01);
+      safe_write(c, POWER_MIN, 32'h7FFF_FFFF);
+    end
+    record_order.delete();
+    order_on = 1;
+    wait_dump(0, 19);
+    wait_samples(1000);
+    order_on = 0;
+
+    loss_dump = 0;
+    for (int c = 0; c < num_channels; c++) begin
+      int unsigned made = u_model.switch_count[c] - first_switch[c];
+      switch_t loss;
+      if (made != 1 || !u_model.switches[c][first_switch[c]].to_open) begin
+        fail($sformatf("burst: channel %0d made %0d switches, expected one loss", c, made));
+        return;
+      end
+      loss = u_model.switches[c][first_switch[c]];
+      if (c == 0)
+        loss_dump = loss.dump;
+      else if (loss.dump != loss_dump)
+        fail($sformatf("burst: channel %0d lost lock at dump %0d, channel 0 at dump %0d", c, loss.dump, loss_dump));
+      keep[c] = (loss_dump + 1 < 16 + c % 2) ? loss_dump + 1 : 16 + c % 2;
+      if (keep[c] < 16)
+        fail($sformatf("burst: channel %0d keeps only %0d records", c, keep[c]));
+    end
+
+    // runs of one channel: a first round of 15 records each, then the rest of each ring
+    foreach (record_order[k]) begin
+      if (run_channel.size() > 0 && run_channel[run_channel.size() - 1] == record_order[k]) begin
+        run_length[run_length.size() - 1]++;
+      end else begin
+        run_channel.push_back(record_order[k]);
+        run_length.push_back(1);
+      end
+    end
+    begin
+      string order = "";
+      foreach (run_channel[r])
+        order = {order, $sformatf(" %0d:%0d", run_channel[r], run_length[r])};
+      note($sformatf("burst: kept records by channel and run length%s", order));
+    end
+    if (run_channel.size() != 2 * num_channels)
+      fail($sformatf("burst: %0d runs of kept records, expected %0d", run_channel.size(), 2 * num_channels));
+    for (int r = 0; r < run_channel.size() && r < 2 * num_channels; r++) begin
+      int c = run_channel[r];
+      int wanted = (r < num_channels) ? 15 : int'(keep[c]) - 15;
+      if (r > 0 && c != (run_channel[r - 1] + 1) % num_channels)
+        fail($sformatf("burst: channel %0d follows channel %0d, not in round-robin order", c, run_channel[r - 1]));
+      if (run_length[r] != wanted)
+        fail($sformatf("burst: run %0d of channel %0d holds %0d records, expected %0d", r, c, run_length[r], wanted));
+    end
+
+    stop_all();
+    drain_stream(1000, 100000);
+    for (int c = 0; c < num_channels; c++)
+      check_all_switches_streamed(c);
   endtask
 
   // vectors from the reference model
@@ -1542,7 +1642,8 @@ module ror_tb;
       byte ch = line[k];
       if (ch == "#" || (ch == "/" && k + 1 < line.len() && line[k + 1] == "/"))
         break;
-      if (ch == " " || ch == "\t" || ch == "\n" || ch == "\r" || ch == ",") begin
+      // a carriage return by its code, because the simulator reads the escape as a plain r
+      if (ch == " " || ch == "\t" || ch == "\n" || ch == 8'h0D || ch == ",") begin
         if (current.len() > 0)
           tokens.push_back(current);
         current = "";
@@ -1712,9 +1813,20 @@ module ror_tb;
     end while (clk_smp || clk_core || clk_cfg || scan_clk);
   endtask
 
-  task automatic capture_cycle();
+  // rec_data as the clk_core capture pulses move it
+  bit          watch_stream = 0;
+  bit   [31:0] stream_seen [$];
+
+  always @(rec_data)
+    if (watch_stream)
+      stream_seen.push_back(rec_data);
+
+  // With count_core set, rec_ready is high through the capture and the stall holds words behind
+  // rec_data, so every clk_core pulse transfers one word and moves rec_data to the next.
+  task automatic capture_cycle(bit count_core = 0);
     bit [31:0] data;
     bit [1:0] resp;
+    bit [31:0] first_word;
     if (scan_clk_free) begin
       @(negedge scan_clk);
       scan_clk_free = 0;
@@ -1722,6 +1834,14 @@ module ror_tb;
     wait_clocks_low();
     test_mode = 1;
     u_model.test_hold = 1;
+    if (count_core) begin
+      if (!rec_valid)
+        fail("capture: no stream word waiting");
+      first_word = rec_data;
+      stream_seen.delete();
+      watch_stream = 1;
+      u_stream.pause(1);
+    end
     #30;
     scan_en = 1;
     #100;
@@ -1745,9 +1865,23 @@ module ror_tb;
 
     // back to function mode with every clock low
     wait_clocks_low();
+    if (count_core) begin
+      u_stream.pause(0);
+      watch_stream = 0;
+    end
     test_mode = 0;
     scan_en = 0;
     u_model.resume(2);
+    if (count_core) begin
+      if (stream_seen.size() != 2)
+        fail($sformatf("capture: rec_data moved %0d times in the capture, expected 2 clk_core pulses", stream_seen.size()));
+      if (stream_seen.size() > 0 && rec_data !== stream_seen[stream_seen.size() - 1])
+        fail("capture: rec_data changed after the capture");
+      u_stream.take_word(first_word);
+      for (int k = 0; k + 1 < stream_seen.size(); k++)
+        u_stream.take_word(stream_seen[k]);
+      u_stream.paused = 0;
+    end
     u_axi.collect_read(data, resp);
     expect_equal("read taken at the capture edge", data, 32'h524F_5231);
     expect_equal("response of the read taken at the capture edge", 32'(resp), 32'(OKAY));
@@ -1756,6 +1890,9 @@ module ror_tb;
 
   task automatic test_capture();
     bit [31:0] start;
+    bit [31:0] level;
+    bit [31:0] sent_before;
+    bit [31:0] sent_after;
     int last = num_channels - 1;
 
     // before any channel runs, so the start sample shows the two clk_smp pulses
@@ -1780,6 +1917,30 @@ module ror_tb;
       wait_dump(c, 2);
       check_dump_registers(c);
     end
+
+    // Channel 0 loses lock and its kept records wait in the staging FIFO behind a stalled stream.
+    // The words sent across a capture count its clk_core pulses.
+    u_stream.stall = 1;
+    safe_write(0, LOCK_CTRL, 32'h0002_FF01);
+    safe_write(0, POWER_MIN, 32'h7FFF_FFFF);
+    wait (u_model.open_loop[0]);
+    wait_dump(0, u_model.dump_count[0] + 1);
+    wait_samples(500);
+    for (int c = 0; c < num_channels; c += last)
+      wait_safe(c);
+    reg_read(G_REC_LEVEL, level);
+    if (level[9:0] == 0)
+      fail("capture: too few stream words waiting");
+    reg_read(G_REC_WORDS, sent_before);
+    capture_cycle(1);
+    reg_read(G_REC_WORDS, sent_after);
+    note($sformatf("capture: REC_WORDS %0d before and %0d after", sent_before, sent_after));
+    expect_equal("stream words sent in a capture", sent_after - sent_before, 2);
+    u_stream.stall = 0;
+    wait_dump(0, u_model.dump_count[0] + 1);
+    stop_all();
+    drain_stream(1000, 100000);
+    check_all_switches_streamed(0);
   endtask
 
 `endif
