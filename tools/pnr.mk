@@ -37,7 +37,7 @@ KIT_VIEWS = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_
 FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC_FILES) $(SRAM_VIEWS) $(KIT_VIEWS) \
   $(addprefix flow/,settings.tcl regions.tcl floorplan.tcl scan_insert.tcl macros.tcl pdn.tcl pins.tcl)
 PLACE_INPUTS = $(LAYOUT_DIR)/floorplan/ror_top.def $(FLOW_SDC_FILES) $(SRAM_VIEWS) $(KIT_VIEWS) \
-  $(addprefix flow/,settings.tcl regions.tcl place.tcl scan_stitch.tcl)
+  $(addprefix flow/,settings.tcl regions.tcl place.tcl scan_stitch.tcl scan_enable_tree.tcl)
 ROUTE_ESTIMATE_INPUTS = $(LAYOUT_DIR)/place/ror_top.def $(FLOW_SDC_FILES) $(SRAM_VIEWS) $(KIT_VIEWS) \
   flow/settings.tcl flow/route_estimate.tcl
 

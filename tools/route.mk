@@ -66,10 +66,10 @@ $(LAYOUT_DIR)/route/ror_top.odb: $(LAYOUT_DIR)/route/inputs.sha256
 	  $(PNR) -exit -threads $(ROUTE_THREADS) -log $(@D)/route.log flow/route.tcl)
 
 # Repair on the extracted routes, one mode after the other, each on the database of the one before.
-# Hold is repaired in every mode, slew and load in func; then hold in shift again at the fast corner
-# alone, as sign-off times it.
+# Hold is repaired in every mode, slew and load in func; then hold in every mode again at the fast
+# corner alone, as sign-off times it.
 ECO_MODES = shift capture func
-FAST_HOLD_MODES = shift
+FAST_HOLD_MODES = shift capture func
 export FLOW_REPAIR_HOOK = $(abspath tools/eco_repair.tcl)
 $(LAYOUT_DIR)/eco/ror_top.odb: $(LAYOUT_DIR)/eco/inputs.sha256
 	$(call timed,(input=$(abspath $(LAYOUT_DIR)/route/ror_top.odb); for mode in $(ECO_MODES); do \
@@ -89,13 +89,21 @@ $(LAYOUT_DIR)/finish/ror_top.gds: $(LAYOUT_DIR)/finish/gds_inputs.sha256
 	$(PYTHON_EXE) scripts/gds_merge.py --def $(LAYOUT_DIR)/finish/ror_top.def --tech $(GDS_TECH) \
 	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(KIT_GDS)) --out $@
 
-# insertion delay and skew of each domain at the slow corner, against the specification's limits
+# insertion delay and skew of each domain in func at ss, tt and ff and in shift at ss, against the
+# specification's limits at ss; every session runs, and the target fails if any of them misses
+CLOCK_RUNS = func:ss shift:ss func:tt func:ff
 $(LAYOUT_DIR)/finish/clock_report.txt: $(LAYOUT_DIR)/finish/clock_inputs.sha256
-	CLOCK_REPORT=$(abspath $@).new CLOCK_REPORT_DB=$(abspath $(LAYOUT_DIR)/finish/ror_top.odb) FLOW_RESULT_DIR=$(abspath $(@D)) \
-	  $(PNR) -exit -threads $(PNR_THREADS) -log $(@D)/clock_report.log scripts/clock_report.tcl
-	mv $@.new $@
+	@status=0; for run in $(CLOCK_RUNS); do mode=$${run%:*}; corner=$${run#*:}; \
+	  echo "clock report: $$mode at $$corner"; \
+	  CLOCK_REPORT_MODE=$$mode CLOCK_REPORT_CORNER=$$corner CLOCK_REPORT=$(abspath $(@D))/clock_$${mode}_$$corner.txt \
+	  CLOCK_REPORT_DOMAINS=$(abspath $(@D))/clock_domains.txt CLOCK_REPORT_DB=$(abspath $(LAYOUT_DIR)/finish/ror_top.odb) \
+	  FLOW_RESULT_DIR=$(abspath $(@D)) $(PNR) -exit -threads $(PNR_THREADS) -log $(@D)/clock_report_$${mode}_$$corner.log \
+	  scripts/clock_report.tcl > /dev/null || { status=1; grep -h '^Error' $(@D)/clock_report_$${mode}_$$corner.log; }; done; \
+	{ echo "# mode corner clock sinks earliest_ns mean_ns latest_ns insertion_limit skew_ns skew_limit earliest latest"; \
+	  for run in $(CLOCK_RUNS); do cat $(@D)/clock_$${run%:*}_$${run#*:}.txt; done; } > $@.new; \
+	cut -c1-90 $@.new; [ $$status -eq 0 ] && mv $@.new $@
 
-.PHONY: cts repair route eco finish gds clock_report routed_picture handoff
+.PHONY: cts repair route eco finish gds clock_report routed_picture handoff handoff-readback handoff-ports
 cts: $(LAYOUT_DIR)/cts/ror_top.odb
 repair: $(LAYOUT_DIR)/repair/ror_top.odb
 route: $(LAYOUT_DIR)/route/ror_top.odb
@@ -107,14 +115,53 @@ clock_report: $(LAYOUT_DIR)/finish/clock_report.txt
 routed_picture: $(LAYOUT_DIR)/finish/ror_top.odb
 	python3 scripts/layout_picture.py --def $(LAYOUT_DIR)/finish/ror_top.def --out $(LAYOUT_DIR)/finish/ror_top.png
 
-# Hand-off views: GDS, abstract, a Liberty view and parasitics for each corner (one session each),
-# the final netlist, the constraints of the three modes and the pin order.
+# Hand-off views: GDS, abstract, parasitics and a Liberty view for each corner, the constraints of
+# each mode with the port delays resolved on the routed layout, the final netlist and the pin order.
+# Every corner and every mode is a session of its own. The parasitics come first, because the
+# constraints are written on them, and the Liberty views from the written functional constraints.
 HANDOFF_DIR = $(LAYOUT_DIR)/handoff
-handoff: $(LAYOUT_DIR)/finish/ror_top.gds
-	mkdir -p $(HANDOFF_DIR)/sdc
-	for corner in ss tt ff; do \
-	  FLOW_RESULT_DIR=$(abspath $(HANDOFF_DIR)) FLOW_FINISHED=$(abspath $(LAYOUT_DIR)/finish/ror_top.odb) FLOW_HANDOFF_CORNER=$$corner \
-	  $(PNR) -exit -threads $(PNR_THREADS) -log $(HANDOFF_DIR)/handoff_$$corner.log flow/handoff.tcl || exit 1; done
-	cp $(LAYOUT_DIR)/finish/ror_top.gds $(LAYOUT_DIR)/finish/ror_top.v $(LAYOUT_DIR)/floorplan/pin_order.txt $(HANDOFF_DIR)/
-	cp constraints/*.sdc $(HANDOFF_DIR)/sdc/
+HANDOFF_WORK_DIR = $(LAYOUT_DIR)/handoff_work
+HANDOFF_CORNERS = ss tt ff
+HANDOFF_MODES = func shift capture
+READBACK_CORNERS = ss ff
+HANDOFF_ENV = FLOW_FINISHED=$(abspath $(LAYOUT_DIR)/finish/ror_top.odb) FLOW_HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
+  FLOW_HANDOFF_WORK=$(abspath $(HANDOFF_WORK_DIR))
 
+handoff: $(LAYOUT_DIR)/finish/ror_top.gds
+	mkdir -p $(HANDOFF_DIR)/sdc $(HANDOFF_WORK_DIR)
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(HANDOFF_ENV) FLOW_RESULT_DIR=$(abspath $(HANDOFF_DIR)) FLOW_HANDOFF_CORNER=$$corner \
+	  $(PNR) -exit -threads $(PNR_THREADS) -log $(HANDOFF_WORK_DIR)/handoff_$$corner.log flow/handoff.tcl || exit 1; done
+	for mode in $(HANDOFF_MODES); do \
+	  $(HANDOFF_ENV) FLOW_RESULT_DIR=$(abspath $(HANDOFF_DIR)) FLOW_HANDOFF_MODE=$$mode \
+	  $(PNR) -exit -threads $(PNR_THREADS) -log $(HANDOFF_WORK_DIR)/sdc_$$mode.log flow/handoff_sdc.tcl || exit 1; done
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(HANDOFF_ENV) FLOW_RESULT_DIR=$(abspath $(HANDOFF_DIR)) FLOW_HANDOFF_CORNER=$$corner \
+	  $(PNR) -exit -threads $(PNR_THREADS) -log $(HANDOFF_WORK_DIR)/liberty_$$corner.log flow/handoff_liberty.tcl || exit 1; done
+	cp $(LAYOUT_DIR)/finish/ror_top.gds $(LAYOUT_DIR)/finish/ror_top.v $(LAYOUT_DIR)/floorplan/pin_order.txt $(HANDOFF_DIR)/
+	$(MAKE) handoff-readback handoff-ports
+
+# Each delivered constraint file is read back with the delivered netlist, parasitics and the kit's
+# Liberty alone, and its worst setup and hold slack must equal the block's own, timed from the
+# routed database and the mode's constraints on the same parasitics. Every mode and corner runs,
+# then the target fails if any of them differed.
+handoff-readback:
+	mkdir -p $(HANDOFF_WORK_DIR)
+	rm -f $(HANDOFF_WORK_DIR)/readback_*.txt
+	status=0; \
+	for mode in $(HANDOFF_MODES); do for corner in $(READBACK_CORNERS); do \
+	  $(HANDOFF_ENV) FLOW_RESULT_DIR=$(abspath $(HANDOFF_WORK_DIR)) FLOW_HANDOFF_MODE=$$mode FLOW_HANDOFF_CORNER=$$corner \
+	  $(PNR) -exit -threads $(PNR_THREADS) -log $(HANDOFF_WORK_DIR)/slack_$${mode}_$$corner.log flow/handoff_slack.tcl || exit 1; \
+	  $(HANDOFF_ENV) FLOW_RESULT_DIR=$(abspath $(HANDOFF_WORK_DIR)) FLOW_HANDOFF_MODE=$$mode FLOW_HANDOFF_CORNER=$$corner \
+	  $(PNR) -exit -threads $(PNR_THREADS) -log $(HANDOFF_WORK_DIR)/readback_$${mode}_$$corner.log flow/handoff_readback.tcl || status=1; \
+	done; done; \
+	cat $(HANDOFF_WORK_DIR)/readback_*.txt > $(HANDOFF_WORK_DIR)/readback.txt; \
+	exit $$status
+
+# port timing of the Liberty views against the flat design, for the record
+handoff-ports:
+	mkdir -p $(HANDOFF_WORK_DIR)
+	for corner in $(HANDOFF_CORNERS); do for view in flat model; do \
+	  $(HANDOFF_ENV) FLOW_RESULT_DIR=$(abspath $(HANDOFF_WORK_DIR)) FLOW_HANDOFF_CORNER=$$corner FLOW_PORTS_VIEW=$$view \
+	  $(PNR) -exit -threads $(PNR_THREADS) -log $(HANDOFF_WORK_DIR)/ports_$${view}_$$corner.log flow/handoff_ports.tcl || exit 1; \
+	done; done
