@@ -153,10 +153,23 @@ the centre of that half's taps. Each channel has a tap, and one more takes the
 rest (the west end for clk_smp, the hub for clk_core). A tap is a clock buffer
 on the half's wire, except where the channel's registers sit behind a clock
 gate: there the gate and a balance buffer for the free registers hang on the
-wire directly. A group of more than a thousand sinks is cut along x into parts
-of equal count, each with a tap of its own, so that no local tree grows deeper
-than the others. The tree builder builds each tap's local tree within 0.4 ns
-of skew. The ring SRAMs' clock pins hang on their column's clk_core tree.
+wire directly. A group of more sinks than a tap may take, 1,000 in clk_smp and
+350 in clk_core, is cut along x into parts of equal count, each with a tap of
+its own, so that no local tree grows deeper than the others. The tree builder
+builds each tap's local tree within 0.4 ns of skew. The ring SRAMs' clock pins
+hang on their column's clk_core tree. Each controller's clock mux is
+sky130_fd_sc_hd__mux2_8, because the mux2_4 that synthesis kept gave the two
+root inverters a 0.39 ns edge.
+
+The latest local tree sets the insertion delay once the taps are matched. At
+1,000 sinks a clk_core tap's tree had five levels and took 1.2 to 1.7 ns. On
+one placement, at the clock-tree stage, the larger mux took 0.16 ns off
+clk_smp and 0.25 ns off clk_core, and taps of at most 500 sinks took another
+0.15 ns off clk_core. Split the same way, the clk_smp channels came out
+0.1 ns later, because each channel tap then carries two clock gates. Routed,
+taps of at most 500 sinks gave clk_core 3.851 and 4.008 ns in two runs that
+differed only after the tree, and taps of 250 and 350 sinks gave 3.544 and
+3.450 ns (runs/clock-closure.rst).
 
 The local trees come out with different latencies. Clock delay cells ahead of
 each tap that is more than 0.2 ns ahead of the latest tap of its domain make
@@ -184,6 +197,42 @@ stacks under the met4 straps) the extracted spine carried 0.83 pF over about
 made the taps slow. On one placement, with taps matched in both, the trunk of
 inverters gave 0.65 ns less insertion on clk_smp and 0.27 ns less on
 clk_core.
+
+Scan enable
+-----------
+
+scan_en reaches about 24,400 pins: the scan flops and the clock gates' test
+enables along the whole band, and both controllers. In capture its fall starts
+the functional pulses, and it must settle at every pin within one scan_clk
+period of the trigger edge, which leaves about 16 ns after the port delay.
+Slew repair alone built a chain of up to 26 cells that took 15 ns of that at
+ss. The placement stage therefore takes out the buffers that placement put on
+the net and builds a tree of its own:
+
+* a buf_16 at the port on the south edge, under the hub;
+* a trunk of buf_16 repeaters west along the band's centre line, one every
+  600 um or less;
+* taps of buf_16 for each channel, the hub and the west end, each on the
+  repeater nearest it;
+* below each tap, buf_8 branches and buf_4 leaves, whose groups are cut by
+  location into at most 8 branches or 20 pins and at most 500 um or 200 um
+  across.
+
+The tree's cells and nets are kept from later repair, because the func
+constraints hold scan_en at 0 and repair would shrink them. The stage fails
+unless the estimated delay from the port to the latest pin, setup included,
+is at most 6.0 ns at ss.
+
+Scan outputs
+------------
+
+The chains are cut by x, so a chain ends up to 3.4 mm from its scan output at
+the south edge, and capture times that path at the functional clock. Slew
+repair gave those wires small buffers, which routed about 2.5 ns slower than
+placement had estimated. The repair stage feeds each scan output gate from its
+chain's last flop again, takes out the old buffers, and lays buf_8 repeaters
+every 400 um along the band and down to the gate, kept from later repair. Each
+output port has a buffer of at least buf_4, and every port buffer is kept.
 
 Power
 -----

@@ -135,6 +135,12 @@ proc delay_to_match {name loads early late upper lower} {
   return $gap
 }
 
+# Each controller's clock mux drives the root inverters of its trunk, and at the size that synthesis
+# kept its slow edge took about 0.2 ns of the insertion delay.
+foreach mux {u_clkctrl_smp.u_mux u_clkctrl_core.u_mux} {
+  replace_cell [get_cells $mux] sky130_fd_sc_hd__mux2_8
+}
+
 # The clk_smp controller stands by its port at the west end of the band, where its trunk starts.
 foreach inst [get_cells u_clkctrl_smp.*] {
   place_inst -name [get_full_name $inst] -location [list [expr {[$core xMin] / $dbu + 20.0}] $band_middle]
@@ -190,7 +196,7 @@ proc insert_clock_cell {master loads x y name} {
   return $cell
 }
 
-proc build_trunk {domain controller strip_y} {
+proc build_trunk {domain controller strip_y tap_sinks_max} {
   global inverter_cell tap_cell balance_cell balance_pairs taps trunk_nets trunk_cells dbu block
   set root [get_nets -of_objects [get_pins $controller.u_mux/X]]
   set mux_box [[sta::sta_to_db_inst [get_cells $controller.u_mux]] getBBox]
@@ -226,9 +232,8 @@ proc build_trunk {domain controller strip_y} {
     dict lappend groups $nearest $pin
   }
 
-  # A tap takes at most a thousand sinks, so that no local tree grows deeper than the others. A larger
-  # group is cut along x into parts of equal count, each with a tap at its mean.
-  set tap_sinks_max 1000
+  # A tap takes at most tap_sinks_max sinks, so that no local tree grows deeper than the others. A
+  # larger group is cut along x into parts of equal count, each with a tap at its mean.
   set parts_of [dict create]
   dict for {name pins} $groups {
     set parts [expr {int(ceil([llength $pins] / double($tap_sinks_max)))}]
@@ -323,8 +328,10 @@ set balance_pairs {}
 set taps [dict create]
 set trunk_nets {}
 set trunk_cells {}
-set smp_trees [build_trunk smp u_clkctrl_smp [expr {$band_middle - 8.0}]]
-set core_trees [build_trunk core u_clkctrl_core [expr {$band_middle + 5.0}]]
+# At 350 sinks a clk_core tree is about one level shallower than at 1,000. The clk_smp channels hang
+# on their clock gates, and two gates' trees behind each channel tap came out later than one.
+set smp_trees [build_trunk smp u_clkctrl_smp [expr {$band_middle - 8.0}] 1000]
+set core_trees [build_trunk core u_clkctrl_core [expr {$band_middle + 5.0}] 350]
 global_connect
 detailed_placement
 

@@ -54,7 +54,9 @@ foreach blockage [$block getBlockages] {
 # chains by location
 source [file dirname [info script]]/scan_stitch.tcl
 
-# scan_en and test_mode are held by case analysis in function, and get their trees only with -case_ports
+# scan_en gets its designed tree, and test_mode, held by case analysis in function, its buffers
+# only with -case_ports
+source [file dirname [info script]]/scan_enable_tree.tcl
 estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement

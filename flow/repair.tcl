@@ -37,6 +37,102 @@ set cfg_port_loads [get_pins -of_objects [get_nets -of_objects [get_ports clk_cf
 insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins $cfg_port_loads -buffer_name clk_cfg_port \
   -net_name clk_cfg_port
 
+# A buffer before every output port too, of at least buf_4, since the ones that synthesis put there
+# are kept as they are. Repair after routing once took out the buffer before axi_wready, so every port
+# buffer is kept from later repair.
+foreach port [get_ports -filter "direction == output"] {
+  set driver [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    continue
+  }
+  set driver_cell [get_cells -of_objects $driver]
+  if {[regexp {__(buf|clkbuf)_[12]$} [get_property $driver_cell ref_name]]} {
+    replace_cell $driver_cell sky130_fd_sc_hd__buf_4
+  } elseif {![regexp {__(buf|clkbuf)_\d+$} [get_property $driver_cell ref_name]]} {
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets -of_objects $port] \
+      -buffer_name [get_name $port]_port -net_name [get_name $port]_port
+  }
+}
+foreach port [get_ports -filter "direction == input || direction == output"] {
+  foreach pin [get_pins -of_objects [get_nets -of_objects $port]] {
+    set cell [get_cells -of_objects $pin]
+    if {[regexp {__(buf|clkbuf)_\d+$} [get_property $cell ref_name]]} {
+      set_dont_touch $cell
+    }
+  }
+}
+
+# The chain ends lie up to 2 mm from their gates by the scan outputs, and capture times them at the
+# functional clocks. The small buffers that slew repair gave those wires at placement routed 2.5 ns
+# slower than placement had estimated. So each gate is fed from its chain's last flop again, the old
+# buffers go, and repeaters at a fixed pitch run from the gate along the band to the flop.
+set scan_out_pitch 400.0
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set repeaters {}
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+foreach gate [get_cells scan_out_gate_*] {
+  set gate_input [[sta::sta_to_db_inst $gate] findITerm A]
+  set path {}
+  set net [$gate_input getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    set master [[[$driver getInst] getMaster] getName]
+    if {![regexp {__(buf|clkbuf|inv|clkinv)_\d+$} $master]} {
+      break
+    }
+    lappend path [$driver getInst]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  $gate_input disconnect
+  $gate_input connect $net
+  set removed 0
+  foreach inst $path {
+    set output [[output_iterm $inst] getNet]
+    if {[llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0} {
+      break
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+  }
+
+  lassign [$driver getAvgXY] found driver_x driver_y
+  lassign [$gate_input getAvgXY] found gate_x gate_y
+  set across [expr {abs($driver_x - $gate_x) / double($dbu)}]
+  set down [expr {abs($driver_y - $gate_y) / double($dbu)}]
+  set length [expr {$across + $down}]
+  set count [expr {max(1, int(ceil($length / $scan_out_pitch)))}]
+  set load [get_pins [get_full_name $gate]/A]
+  for {set index 1} {$index <= $count} {incr index} {
+    set along [expr {min($index * $scan_out_pitch, $length)}]
+    if {$along < $down} {
+      set location [list [expr {$gate_x / double($dbu)}] [expr {($gate_y + ($driver_y > $gate_y ? 1 : -1) * $along * $dbu) / $dbu}]]
+    } else {
+      set location [list [expr {($gate_x + ($driver_x > $gate_x ? 1 : -1) * ($along - $down) * $dbu) / $dbu}] \
+        [expr {$driver_y / double($dbu)}]]
+    }
+    set repeater [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $load -buffer_name [get_name $gate]_repeater \
+      -location $location]
+    lappend repeaters $repeater
+    set load [get_pins [get_full_name $repeater]/A]
+  }
+  puts [format "repair: %s, %.0f um from %s, %d buffers taken out, %d repeaters" [get_name $gate] $length \
+    [[$driver getInst] getName] $removed $count]
+}
+foreach repeater $repeaters {
+  set_dont_touch $repeater
+}
+
 # slew, load and wire length after the tree, scan_en and test_mode included
 repair_design -case_ports -max_wire_length $max_wire_length
 repair_timing -setup
