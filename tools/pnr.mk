@@ -1,5 +1,6 @@
 PNR ?= laypnr
 PNR_THREADS ?= 4
+FLOW_TOOLS += $(PNR)
 PLACE_THREADS ?= 8
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
 LAYOUT_DIR ?= $(or $(BUILD_DIR),build/ror_top)

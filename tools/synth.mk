@@ -1,5 +1,7 @@
 GATESYN ?= gatesyn
 EQCHECK ?= eqcheck
+# the commands that CI checks for
+FLOW_TOOLS += $(GATESYN) $(EQCHECK) $(POPPY)
 POPPY ?= poppy
 
 SYNTH_DIR := $(BUILD_DIR)/synth
