@@ -1,0 +1,28 @@
+source [file dirname [info script]]/settings.tcl
+
+set mode $::env(FLOW_HANDOFF_MODE)
+set design_db $::env(FLOW_FINISHED)
+source [file dirname [info script]]/read_design.tcl
+foreach corner $design_corners {
+  read_spef -corner $corner $result_dir/${design}_$corner.spef
+}
+
+# The mode's port budgets count from the mean clock arrival, which at_mean_arrival of the sign-off
+# command's SDC procedures finds on the routed layout. Written out, each becomes a reference pin, so
+# the delivered file needs none of those procedures. With the slow and fast corners loaded, that
+# register is the one nearest the mean at both.
+set ::clock_tree_built 1
+read_sdc [file dirname $sdc_file]/clocks_$mode.sdc
+set_propagated_clock [all_clocks]
+set written $result_dir/sdc/${design}_$mode.sdc
+write_sdc -no_timestamp $written
+
+# The writer names the library of each driving cell, the slow one here. Without it every corner's
+# session takes its own buf_4.
+set file [open $written]
+set text [read $file]
+close $file
+regsub -all -line {^set_driving_cell -library \S+ } $text {set_driving_cell } text
+set file [open $written w]
+puts -nonewline $file $text
+close $file

@@ -1,0 +1,179 @@
+handoff-views: stand-alone constraints and checked timing views
+================================================================
+
+`make handoff` built the hand-off views of the layout of commit b6fe1c3
+(build of HEAD) from its routed database, in a build folder of its own that
+links the finished layout, its floorplan and the SRAM run-time views. Every
+session ran on 2 threads. The whole target took 5 min 37 s on an idle
+machine and 7 min 15 s on a shared one.
+
+Until this run the hand-off copied constraints/clocks_*.sdc, which source
+the sign-off command's SDC procedures (at_mean_arrival) for the port delays.
+Chip integration has no such file, so those constraints could not be read
+there. The router's timer now writes each mode's constraints from the routed
+database with the slow and fast parasitics loaded, and every port delay that
+followed the tree comes out as a `-reference_pin` on the register nearest the
+mean clock arrival. The writer named the slow library in each
+`set_driving_cell`, which the script removes, so that every corner takes its
+own buf_4. No delivered file sources anything or names an installation path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Written by
+   * - ror_top.gds
+     - the GDS merge, copied from the finished layout
+   * - ror_top.lef
+     - the abstract, at tt: signal pins, met5 supply pins at the west and
+       east edges, obstructions on li1 to met5
+   * - ror_top.v
+     - the final netlist, scan chains stitched
+   * - ror_top_CORNER.spef
+     - one extraction session per corner (ss, tt, ff)
+   * - sdc/ror_top_MODE.sdc
+     - one session per mode (func, shift, capture), port delays resolved on
+       the routed layout
+   * - ror_top_CORNER.lib
+     - one session per corner, from the delivered func constraints without
+       any set_driving_cell
+   * - pin_order.txt
+     - the floorplan's pin order
+
+Readback
+--------
+
+Each delivered constraint file is read in a fresh session with only the
+delivered netlist, the delivered SPEF and the kit's own Liberty of the cells
+and SRAMs. Its worst setup and hold slack are held against the block's own,
+timed as the flow does it: the routed database, constraints/clocks_MODE.sdc
+and the same SPEF, one corner a session. `make handoff-readback` fails when
+any figure differs by more than 0.01 ns. Slack in ns:
+
+=======  ======  ========  =========  =====  ========  =========  =====
+Mode     Corner  Setup,    Setup,     Diff.  Hold,     Hold,      Diff.
+                 block     delivered         block     delivered
+=======  ======  ========  =========  =====  ========  =========  =====
+func     ss      +0.9922   +0.9922    0      +0.2169   +0.2169    0
+func     ff      +0.9197   +0.9197    0      +0.0900   +0.0900    0
+shift    ss      +15.5457  +15.5457   0      +0.2169   +0.2169    0
+shift    ff      +17.5193  +17.5193   0      +0.0314   +0.0314    0
+capture  ss      +0.9922   +0.9922    0      +0.2169   +0.2169    0
+capture  ff      +1.0582   +1.0582    0      +0.0900   +0.0900    0
+=======  ======  ========  =========  =====  ========  =========  =====
+
+The check was seen to fail on two bad inputs. A copy of the func file with
+the rec_ready input delay raised from 4.7 to 5.2 ns read back +0.5593 ns of
+setup at ss against the block's +0.9922 ns::
+
+   readback: func     ss     0.9922   0.5593  -0.4329    0.2169   0.2169  -0.0000
+   Error: handoff_readback.tcl, 46 readback: func at ss differs from the block's own timing by 0.4329 ns, more than 0.01 ns
+   make: *** [tools/route.mk:143: handoff-readback] Error 1
+
+The other five readbacks of that run passed. A copy that sources the
+sign-off command's SDC file stopped before timing, with "sources a file or
+names an installation path".
+
+These figures rest on the flow's extraction. Sign-off extracts its own
+parasitics and read +1.080 ns of func setup at ss on the same layout
+(signoff-full4), so the readback holds the views to the flow's timing and
+not to sign-off's.
+
+Liberty views
+-------------
+
+Each corner's view was written in a session of its own from the delivered
+func constraints with every `set_driving_cell` removed, because the cell's
+delay would otherwise be counted into every arc and the top adds its real
+driver again. The view is then read in a top that holds the block as one
+instance, and its port timing is compared with the flat design (delivered
+netlist and SPEF). Both sides take the func clocks, case analysis, loads,
+driving cells and global derates, every data port at zero delay from the
+clock at its pin and no clock uncertainty. The flat side also keeps the
+mode's exceptions. Setup and hold are the latest and earliest change of an
+input from the clock edge at the pin, out_max and out_min the longest and
+shortest clock-to-output, each the worst over the interface's ports, in ns.
+Differences are the view's figure less the flat design's:
+
+===========  =======  ========  =======  ========  =======  ========  =======
+Interface    Figure   ss flat   ss diff  tt flat   tt diff  ff flat   ff diff
+===========  =======  ========  =======  ========  =======  ========  =======
+smp_i/q      setup    -1.5327   -0.0008  -0.9806   -0.0004  -0.6777   -0.0002
+smp_i/q      hold     +2.6017   +0.0009  +1.4606   +0.0004  +0.9694   +0.0002
+rec_ready    setup    -0.6004   +0.0006  -0.4080   +0.0002  -0.3383   +0.0003
+rec_ready    hold     +2.7324   -0.0001  +1.5457   -0.0001  +1.0566   -0.0002
+rec out      out_max  +6.6348   +0.0051  +3.6504   +0.0029  +2.4190   +0.0003
+rec out      out_min  +4.7863   -0.0027  +2.6042   -0.0008  +1.7368   -0.0011
+axi inputs   setup    -0.6374   +0.0001  -0.5224   0        -0.4652   +0.0001
+axi inputs   hold     +3.1827   +0.0001  +1.7535   +0.0001  +1.1889   +0.0001
+axi outputs  out_max  +6.3792   +0.0043  +3.4293   +0.0058  +2.2779   +0.0018
+axi outputs  out_min  +4.9984   -0.0027  +2.6854   -0.0015  +1.7777   -0.0011
+scan_in 0-3  setup    +1.3489   +0.0062  +0.5831   +0.0015  +0.2239   -0.0005
+scan_in 0-3  hold     +2.4663   +0.0007  +1.3975   +0.0003  +0.9430   +0.0002
+scan_in 4-7  setup    +0.1334   +0.0052  -0.0746   +0.0026  -0.1873   +0.0008
+scan_in 4-7  hold     +2.5780   +0.0008  +1.5211   +0.0004  +1.0332   +0.0002
+scan_in 8    setup    -1.9019   -0.0006  -1.1735   -0.0002  -0.8160   -0.0001
+scan_in 8    hold     +2.8088   +0.0007  +1.5879   +0.0002  +1.0639   +0.0001
+rst_smp_n    setup    +4.3239   -3.3879  +2.3114   -1.8692  +1.4934   -1.2478
+rst_core_n   setup    +2.4646   -3.5139  +1.3258   -1.9391  +0.8689   -1.3029
+rst_cfg_n    setup    +0.0176   -2.4508  +0.0241   -1.3932  +0.0233   -0.9805
+===========  =======  ========  =======  ========  =======  ========  =======
+
+Every data interface agrees within 6.2 ps. The view's setup and hold arcs
+carry the block's derates already, while its delay arcs take the top's: a
+first comparison without derates on the view read the clock-to-output at ss
+0.30 to 0.31 ns short (out_max) and 0.25 to 0.26 ns long (out_min). The
+resets differ because their bound is an exception that the view leaves out
+(below). Each reset was compared against its own domain's clock only,
+although the view also gives rst_core_n and rst_smp_n arcs to the other two
+domains and rst_cfg_n one to clk_core.
+
+The view holds the shortest clock-to-output in a second timing group marked
+with an sdf_cond, as its header says. The router's timer reads it so (the
+out_min rows above). Other readers were not tried.
+
+Exceptions
+----------
+
+The views are written for the functional mode. Of its exceptions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception (func)
+     - In the Liberty view
+   * - set_case_analysis 0 on test_mode, scan_en and scan_clk
+     - applied: these ports and scan_out[8:0], which test_mode gates, have
+       no arc
+   * - set_max_delay -ignore_clock_latency from each reset to clk_smp,
+       clk_core and clk_cfg
+     - left out: plain setup arcs against the clock at the pin, which credit
+       the insertion delay, so 2.45 to 3.51 ns looser at ss than the
+       block's bound
+   * - set_false_path -hold from the resets
+     - kept: the resets have no hold arc
+   * - set_max_delay -ignore_clock_latency and set_false_path -hold between
+       clk_smp and clk_core
+     - left out: they bound register paths inside the block, which no arc
+       crosses
+   * - set_multicycle_path
+     - none in any mode
+
+axi_araddr[1:0] and axi_awaddr[1:0] have no arc either, since the netlist
+leaves them unconnected. Shift and capture are not in the views at all. Shift
+loses scan_clk as the clock of every register, its case analysis (test_mode
+and scan_en at 1, clk_smp and clk_core at 0), the 16 ns port delays on
+scan_clk and the 40 ns reset bound. Capture loses the scan_clk stop at the two
+scan gates (set_sense), the 40 ns bound on scan_en to clk_smp and clk_core
+without hold, the 9.433 ns bounds between scan_clk and clk_core without hold,
+and the resets' bound to scan_clk. A top times those two modes on the
+delivered netlist, SPEF and mode constraints.
+
+Not run
+-------
+
+The readback covered ss and ff, the port comparison all three corners. The
+GDS and the finished database were taken as built (make -o), so neither the
+GDS merge nor any earlier stage ran again, and no clean checkout was built
+through to the views. Sign-off did not run on the views, and no top read
+them.
