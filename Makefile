@@ -52,11 +52,11 @@ outline: $(LAYOUT_DIR)/finish/ror_top.odb
 	python3 scripts/derive_outline.py --def $(LAYOUT_DIR)/finish/ror_top.def --settings flow/settings.tcl \
 	  --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(addprefix --lef ,$(SRAM_LEFS))
 
-# Every stage to GDS, the whole sign-off and the project's own checks of what it does not judge. The
-# own checks all run, and the target fails if any of them does, the listed clock report included.
+# Every stage to GDS, the whole sign-off, recorded in runs/signoff.csv, and the project's own checks of
+# what it does not judge. The own checks all run, and the target fails if any of them does.
 signoff: gds
 	status=0; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) || status=1; \
+	signoff run signoff/$(TOP).toml --record -j $(THREADS) || status=1; \
 	$(MAKE) -k scan-shift xprop reset-phase clock-sim check_floorplan clock_report || status=1; \
 	python3 scripts/check_routed_slack.py $(LAYOUT_DIR)/finish/timing.txt --pending signoff/pending || status=1; \
 	exit $$status

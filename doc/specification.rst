@@ -29,13 +29,92 @@ Code                               GPS C/A, 1023 chips, PRN 1 to 32
 =================================  ==========================================
 
 N is a parameter of the top package and may take any value from 7 to 13.
-The first synthesis at N = 12, with registers kept by policy, gave 10,025
-cells per channel and about 13,400 in the hub, 133,726 in all. N is the value
-whose total comes nearest 85,000 cells: 7 channels give about 83,600, and 8
-give 93,600. Synthesis now maps enables to a mux ahead of a plain flop
-(enable flops become slow scan flops), which gives 99,848 cells at N = 7, and
-7 is still the nearest value in the accepted range. ``ror_channel`` has no parameter; its channel number arrives on
-tied input pins.
+``ror_channel`` has no parameter; its channel number arrives on tied input
+pins.
+
+Planned size
+------------
+
+The planned size is the measured size of the frozen RTL (commit 7c0b0a3):
+103,305 cells with 24,424 registers at N = 7, besides the nine SRAMs, counted
+in the flat netlist of the whole sign-off run signoff-full4. That is 21.5%
+above the requirement's estimate of about 85,000 cells, which assumed 6,000
+cells a channel and 13,000 in the hub at N = 12.
+
+The first synthesis (RTL of 03e9a04, N = 12, registers kept by policy) gave
+10,025 cells a channel and 13,426 in the hub, 133,726 in all. N was then set
+to 7, the value whose total came nearest 85,000 (about 83,600; 8 channels
+gave 93,600). The channel was already about 4,000 cells above the plan,
+because the plan had not counted what the design review added before the RTL
+was written: the dump crossing carries the epoch index, the loaded phase and the
+phase step (findings 1 and 5), the clk_core dump registers hold until the
+next dump and count overruns (3), ring control has its holding queue,
+markers and drain windows (4, 8 and R3), every clk_smp register has its own
+shadow and pending flag on the clk_core side (R4), and both ends of each
+crossing are cleared by the reset states of both domains (6 and R1). The
+lock detector, one per channel so that it decides within ten cycles, is the
+largest part of a channel.
+
+The tables give the cells of each unit from the synthesis run that keeps the
+unit borders (``unit_cells.txt`` of ``make synth``), with the cells of one
+channel grouped one level deeper. The RTL of the first synthesis was counted
+again with the present synthesis script, and with the two rules below taken
+out it gives the 133,726 cells of the first synthesis exactly. A run that
+keeps the borders gives 102,710 cells for the frozen RTL, 595 fewer than the
+flat netlist.
+
+=================================  ===============  =================  ==========
+One channel                        First synthesis  Same RTL, present  Frozen RTL
+                                                    script
+=================================  ===============  =================  ==========
+clk_smp side (``u_chan_smp``)      3,347            3,726              4,003
+dump crossing                      355              715                715
+write and switch crossings         99               174                172
+dump registers                     403              759                751
+lock detector                      3,061            3,765              3,822
+channel registers                  728              791                784
+ring control                       1,244            1,445              1,520
+command and read path, glue        788              812                831
+channel                            10,025           12,187             12,598
+=================================  ===============  =================  ==========
+
+==========================================  ===============  =================  ==========
+Hub                                         First synthesis  First RTL at       Frozen RTL
+                                            (N = 12)         N = 7, present     (N = 7)
+                                                             script (3b40524)
+==========================================  ===============  =================  ==========
+loop engine                                 5,292            6,182              6,285
+model evaluator                             4,611            4,720              4,644
+recorder                                    1,978            1,855              1,898
+AXI slave                                   811              947                975
+channel bus                                 557              536                537
+sample input, controllers, synchronizers    177              179                185
+hub                                         13,426           14,419             14,524
+==========================================  ===============  =================  ==========
+
+A channel grew by 2,573 cells after the first synthesis, for three reasons.
+
+* Synthesis maps every register with an enable to a mux ahead of a plain
+  flop, because scan insertion would make the enable flop a sedfxtp, slower
+  than an sdfxtp behind a mux. This adds 1,939 cells a channel on the RTL of
+  the first synthesis and falls on the registers that hold data, so the dump
+  crossing, the dump registers and the write crossing nearly double.
+* Synthesis aims at 95% of each period with the sign-off's 5% derate
+  counted, which adds 223.
+* The RTL changes after the first placements add 411: the long paths
+  pipelined in e1abe20 (accumulators and NCOs that select between two sums,
+  the handover's phase step over two cycles, the ring word's rounding over
+  two cycles and the lock detector's registered power) and the lock
+  detector's rounding split over two edges in 8fce63d.
+
+In the hub the enable rule grew every unit, at N = 12 the model evaluator by
+1,918 cells and the loop engine by 1,450, and setting N to 7 shrank their
+per-channel arrays again. Later RTL changes add 105 cells: the divider's
+two cycles a step (e1abe20), the synchronous clears of the flops read across
+clk_cfg and clk_core with three more reset-state synchronizers (508349b),
+the registered AXI request (d275391), and the packed arrays of 7c0b0a3,
+which took 264 cells out of the model evaluator. At 12,598 cells a channel
+the smallest accepted N is the nearest to 85,000, so N stays 7.
 
 Outline
 -------
