@@ -144,3 +144,30 @@ standard cells without SRAMs.
      - 0
      - not run
      - n/a
+   * - `columns-v2 <columns-v2.rst>`_
+     - layout of b6fe1c3
+     - global route of the clock-tree stage; routed timing per column
+     - +1.140 / +0.992 / +1.170 / +1.169 / +1.137 worst per region (clk_core, ss)
+     - 0
+     - not read
+     - 0
+     - 0 (router)
+     - n/a
+   * - `handoff-views <handoff-views.rst>`_
+     - layout of b6fe1c3, hand-off scripts of 1bfaa95
+     - hand-off views; delivered constraints read back
+     - func setup +0.992 (ss) in the block and in the delivered views
+     - not read
+     - +0.031 (shift, ff)
+     - n/a
+     - n/a
+     - n/a
+   * - `clock-closure <clock-closure.rst>`_
+     - placement of the frozen netlist, flow of bd40c01 and trials
+     - routed, finished; slack and electrical of sign-off on one layout
+     - +1.018 / +0.678 / +2.437 (routed, ss, taps of 350)
+     - 0
+     - +0.068 (sign-off, taps of 500)
+     - 0
+     - 0 (router)
+     - n/a
