@@ -39,7 +39,8 @@ insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins $cfg_port_loads 
 
 # A buffer before every output port too, of at least buf_4, since the ones that synthesis put there
 # are kept as they are. Repair after routing once took out the buffer before axi_wready, so every port
-# buffer is kept from later repair.
+# buffer is kept from later repair. The new names leave out the port's brackets, since sign-off's
+# timer matched no parasitics to an instance named like axi_rdata[0]_port.
 foreach port [get_ports -filter "direction == output"] {
   set driver [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]
   if {[llength $driver] != 1} {
@@ -49,8 +50,8 @@ foreach port [get_ports -filter "direction == output"] {
   if {[regexp {__(buf|clkbuf)_[12]$} [get_property $driver_cell ref_name]]} {
     replace_cell $driver_cell sky130_fd_sc_hd__buf_4
   } elseif {![regexp {__(buf|clkbuf)_\d+$} [get_property $driver_cell ref_name]]} {
-    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets -of_objects $port] \
-      -buffer_name [get_name $port]_port -net_name [get_name $port]_port
+    set name [regsub -all {[^A-Za-z0-9_]} [get_name $port] _]_port
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets -of_objects $port] -buffer_name $name -net_name $name
   }
 }
 foreach port [get_ports -filter "direction == input || direction == output"] {
