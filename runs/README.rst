@@ -171,3 +171,12 @@ standard cells without SRAMs.
      - 0
      - 0 (router)
      - n/a
+   * - `signoff-3c1a46d <signoff-3c1a46d.rst>`_
+     - 3c1a46d, clean clone, make signoff
+     - whole sign-off, three modes, ss, tt, ff: SIGNOFF FAIL (parasitics, power, IR)
+     - setup +0.388 worst (capture ss); all 72 slack items pass
+     - 0
+     - +0.058 (shift, ff)
+     - 0
+     - 0
+     - 103,305 cells; 1.31 mm2 placed
