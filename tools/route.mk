@@ -116,7 +116,8 @@ routed_picture: $(LAYOUT_DIR)/finish/ror_top.odb
 	python3 scripts/layout_picture.py --def $(LAYOUT_DIR)/finish/ror_top.def --out $(LAYOUT_DIR)/finish/ror_top.png
 
 # Hand-off views: GDS, abstract, parasitics and a Liberty view for each corner, the constraints of
-# each mode with the port delays resolved on the routed layout, the final netlist and the pin order.
+# each mode at each corner with the port delays resolved on the routed layout, the final netlist and
+# the pin order.
 # Every corner and every mode is a session of its own. The parasitics come first, because the
 # constraints are written on them, and the Liberty views from the written functional constraints.
 HANDOFF_DIR = $(LAYOUT_DIR)/handoff
@@ -132,9 +133,9 @@ handoff: $(LAYOUT_DIR)/finish/ror_top.gds
 	for corner in $(HANDOFF_CORNERS); do \
 	  $(HANDOFF_ENV) FLOW_RESULT_DIR=$(abspath $(HANDOFF_DIR)) FLOW_HANDOFF_CORNER=$$corner \
 	  $(PNR) -exit -threads $(PNR_THREADS) -log $(HANDOFF_WORK_DIR)/handoff_$$corner.log flow/handoff.tcl || exit 1; done
-	for mode in $(HANDOFF_MODES); do \
-	  $(HANDOFF_ENV) FLOW_RESULT_DIR=$(abspath $(HANDOFF_DIR)) FLOW_HANDOFF_MODE=$$mode \
-	  $(PNR) -exit -threads $(PNR_THREADS) -log $(HANDOFF_WORK_DIR)/sdc_$$mode.log flow/handoff_sdc.tcl || exit 1; done
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  $(HANDOFF_ENV) FLOW_RESULT_DIR=$(abspath $(HANDOFF_DIR)) FLOW_HANDOFF_MODE=$$mode FLOW_HANDOFF_CORNER=$$corner \
+	  $(PNR) -exit -threads $(PNR_THREADS) -log $(HANDOFF_WORK_DIR)/sdc_$${mode}_$$corner.log flow/handoff_sdc.tcl || exit 1; done; done
 	for corner in $(HANDOFF_CORNERS); do \
 	  $(HANDOFF_ENV) FLOW_RESULT_DIR=$(abspath $(HANDOFF_DIR)) FLOW_HANDOFF_CORNER=$$corner \
 	  $(PNR) -exit -threads $(PNR_THREADS) -log $(HANDOFF_WORK_DIR)/liberty_$$corner.log flow/handoff_liberty.tcl || exit 1; done
