@@ -10,7 +10,7 @@ read_spef $result_dir/${design}_$corner.spef
 
 # The view is written from the functional constraints without their driving cells: the cell's own
 # delay would be counted into every arc, and the top adds its real driver again.
-set file [open $result_dir/sdc/${design}_func.sdc]
+set file [open $result_dir/sdc/${design}_func_$corner.sdc]
 set text [read $file]
 close $file
 regsub -all -line {^set_driving_cell .*\n} $text {} text

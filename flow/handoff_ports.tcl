@@ -46,7 +46,7 @@ set kept {create_clock set_propagated_clock set_case_analysis set_load set_drivi
 if {$view eq "flat"} {
   lappend kept set_max_delay set_min_delay set_false_path set_multicycle_path set_sense set_disable_timing
 }
-set file [open $handoff_dir/sdc/${design}_func.sdc]
+set file [open $handoff_dir/sdc/${design}_func_$corner.sdc]
 set text [read $file]
 close $file
 set constraints ""

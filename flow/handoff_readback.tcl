@@ -3,7 +3,7 @@ source [file dirname [info script]]/settings.tcl
 set mode $::env(FLOW_HANDOFF_MODE)
 set corner $::env(FLOW_HANDOFF_CORNER)
 set handoff_dir $::env(FLOW_HANDOFF_DIR)
-set delivered $handoff_dir/sdc/${design}_$mode.sdc
+set delivered $handoff_dir/sdc/${design}_${mode}_$corner.sdc
 
 # the delivered constraints must stand alone
 set file [open $delivered]

@@ -1,20 +1,21 @@
 source [file dirname [info script]]/settings.tcl
 
 set mode $::env(FLOW_HANDOFF_MODE)
+set corner $::env(FLOW_HANDOFF_CORNER)
+set design_corners [list $corner]
 set design_db $::env(FLOW_FINISHED)
 source [file dirname [info script]]/read_design.tcl
-foreach corner $design_corners {
-  read_spef -corner $corner $result_dir/${design}_$corner.spef
-}
+read_spef $result_dir/${design}_$corner.spef
 
 # The mode's port budgets count from the mean clock arrival, which at_mean_arrival of the sign-off
 # command's SDC procedures finds on the routed layout. Written out, each becomes a reference pin, so
-# the delivered file needs none of those procedures. With the slow and fast corners loaded, that
-# register is the one nearest the mean at both.
+# the delivered file needs none of those procedures. The register nearest the mean differs from
+# corner to corner (with ss and ff loaded, the capture file's reference read 0.105 ns off at ss), so
+# each mode has a file for each corner, written with that corner alone.
 set ::clock_tree_built 1
 read_sdc [file dirname $sdc_file]/clocks_$mode.sdc
 set_propagated_clock [all_clocks]
-set written $result_dir/sdc/${design}_$mode.sdc
+set written $result_dir/sdc/${design}_${mode}_$corner.sdc
 write_sdc -no_timestamp $written
 
 # The writer names the library of each driving cell, the slow one here. Without it every corner's

@@ -177,3 +177,35 @@ GDS and the finished database were taken as built (make -o), so neither the
 GDS merge nor any earlier stage ran again, and no clean checkout was built
 through to the views. Sign-off did not run on the views, and no top read
 them.
+
+On the release layout
+---------------------
+
+`make handoff` ran in the clean clone of 6dcb89e after its release run
+(runs/signoff-release.rst), with the GDS and the finished database of that
+build. The capture readback at ss then failed by 0.105 ns (0.2654 ns in the
+block, 0.3703 ns in the delivered file): written with ss and ff loaded, the
+capture file's reference register for the clk_core port delays was the one
+nearest the mean at ff, not at ss. Each mode's constraints are now written
+once for each corner, with that corner alone loaded
+(sdc/ror_top_MODE_CORNER.sdc), and the readback and the Liberty views take
+the file of their corner. The make target then passed in 3.0 minutes, with
+the scripts of the following commit copied into that clone:
+
+========  ======  =================  =================  ==========
+Mode      Corner  Setup block / view Hold block / view  Difference
+========  ======  =================  =================  ==========
+func      ss      0.6436 / 0.6436    0.4011 / 0.4011    0
+func      ff      0.6965 / 0.6965    0.1019 / 0.1019    0
+shift     ss      15.3944 / 15.3944  0.3483 / 0.3483    0
+shift     ff      17.4815 / 17.4815  0.0330 / 0.0330    0
+capture   ss      0.2654 / 0.2654    0.4011 / 0.4011    0
+capture   ff      0.8365 / 0.8365    0.0780 / 0.0780    0
+========  ======  =================  =================  ==========
+
+The Liberty views against the flat design on the release layout differ by at
+most 6 ps on the sample, stream and AXI ports at every corner, and by up to
+25 ps (setup of the clk_smp scan inputs at ss) and 12 ps (clk_core scan
+inputs) on the scan ports; the reset ports differ as above, since the views
+leave out their bound. The block's figures here are the flow's extraction,
+and sign-off's own run read +0.388 ns for capture setup at ss.
