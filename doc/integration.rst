@@ -9,9 +9,9 @@ description, its behaviour in the specification, and its outline, regions
 and budgets in the physical plan.
 
 Every figure below names the run or layout that gave it. Unless a table says
-otherwise, the figures come from the routed layout that make builds from
-commit b6fe1c3 and from the whole sign-off run on it, signoff-full4
-(runs/signoff-full4.rst). Each table is refreshed from the release layout.
+otherwise, the figures come from the release layout, which make builds from
+commit 6dcb89e, and from the whole sign-off run on it, the release run
+(runs/signoff-release.rst).
 
 Views
 -----
@@ -45,10 +45,13 @@ Views
      - ror_top_ss.spef, ror_top_tt.spef, ror_top_ff.spef
      - parasitics with the kit's max, nom and min wire rules, one corner each
    * - SDC
-     - sdc/ror_top_func.sdc, sdc/ror_top_shift.sdc, sdc/ror_top_capture.sdc
+     - sdc/ror_top_MODE_CORNER.sdc for func, shift and capture at ss, tt
+       and ff
      - the constraints of each mode, written by the timer after the clock
-       tree with the port delays resolved; each file stands alone and
-       sources nothing
+       tree with the port delays resolved, one corner a session, because
+       the register whose clock arrival is nearest the mean, from which the
+       port delays count, differs between corners; each file stands alone
+       and sources nothing
    * - pin order
      - pin_order.txt
      - edge, position, layer and coordinates of every signal pin
@@ -61,8 +64,9 @@ an SRAM.
 Outline and pins
 ----------------
 
-The die of the layout of b6fe1c3 is 3932.54 x 1123.36 um, with the core
-10.88 um inside each edge. Signal pins sit on the die edge.
+The die of the release layout is 3932.54 x 1123.36 um. The cell rows start
+11.04 um inside the west and east edges and 10.88 um inside the south and
+north edges. Signal pins sit on the die edge.
 
 =====  =====  =====================================  =========================================
 Edge   Layer  Pins                                   Span
@@ -87,43 +91,49 @@ The table gives the clock arrival at the register and SRAM clock pins, as
 the mean of the early and late arrival, so that the on-chip variation
 derates cancel. The clock controllers' own registers run ahead of the tree
 and are left out. The figures come from the clock report (``make
-clock_report``), which reads the routed database of b6fe1c3 with the flow's
-own extraction in func mode, one corner a session.
+clock_report``), which reads the routed database of the release layout with
+the flow's own extraction, one mode and corner a session: func at ss, tt and
+ff, and shift at ss. In shift, scan_clk reaches the same sinks through each
+domain's tree.
 
-========  ======  ======  =============  =========  ===========  =========
-Clock     Sinks   Corner  Earliest (ns)  Mean (ns)  Latest (ns)  Skew (ns)
-========  ======  ======  =============  =========  ===========  =========
-clk_smp   8,693   ss      3.467          3.691      3.937        0.469
-clk_smp   8,693   tt      1.914          2.019      2.117        0.204
-clk_smp   8,693   ff      1.272          1.342      1.401        0.128
-clk_core  15,417  ss      3.460          3.802      4.004        0.545
-clk_core  15,417  tt      1.932          2.109      2.225        0.293
-clk_core  15,417  ff      1.303          1.416      1.497        0.194
-clk_cfg   322     ss      4.125          4.161      4.200        0.075
-clk_cfg   322     tt      2.257          2.282      2.300        0.043
-clk_cfg   322     ff      1.504          1.522      1.534        0.029
-========  ======  ======  =============  =========  ===========  =========
+========  =====  ======  ======  =============  =========  ===========  =========
+Domain    Mode   Sinks   Corner  Earliest (ns)  Mean (ns)  Latest (ns)  Skew (ns)
+========  =====  ======  ======  =============  =========  ===========  =========
+clk_smp   func   8,693   ss      3.436          3.645      3.834        0.398
+clk_smp   func   8,693   tt      1.903          2.013      2.088        0.184
+clk_smp   func   8,693   ff      1.261          1.338      1.378        0.117
+clk_core  func   15,417  ss      3.052          3.233      3.465        0.413
+clk_core  func   15,417  tt      1.711          1.805      1.934        0.223
+clk_core  func   15,417  ff      1.141          1.212      1.294        0.152
+clk_cfg   func   322     ss      3.534          3.567      3.615        0.080
+clk_cfg   func   322     tt      1.920          1.942      1.966        0.046
+clk_cfg   func   322     ff      1.278          1.293      1.305        0.027
+clk_smp   shift  8,693   ss      6.466          6.675      6.864        0.398
+clk_core  shift  15,417  ss      6.210          6.390      6.622        0.413
+clk_cfg   shift  322     ss      6.283          6.316      6.363        0.080
+========  =====  ======  ======  =============  =========  ===========  =========
 
 The specification limits the insertion delay at ss to 4.0 ns and the skew
-within a domain to 0.6 ns. The latest clk_core sink at 4.004 ns is over that
-limit and is listed as open in signoff/pending.
+within a domain to 0.6 ns. The clock report holds func to both limits and
+shift to the skew limit. Every domain meets them. The latest func sink is at
+3.834 ns (clk_smp), and the largest skew is 0.413 ns (clk_core).
 
 The record stream, AXI4-Lite and scan port budgets count from the mean
 clock arrival at the block's registers, which the sign-off command measures
 with its own extraction. The SoC balances the far end of each interface
-against these figures of signoff-full4, which lie 0.04 to 0.11 ns above the
-means of the table above.
+against these figures of the release run, which lie 0.03 to 0.10 ns above
+the func means of the table above.
 
 ========  =======  ===========  ===========  ===========
 Clock     Mode     ss (ns)      tt (ns)      ff (ns)
 ========  =======  ===========  ===========  ===========
-clk_smp   func     3.801        2.121        1.417
-clk_core  func     3.905        2.196        1.476
-clk_cfg   func     4.221        2.335        1.559
-scan_clk  shift    7.016        3.879        2.559
-clk_smp   capture  4.272        2.350        1.560
-clk_core  capture  4.372        2.423        1.618
-scan_clk  capture  6.959        3.837        2.544
+clk_smp   func     3.719        2.085        1.390
+clk_core  func     3.328        1.885        1.269
+clk_cfg   func     3.605        1.979        1.320
+scan_clk  shift    6.602        3.660        2.415
+clk_smp   capture  4.197        2.318        1.537
+clk_core  capture  3.807        2.118        1.415
+scan_clk  capture  6.336        3.480        2.305
 ========  =======  ===========  ===========  ===========
 
 clk_cfg phase
@@ -135,43 +145,49 @@ phase of the divider can be used, because a clk_core signal that clk_cfg
 logic reads is held for two clk_core cycles. A delay of clk_cfg against
 clk_core at the pins takes margin from the clk_cfg to clk_core setup paths
 and the clk_core to clk_cfg hold paths, and an advance takes it from the
-other two. The worst slacks of these paths (same script and layout) bound the
-phase error that the SoC may leave at the pins:
+other two. The slacks of these paths bound the phase error that the SoC may
+leave at the pins. The release run reports the worst path of each endpoint,
+so the table gives the worst slack at the endpoints that the other clock
+reaches (205 clk_core and 104 clk_cfg registers in the sign-off's constraint
+audit). Where that worst path starts in the endpoint's own domain, the figure
+is given as a minimum, because the crossing paths there have at least that
+slack.
 
-======  =================================  =================================
-Corner  clk_cfg to clk_core setup / hold   clk_core to clk_cfg setup / hold
-======  =================================  =================================
-ss      2.088 / 1.004 ns                   2.314 / 0.822 ns
-tt      5.522 / 0.424 ns                   5.528 / 0.374 ns
-ff      6.951 / 0.225 ns                   6.934 / 0.185 ns
-======  =================================  =================================
+======  ====================================  ====================================
+Corner  clk_cfg to clk_core setup / hold      clk_core to clk_cfg setup / hold
+======  ====================================  ====================================
+ss      at least 0.855 / at least 0.825 ns    2.665 / 0.715 ns
+tt      at least 4.982 / at least 0.386 ns    5.695 / 0.334 ns
+ff      at least 6.656 / at least 0.212 ns    6.962 / 0.166 ns
+======  ====================================  ====================================
 
 The rising edge of clk_cfg must therefore reach its pin no more than
-0.185 ns after and no more than 0.225 ns before the rising edge of clk_core
-at its pin, at every corner. Both bounds are set by hold at ff.
+0.166 ns after and no more than 0.212 ns before the rising edge of clk_core
+at its pin, at every corner. Both bounds are set by hold at ff, and the
+second rests on a minimum, so it may be conservative.
 
 Port timing
 -----------
 
 The budgets are those of the requirements. The slacks are the worst that
-signoff-full4 reports at endpoints whose worst path starts or ends at the
+the release run reports at endpoints whose worst path starts or ends at the
 interface's ports.
 
 ==============  ==================================  ========================  ========================
 Interface       Budget                              Setup slack ss / tt / ff  Hold slack ss / tt / ff
 ==============  ==================================  ========================  ========================
-smp_i, smp_q    launched on the falling edge of     1.756 / 1.219 / 0.918     4.470 / 5.600 / 6.089
+smp_i, smp_q    launched on the falling edge of     0.955 / 0.842 / 0.683     5.071 / 5.854 / 6.246
                 clk_smp, valid 5.5 ns after it and
                 held 1.0 ns, at the pin
-rec_ready       4.7 ns input delay                  1.080 / 2.647 / 3.304     0.811 / 0.400 / 0.235
-rec_valid,      3.4 ns output delay                 3.052 / 4.267 / 4.785     1.123 / 0.549 / 0.340
+rec_ready       4.7 ns input delay                  0.660 / 2.451 / 3.189     0.864 / 0.420 / 0.243
+rec_valid,      3.4 ns output delay                 3.363 / 4.510 / 4.949     0.965 / 0.471 / 0.295
 rec_data
-axi_* inputs    8.5 ns input delay                  6.478 / 8.112 / 8.749     0.701 / 0.356 / 0.190
-axi_* outputs   8.5 ns output delay                 7.829 / 8.791 / 9.136     0.983 / 0.463 / 0.280
-scan_in, shift  16.0 ns input delay                 16.905 / 19.638 / 20.839  0.681 / 0.281 / 0.156
-scan_out,       16.0 ns output delay                17.081 / 19.805 / 20.956  2.057 / 1.008 / 0.624
+axi_* inputs    8.5 ns input delay                  5.925 / 7.849 / 8.576     0.740 / 0.328 / 0.169
+axi_* outputs   8.5 ns output delay                 8.011 / 8.916 / 9.242     1.069 / 0.517 / 0.312
+scan_in, shift  16.0 ns input delay                 17.932 / 20.215 / 21.201  0.632 / 0.315 / 0.179
+scan_out,       16.0 ns output delay                17.766 / 20.118 / 21.117  1.852 / 0.887 / 0.551
 shift
-scan_en,        16.0 ns input delay                 1.374 / 11.705 / 15.970   0.727 / 0.368 / 0.221
+scan_en,        16.0 ns input delay                 6.921 / 14.504 / 17.919   1.703 / 0.906 / 0.595
 capture
 ==============  ==================================  ========================  ========================
 
@@ -235,11 +251,17 @@ and the test controller drives this sequence:
 #. give the single clk_cfg capture edge on scan_clk,
 #. raise scan_en with scan_clk low.
 
+scan_en reaches about 24,400 pins through a buffer tree of its own, which is
+built for at most 6.0 ns from the port to the latest pin at ss, setup
+included (physical plan, section Scan enable). In the release run the paths
+from scan_en in capture have a worst slack of 6.921 ns at ss.
+
 Each chain is confined to one domain, so no lockup latch is needed. The
-lengths are those of the placed netlist of b6fe1c3. The longest chain takes
-3,844 scan_clk cycles, 153.8 us at 25 MHz. Each scan_out is gated by
-test_mode and reads 0 in func mode. Clock-controller and reset-synchronizer
-flops are on no chain.
+lengths are those of the placed netlist of the release layout. The longest
+chain takes 3,844 scan_clk cycles, 153.8 us at 25 MHz. Each scan_out is gated
+by test_mode, reads 0 in func mode and is fed from the last flop of its chain
+over buf_8 repeaters (physical plan, section Scan outputs). Clock-controller
+and reset-synchronizer flops are on no chain.
 
 =====  ========================  ========  =====
 Chain  Ports                     Domain    Flops
@@ -258,13 +280,13 @@ Chain  Ports                     Domain    Flops
 Timing exceptions
 -----------------
 
-signoff-full4 counted 24 exceptions and 90,386 excepted against 184,914 timed
-endpoints over the three modes. The excepted figure adds up the endpoints of
-each exception, so an endpoint under both a maximum-delay bound and a hold
-cut counts twice, and the capture endpoints of scan_en count once more under
-the scan_clk to clk_core bound. Without repeats, 29,818 endpoints are under
-an exception (2,722 in func, 13 in shift and 27,083 in capture). The counts
-below are those of the sign-off's constraint audit at ss.
+The release run counted 24 exceptions and 90,386 excepted against 184,914
+timed endpoints over the three modes. The excepted figure adds up the
+endpoints of each exception, so an endpoint under both a maximum-delay bound
+and a hold cut counts twice, and the capture endpoints of scan_en count once
+more under the scan_clk to clk_core bound. Without repeats, 29,818 endpoints
+are under an exception (2,722 in func, 13 in shift and 27,083 in capture).
+The counts below are those of the sign-off's constraint audit at ss.
 
 .. list-table::
    :header-rows: 1
@@ -349,17 +371,17 @@ VGND   met5   20 straps at y = 40.18 + 54.4 k um (k = 0 to 19), 3.2 um wide, a 1
 =====  =====  ========================================================================
 
 The SRAM supplies (vccd1, vssd1) join VPWR and VGND inside the block. The
-workload of signoff-full4 draws 239.0 mW at tt, 133 mA a rail at 1.8 V.
+workload of the release run draws 243.7 mW at tt, 135 mA a rail at 1.8 V.
 
 The static IR drop limit is 3% a rail, and the drops of the block and of the
-SoC grid add. The block takes 1.25% and leaves the rest to the SoC level,
-from the supply to the block's pins, at the block's current.
+SoC grid add. The block's own drop, in the table below, leaves the rest to
+the SoC level, from the supply to the block's pins, at the block's current.
 
 =====  =============  ==================================  ==================
-Rail   Limit          Block, signoff-full4 (ideal pins)   Left to the SoC
+Rail   Limit          Block, release run (ideal pins)     Left to the SoC
 =====  =============  ==================================  ==================
-VPWR   3% (54.0 mV)   1.25% (22.6 mV)                     1.75% (31.4 mV)
-VGND   3% (54.0 mV)   1.25% (22.5 mV)                     1.75% (31.5 mV)
+VPWR   3% (54.0 mV)   1.28% (23.0 mV)                     1.72% (31.0 mV)
+VGND   3% (54.0 mV)   1.27% (22.9 mV)                     1.73% (31.1 mV)
 =====  =============  ==================================  ==================
 
 The worst point of both rails is at ring 6 (x = 2155.79 um, y = 236.75 um),
@@ -368,12 +390,11 @@ near the middle of the strip and so far from both feeding edges.
 Routing and keep-outs
 ---------------------
 
-The block routes its signals on met1 to met4, its clocks on met3 and met4,
-and only its power straps on met5. The abstract obstructs every layer from
-li1 to met5 over the block, so the SoC routes nothing across it and reaches
-the pins from outside the outline. The SoC's met5 straps meet the block's at
-the west and east edges, on the same tracks. No pin lies within 20 um of a
-corner.
+The block routes its signals and clocks on met1 to met4, and only its power
+straps on met5. The abstract obstructs every layer from li1 to met5 over the
+block, so the SoC routes nothing across it and reaches the pins from outside
+the outline. The SoC's met5 straps meet the block's at the west and east
+edges, on the same tracks. No pin lies within 20 um of a corner.
 
 Estimates
 ---------
@@ -386,15 +407,15 @@ estimates:
 =======================================================  =====================  ===============
 Figure                                                   Value                  Run
 =======================================================  =====================  ===============
-setup from SRAM read data (ring dout0 to pop_data), ss   1.386 ns               signoff-full4
-setup into SRAM pins (ring addr0), ss                    1.503 ns               signoff-full4
-hold into SRAM pins (staging din0), ff                   0.138 ns               signoff-full4
-SRAM minimum period slack (model SRAM clk1)              7.477 ns at every      signoff-full4
+setup from SRAM read data (ring dout0 to pop_data), ss   1.643 ns               release run
+setup into SRAM pins (ring addr0), ss                    1.861 ns               release run
+hold into SRAM pins (ring din0), ff                      0.139 ns               release run
+SRAM minimum period slack (model SRAM clk1)              7.477 ns at every      release run
                                                          corner
 clock arrival at the SRAM clock pins, ss and ff          in the clock tables    clock report,
-                                                                                b6fe1c3
-power, SRAMs and total                                   71.2 and 239.0 mW      signoff-full4
-IR drop VPWR / VGND                                      1.25% / 1.25%          signoff-full4
+                                                                                6dcb89e
+power, SRAMs and total                                   71.2 and 243.7 mW      release run
+IR drop VPWR / VGND                                      1.28% / 1.27%          release run
 =======================================================  =====================  ===============
 
 The SRAM power comes only from their Liberty and the limits file, so the

@@ -107,7 +107,12 @@ north  none
 =====  ==========================================================
 
 Signals route on met1 to met4. met5 carries the power straps, which are the
-block's supply pins, fed at the west and east edges.
+block's supply pins, fed at the west and east edges. Repair buffers every
+net longer than 800 um. The limit was set for slew, but the gap it covered
+came from case analysis, which gives a net that a mode holds constant no
+driver slew in the flow's timer while sign-off times slew on every net; for
+setup it still pays, since the worst path at ss (rec_ready into the
+recorder's queue) lost 0.57 ns at sign-off without it (runs/slew-gap.rst).
 
 Sample window
 -------------

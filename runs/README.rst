@@ -180,3 +180,21 @@ standard cells without SRAMs.
      - 0
      - 0
      - 103,305 cells; 1.31 mm2 placed
+   * - `slew-gap <slew-gap.rst>`_
+     - layouts of cd8dbfb and b6fe1c3; trial scripts on b6fe1c3's clock-tree database
+     - routed, finished; sign-off parasitics, electrical and slack on each trial
+     - setup +0.633 with the 800 um limit, +0.067 without (sign-off, worst)
+     - not read
+     - +0.043 (sign-off, worst)
+     - 0
+     - not run
+     - n/a
+   * - `signoff-release <signoff-release.rst>`_
+     - 6dcb89e (v1.0), clean clone, make gds then make signoff
+     - whole sign-off, three modes, ss, tt, ff: SIGNOFF PASS; own checks pass
+     - setup +0.388 worst (capture ss); +0.999 / +0.536 / +2.559 flow (ss)
+     - 0
+     - +0.058 (shift, ff)
+     - 0
+     - 0
+     - 103,305 cells; 1.31 mm2 placed
