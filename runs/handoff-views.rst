@@ -209,3 +209,8 @@ most 6 ps on the sample, stream and AXI ports at every corner, and by up to
 inputs) on the scan ports; the reset ports differ as above, since the views
 leave out their bound. The block's figures here are the flow's extraction,
 and sign-off's own run read +0.388 ns for capture setup at ss.
+
+A clean clone of 2de3025 then ran `make handoff` from an empty build folder
+in 14.3 minutes: every stage from synthesis to the GDS, the views and both
+checks. Its finished DEF is byte for byte that of the release run of
+6dcb89e, and the six readbacks gave the table above again.
