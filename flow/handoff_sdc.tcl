@@ -18,6 +18,11 @@ set_propagated_clock [all_clocks]
 set written $result_dir/sdc/${design}_${mode}_$corner.sdc
 write_sdc -no_timestamp $written
 
+# the block's own worst setup and hold slack, which the delivered file must give again when read back
+set report [open $::env(FLOW_HANDOFF_WORK)/block_${mode}_$corner.txt w]
+puts $report [format "%.4f %.4f" [worst_slack -max] [worst_slack -min]]
+close $report
+
 # The writer names the library of each driving cell, the slow one here. Without it every corner's
 # session takes its own buf_4.
 set file [open $written]
