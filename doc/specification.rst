@@ -306,15 +306,15 @@ state of both sides. A reset of either domain clears the control flops of
 both ends (the other end synchronously, through its reset state), so a
 transfer in flight is dropped and no transfer is ever created.
 
-==============  ==================  =============================================
-Crossing        Direction           Held data
-==============  ==================  =============================================
+==============  ===================  ============================================
+Crossing        Direction            Held data
+==============  ===================  ============================================
 dump            clk_smp to clk_core  dump index, epoch index, the eight
                                      correlations, handover flag, loaded phase,
                                      phase step
 write           clk_core to clk_smp  register identifier and 32-bit value
 switch          clk_core to clk_smp  none (the command alone)
-==============  ==================  =============================================
+==============  ===================  ============================================
 
 A dump is held in clk_smp until acknowledged. If the next epoch comes while
 the previous dump is still held, the new dump is lost and counted in the

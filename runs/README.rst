@@ -198,3 +198,12 @@ standard cells without SRAMs.
      - 0
      - 0
      - 103,305 cells; 1.31 mm2 placed
+   * - `mutants-39c22af <mutants-39c22af.rst>`_
+     - working tree of 39c22af with the new tests
+     - bench, coverage and mutants of sign-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 29 of 30 and 18 of 20 mutants; lines 96.9%, branches 94.9%

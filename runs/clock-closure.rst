@@ -82,7 +82,7 @@ mux2_8, clk_core taps of 500                        3.877 / 0.435    3.851 / 0.3
 the same clock stage, scan output repeaters added   3.877 / 0.424    4.008 / 0.502
 clk_core taps of 250 (four threads)                 3.841 / 0.420    3.544 / 0.501
 clk_core taps of 350 (four threads)                 3.804 / 0.361    3.450 / 0.425
-taps of 500, trunk wires 0.6 um wide (four threads) 4.065 / 0.436    4.156 / 0.568
+taps of 500, 0.6 um trunk wires (four threads)      4.065 / 0.436    4.156 / 0.568
 ==================================================  ===============  ===============
 
 The second and third rows share one clock-tree database, so the 0.16 ns

@@ -192,16 +192,16 @@ once for each corner, with that corner alone loaded
 the file of their corner. The make target then passed in 3.0 minutes, with
 the scripts of the following commit copied into that clone:
 
-========  ======  =================  =================  ==========
-Mode      Corner  Setup block / view Hold block / view  Difference
-========  ======  =================  =================  ==========
-func      ss      0.6436 / 0.6436    0.4011 / 0.4011    0
-func      ff      0.6965 / 0.6965    0.1019 / 0.1019    0
-shift     ss      15.3944 / 15.3944  0.3483 / 0.3483    0
-shift     ff      17.4815 / 17.4815  0.0330 / 0.0330    0
-capture   ss      0.2654 / 0.2654    0.4011 / 0.4011    0
-capture   ff      0.8365 / 0.8365    0.0780 / 0.0780    0
-========  ======  =================  =================  ==========
+========  ======  ===================  ===================  ==========
+Mode      Corner  Setup block / view   Hold block / view    Difference
+========  ======  ===================  ===================  ==========
+func      ss      0.6436 / 0.6436      0.4011 / 0.4011      0
+func      ff      0.6965 / 0.6965      0.1019 / 0.1019      0
+shift     ss      15.3944 / 15.3944    0.3483 / 0.3483      0
+shift     ff      17.4815 / 17.4815    0.0330 / 0.0330      0
+capture   ss      0.2654 / 0.2654      0.4011 / 0.4011      0
+capture   ff      0.8365 / 0.8365      0.0780 / 0.0780      0
+========  ======  ===================  ===================  ==========
 
 The Liberty views against the flat design on the release layout differ by at
 most 6 ps on the sample, stream and AXI ports at every corner, and by up to

@@ -28,7 +28,8 @@ named each after its port. For the 51 bused ports the names held the port's
 brackets (axi_rdata[0]_port12544), and sign-off's timer matched no
 parasitics to those instances' pins, so the 102 nets on either side of them
 read as unannotated, and the power and IR runs stopped on the first of them.
-Commit 6dcb89e replaces every character outside [A-Za-z0-9_] in those names.
+Commit 6dcb89e replaces every character in those names that is not a letter,
+a digit or an underscore.
 The slack and electrical run of clock-closure had not run the parasitics
 check, so it did not show this.
 
