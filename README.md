@@ -58,7 +58,7 @@ rules, in func mode; sign-off slack is the sign-off command's.
 | Scan shift, four-state reset, reset phase | every chain shifts clean; no unknown control output; no change off its edge | 9 chains, 0 mismatches; 2,458 samples, none unknown; 0 changes off their edge | release, 6dcb89e |
 | Clock-controller simulation | two full pulses per capture, no runt | 2,000 of 2,000 captures, both controllers | release, 6dcb89e |
 | Hand-off views | delivered constraints read back with the block's slack | equal in all three modes at ss and ff; Liberty ports within 6 ps on data ports | runs/handoff-views.rst, release layout |
-| Equivalence, synthesized netlist to RTL | equivalent | equivalent | CI from a clean clone, 73472d8 |
+| Equivalence, synthesized netlist to RTL | equivalent | equivalent | CI from a clean clone, 0453927 |
 
 ## RTL freeze
 
@@ -135,8 +135,8 @@ simulations, synthesis and placement at full size, the floorplan and scan
 check, the scan shift simulation, the flow through routing, repair after
 routing and finishing, the routed-slack check, the clock report, the early
 sign-off on the placed design and the equivalence check, and ends with a
-line `N passed, M failed`. From a clean clone of 73472d8 with an empty HOME
-it took 27 minutes on this machine and ended `13 passed, 0 failed`.
+line `N passed, M failed`. From a clean clone of 0453927 with an empty HOME
+it took 31 minutes on this machine and ended `13 passed, 0 failed`.
 
 `make signoff` builds every stage to GDS and runs the whole sign-off, with
 its figures recorded in runs/signoff.csv, and the project's own checks;
