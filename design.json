@@ -24,6 +24,7 @@
     "rtl/loop_engine_divider.sv",
     "rtl/loop_engine_multiplier.sv",
     "rtl/model_eval.sv",
+    "rtl/peer_stage.sv",
     "rtl/recorder.sv",
     "rtl/reset_sync.sv",
     "rtl/ror_channel.sv",

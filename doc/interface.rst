@@ -235,7 +235,9 @@ rst_core_n              Channel control, ring control, hub and stream state
                         release. An AXI access to channel space in flight, or
                         made while the clk_core domain is in reset, completes
                         with SLVERR; global registers and the model SRAM stay
-                        accessible.
+                        accessible. Software must start the channels again,
+                        because the loop integrators and the lock detector's
+                        previous dumps are not reset.
 rst_cfg_n               The AXI slave and global registers are reset, and
                         the AXI ready outputs are low. The loop engine sees
                         gains of 0 and no valid model halves.

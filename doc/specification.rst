@@ -39,7 +39,9 @@ The planned size is the measured size of the frozen RTL (commit 7c0b0a3):
 103,305 cells with 24,424 registers at N = 7, besides the nine SRAMs, counted
 in the flat netlist of the whole sign-off run signoff-full4. That is 21.5%
 above the requirement's estimate of about 85,000 cells, which assumed 6,000
-cells a channel and 13,000 in the hub at N = 12.
+cells a channel and 13,000 in the hub at N = 12. The registers through which
+clk_cfg and clk_core read each other's flops (``peer_stage``) later added 423
+cells and 342 registers, to 103,737 cells.
 
 The first synthesis (RTL of 03e9a04, N = 12, registers kept by policy) gave
 10,025 cells a channel and 13,426 in the hub, 133,726 in all. N was then set
@@ -171,19 +173,68 @@ it sees it for two edges.
 
 Each domain also carries a reset state of every other domain that it talks to:
 the raw reset port of the other domain passed through two flip-flops
-(``sync_2ff``) with no asynchronous clear, clocked by this domain. These
-signals clear the control flops of a crossing synchronously. A crossing's
-control flops are cleared asynchronously only by their own domain's reset, so
-a reset of one domain never changes a flop of a running domain between its
-clock edges.
+(``sync_2ff``) with no asynchronous clear, clocked by this domain. clk_cfg is
+the exception for clk_core, as described below. These signals clear the
+control flops of a crossing synchronously. A crossing's control flops are
+cleared asynchronously only by their own domain's reset, so a reset of one
+domain never changes a flop of a running domain between its clock edges.
 
 clk_cfg and clk_core read each other's flops without synchronizers. The flops
-that the other domain reads (the AXI request to the channel bus, the loop
-gains, MODEL_VALID, the half flags of the model evaluator, and the recorder's
-pointers and word count) are therefore cleared synchronously, by their own
-domain's reset state, within three edges of the assertion, and not
-asynchronously. The reading domain ignores them while the other domain's
-reset state is asserted.
+that the other domain reads (the AXI request and command to the channel bus,
+the loop gains, MODEL_VALID, the half flags of the model evaluator, the
+channel bus acknowledge and read data, and the recorder's level and word
+count) are cleared synchronously, by their own domain's reset state, within
+three edges of the assertion. Their inputs still depend on flops that the
+reset clears asynchronously. An assertion near an edge of the sending domain
+can therefore leave such a flop unsettled, or holding a value that is neither
+the old nor the new one, from the sending domain's first edge after the
+assertion until the synchronous clear. The reading domain takes these flops
+through registers with no logic in front of the first (``peer_stage``), and
+ignores the registered values while its view of the sending domain's reset
+state is asserted.
+
+===================  =====================  ==========================================
+Direction            Registers              Reset state that the reading logic obeys
+===================  =====================  ==========================================
+clk_cfg to clk_core  two, on clk_core       rst_cfg_n through two clk_core flops
+clk_core to clk_cfg  one, on clk_cfg        rst_core_n through two clk_core flops (the
+                                            clk_core domain's own reset state), read as
+                                            a clk_core signal
+===================  =====================  ==========================================
+
+Counting clk_core edges from c0, the first after the assertion, with clk_cfg
+edges on every second one:
+
+* Both reset states are clk_core flops. Each is set after c1, or after c2
+  when its first flop misses c0, because that flop has a full period to
+  settle. clk_core logic obeys it from c3 at the latest, and clk_cfg logic
+  from its first edge after c2.
+* From clk_cfg to clk_core, a bad value appears at c0 at the earliest, passes
+  the first clk_core register at c1 and the second at c2, and is first used
+  at c3.
+* From clk_core to clk_cfg, a bad value appears at c0 at the earliest. The
+  clk_cfg register takes it at the first clk_cfg edge after c0, and the
+  logic uses it at the next clk_cfg edge, which comes after c2.
+* Each first register samples the sending flop one clk_core period after the
+  edge at which it may have gone unsettled, as the first flop of a
+  synchronizer does.
+
+After the release, the reading logic obeys the reset state again no earlier
+than the sending domain stops clearing the flops, so it sees only cleared
+values until the first new transfer. The registers add two clk_core cycles to
+the AXI channel-bus request and command, the gains and MODEL_VALID, and one
+clk_cfg cycle to the acknowledge, read data, MODEL_ACTIVE, REC_LEVEL and
+REC_WORDS. The model SRAM is written only from clk_cfg. A reset of clk_cfg can
+spoil the word being written, and the evaluator reads only halves marked
+valid, which that reset clears.
+
+Inside a domain, the flops that the reset does not clear can be left the same
+way. Their readers in that domain are held in clear until two edges after the
+release, or are cleared by the domain's reset state within three edges, or
+wait for a cleared state or valid flag before they load. The loop integrators
+and the lock detector's previous dumps are the exception. They are read again
+after a reset of clk_core without a reload, so software starts the channels
+again after that reset, which reloads both.
 
 Sample path
 -----------

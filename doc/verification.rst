@@ -110,7 +110,13 @@ Check                  What it shows
                        stitched netlist with the traced chain length
 ``make reset-phase``   a reset of clk_core or clk_cfg asserted at 31 phases
                        of the other clock changes no flop that the other
-                       domain samples off that flop's own clock edge
+                       domain samples off that flop's own clock edge; then
+                       the same 60 ns pulses with every such flop forced
+                       unknown from its domain's first edge after the
+                       assertion, with the reading domain's reset-state
+                       synchronizer on time and one edge late, and no
+                       unknown value reaches a reading unit's input while
+                       that unit does not ignore it
 ``check_floorplan``    utilization, regions, keep-outs, pin sides, macro
                        orientation, chains and routing layers of the placed
                        design
@@ -124,22 +130,11 @@ Known weaknesses
 These were found by reasoning or by probes and are not covered by a test
 that fails on them.
 
-* A flop with no clear whose input comes from an asynchronously cleared flop
-  can go metastable at its own edge when the reset asserts near that edge.
-  Inside its domain nothing reads it while the reset stands. Its readers are
-  flops that the reset holds in clear until two edges after the release,
-  registers that the domain's own reset state clears within three edges, and
-  datapath registers whose loads wait for a cleared state or valid flag. A
-  value left between its old and new value can still be used after the
-  release where no reload comes first, as in the loop integrator and the lock
-  detector's previous dump of a channel that keeps running through a reset of
-  clk_core. clk_cfg and clk_core read some of these flops without a
-  synchronizer, however, in the up to two edges before the reading domain's
-  copy of the reset state asserts. clk_cfg reads the recorder's pointers and
-  word count, the evaluator's half flags and clear requests, and the channel
-  bus acknowledge and read data in this way, and clk_core reads the AXI
-  slave's bus request and held transfer data, the loop gains and MODEL_VALID.
-  Each has about one clk_core cycle to settle. No check covers this.
+* The reset-phase check shows a value that a reset can spoil as unknown in
+  four-state simulation and a synchronizer that misses an edge as a flop
+  held for that edge. It cannot show a flop that takes longer than one
+  clk_core period to settle, which every synchronizer of the block assumes
+  does not happen.
 * A reset pulse shorter than 60 ns may be missed by another domain's
   reset-state synchronizer. The specification requires 60 ns; no test drives
   a shorter pulse.

@@ -12,7 +12,7 @@ proc region_of_name {name} {
   if {[regexp {^(u_sample_in|u_clkctrl_smp|u_rst_smp|u_smp_peer_sync)(\.|$)} $name]} {
     return west
   }
-  if {[regexp {^(u_loop_engine|u_model_eval|u_recorder|u_chan_bus|u_axi_regs|u_model_sram|u_clkctrl_core|u_cfg_mux|u_rst_core|u_rst_cfg|u_core_peer_sync|u_cfg_core_sync|u_cfg_smp_sync)(\.|$)} $name]} {
+  if {[regexp {^(u_loop_engine|u_model_eval|u_recorder|u_chan_bus|u_axi_regs|u_model_sram|u_clkctrl_core|u_cfg_mux|u_rst_core|u_rst_cfg|u_core_peer_sync|u_cfg_smp_sync|u_cfg_to_core|u_core_to_cfg)(\.|$)} $name]} {
     return hub
   }
   return ""

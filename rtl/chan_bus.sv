@@ -3,6 +3,7 @@ module chan_bus
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic sync_rst,
   input  logic cfg_rst,
 
   // recorder
@@ -111,6 +112,7 @@ module chan_bus
   chan_bus_cfg u_cfg_port (
     .clk(clk),
     .rst_n(rst_n),
+    .sync_rst(sync_rst),
     .cfg_rst(cfg_rst),
     .cfg_req(cfg_req),
     .cfg_write(cfg_write),

@@ -1,6 +1,7 @@
 module chan_bus_cfg (
   input  logic clk,
   input  logic rst_n,
+  input  logic sync_rst,
   input  logic cfg_rst,
   input  logic cfg_req,
   input  logic cfg_write,
@@ -19,21 +20,14 @@ module chan_bus_cfg (
   input  logic [31:0] m_rdata
 );
 
-  logic cfg_req_core;
   logic request;
   logic read_wait;
   logic write_taken;
   logic done;
 
-  // Register the request before the arbiter, because a clk_cfg launch through the grant into the
-  // loop engine does not fit one clk_core cycle. It has no clear, so cfg_ack still falls only after
-  // the request drops.
-  always_ff @(posedge clk) begin
-    cfg_req_core <= cfg_req;
-  end
-
-  // the request is ignored while the clk_cfg domain is in reset
-  assign request = cfg_req_core & ~cfg_rst;
+  // The request and command come through the two clk_core registers of peer_stage, so no clk_cfg
+  // launch reaches the arbiter. The request is ignored while the clk_cfg domain is in reset.
+  assign request = cfg_req & ~cfg_rst;
   assign m_req = request & ~cfg_ack & ~read_wait;
   assign m_write = cfg_write;
   assign m_chan = cfg_chan;
@@ -53,10 +47,10 @@ module chan_bus_cfg (
     end
   end
 
-  // clk_cfg samples the answer, so it has no asynchronous clear and falls
-  // only when the request drops. nothing completes while the domain is in reset
+  // clk_cfg samples the answer, so it is cleared on the clock only, by the domain's reset state, and
+  // otherwise falls only when the request drops. nothing completes while the domain is in reset
   always_ff @(posedge clk) begin
-    cfg_ack <= request & (cfg_ack | (done & rst_n));
+    cfg_ack <= request & ~sync_rst & (cfg_ack | (done & rst_n));
   end
 
   always_ff @(posedge clk) begin

@@ -46,7 +46,6 @@ module ror_top
   logic cfg_rst_n;
   logic smp_core_up;
   logic core_smp_up;
-  logic cfg_core_up;
   logic cfg_smp_up;
   logic smp_peer_rst;
   logic core_peer_rst;
@@ -130,6 +129,26 @@ module ror_top
   logic [HALVES-1:0] half_clear;
   logic [HALVES-1:0] half_active;
 
+  // copies that the reading domain takes through peer_stage
+  logic core_cfg_req;
+  logic core_cfg_write;
+  logic [3:0] core_cfg_chan;
+  logic [5:0] core_cfg_addr;
+  logic [31:0] core_cfg_wdata;
+  logic [15:0] core_kp;
+  logic [4:0] core_kp_shift;
+  logic [15:0] core_ki;
+  logic [4:0] core_ki_shift;
+  logic [15:0] core_kc;
+  logic [4:0] core_kc_shift;
+  logic [HALVES-1:0] core_half_valid;
+  logic cfg_cfg_ack;
+  logic [31:0] cfg_cfg_rdata;
+  logic [HALVES-1:0] cfg_half_clear;
+  logic [HALVES-1:0] cfg_half_active;
+  logic [9:0] cfg_rec_level;
+  logic [31:0] cfg_rec_words;
+
   // scan chains are stitched by the flow
   assign scan_out = '0;
 
@@ -191,13 +210,6 @@ module ror_top
     .q(core_smp_up)
   );
 
-  sync_2ff u_cfg_core_sync (
-    .clk(cfg_clk),
-    .rst_n(1'b1),
-    .d(rst_core_n),
-    .q(cfg_core_up)
-  );
-
   sync_2ff u_cfg_smp_sync (
     .clk(cfg_clk),
     .rst_n(1'b1),
@@ -214,7 +226,6 @@ module ror_top
 
   assign smp_peer_rst = ~smp_core_up;
   assign core_peer_rst = ~core_smp_up;
-  assign cfg_core_rst = ~cfg_core_up;
   assign cfg_smp_rst = ~cfg_smp_up;
   assign core_cfg_rst = ~core_cfg_up;
 
@@ -235,6 +246,31 @@ module ror_top
 
   assign core_sync_rst = ~core_own_up;
   assign cfg_sync_rst = ~cfg_own_up;
+
+  // clk_cfg takes the clk_core reset state from the clk_core copy, a clk_core flop that it reads as it
+  // reads the others, because that copy asserts within two clk_core edges of rst_core_n
+  assign cfg_core_rst = core_sync_rst;
+
+  // clk_core reads the clk_cfg flops through two clk_core registers, and clk_cfg reads the clk_core
+  // flops through one clk_cfg register
+  peer_stage #(
+    .WIDTH(1 + 1 + 4 + 6 + 32 + 3 * (16 + 5) + HALVES),
+    .STAGES(2)
+  ) u_cfg_to_core (
+    .clk(core_clk),
+    .d({cfg_req, cfg_write, cfg_chan, cfg_addr, cfg_wdata, kp, kp_shift, ki, ki_shift, kc, kc_shift, half_valid}),
+    .q({core_cfg_req, core_cfg_write, core_cfg_chan, core_cfg_addr, core_cfg_wdata, core_kp, core_kp_shift,
+        core_ki, core_ki_shift, core_kc, core_kc_shift, core_half_valid})
+  );
+
+  peer_stage #(
+    .WIDTH(1 + 32 + HALVES + HALVES + 10 + 32),
+    .STAGES(1)
+  ) u_core_to_cfg (
+    .clk(cfg_clk),
+    .d({cfg_ack, cfg_rdata, half_clear, half_active, rec_level, rec_words}),
+    .q({cfg_cfg_ack, cfg_cfg_rdata, cfg_half_clear, cfg_half_active, cfg_rec_level, cfg_rec_words})
+  );
 
   // samples
   sample_in u_sample_in (
@@ -274,6 +310,7 @@ module ror_top
   chan_bus u_chan_bus (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .sync_rst(core_sync_rst),
     .cfg_rst(core_cfg_rst),
     .rec_req(rec_req),
     .rec_write(rec_write),
@@ -299,11 +336,11 @@ module ror_top
     .model_gnt(model_gnt),
     .model_rvalid(model_rvalid),
     .model_rdata(model_rdata),
-    .cfg_req(cfg_req),
-    .cfg_write(cfg_write),
-    .cfg_chan(cfg_chan),
-    .cfg_addr(cfg_addr),
-    .cfg_wdata(cfg_wdata),
+    .cfg_req(core_cfg_req),
+    .cfg_write(core_cfg_write),
+    .cfg_chan(core_cfg_chan),
+    .cfg_addr(core_cfg_addr),
+    .cfg_wdata(core_cfg_wdata),
     .cfg_ack(cfg_ack),
     .cfg_rdata(cfg_rdata),
     .ch_cmd_valid(ch_cmd_valid),
@@ -321,12 +358,12 @@ module ror_top
     .rst_n(core_rst_n),
     .cfg_rst(core_cfg_rst),
     .pending_set(eval_done),
-    .kp(kp),
-    .kp_shift(kp_shift),
-    .ki(ki),
-    .ki_shift(ki_shift),
-    .kc(kc),
-    .kc_shift(kc_shift),
+    .kp(core_kp),
+    .kp_shift(core_kp_shift),
+    .ki(core_ki),
+    .ki_shift(core_ki_shift),
+    .kc(core_kc),
+    .kc_shift(core_kc_shift),
     .m_req(loop_req),
     .m_write(loop_write),
     .m_chan(loop_chan),
@@ -344,7 +381,7 @@ module ror_top
     .cfg_rst(core_cfg_rst),
     .dump_event(dump_event),
     .eval_done(eval_done),
-    .half_valid(half_valid),
+    .half_valid(core_half_valid),
     .half_clear(half_clear),
     .half_active(half_active),
     .sram_cs(model_cs),
@@ -415,8 +452,8 @@ module ror_top
     .bus_chan(cfg_chan),
     .bus_addr(cfg_addr),
     .bus_wdata(cfg_wdata),
-    .bus_ack(cfg_ack),
-    .bus_rdata(cfg_rdata),
+    .bus_ack(cfg_cfg_ack),
+    .bus_rdata(cfg_cfg_rdata),
     .kp(kp),
     .kp_shift(kp_shift),
     .ki(ki),
@@ -424,10 +461,10 @@ module ror_top
     .kc(kc),
     .kc_shift(kc_shift),
     .half_valid(half_valid),
-    .half_clear(half_clear),
-    .half_active(half_active),
-    .rec_level(rec_level),
-    .rec_words(rec_words)
+    .half_clear(cfg_half_clear),
+    .half_active(cfg_half_active),
+    .rec_level(cfg_rec_level),
+    .rec_words(cfg_rec_words)
   );
 
   // model SRAM: AXI on port 0, model evaluator on port 1

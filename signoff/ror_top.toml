@@ -50,7 +50,7 @@ reason = "the SRAM views limit these pins to 0.04 ns of slew, which no kit cell 
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_smp_n", "rst_core_n", "rst_cfg_n"]
-to = ["u_smp_peer_sync.*", "u_core_peer_sync.*", "u_cfg_core_sync.*", "u_cfg_smp_sync.*", "u_core_cfg_sync.*", "u_core_own_sync.*", "u_cfg_own_sync.*"]
+to = ["u_smp_peer_sync.*", "u_core_peer_sync.*", "u_cfg_smp_sync.*", "u_core_cfg_sync.*", "u_core_own_sync.*", "u_cfg_own_sync.*"]
 reason = "reset state of a domain, which changes only on the edges of the clock that samples it, for the synchronous clears of the flops that another domain reads, as the specification's clocks and resets section states"
 
 [[crossing]]
@@ -88,14 +88,14 @@ reason = "scan_en falls with scan_clk low and starts the two functional pulses t
 # the scan_clk capture edge at least 100 ns from the pulses, and the constraints bound these paths.
 [[crossing]]
 scheme = "other"
-from = ["u_axi_regs.*"]
+from = ["u_axi_regs.*", "u_core_to_cfg.*"]
 modes = ["capture"]
 reason = "clk_cfg registers on scan_clk in capture, whose edge comes at least 100 ns from the clk_core pulses"
 
 [[crossing]]
 scheme = "other"
-from = ["u_chan_bus.*", "u_model_eval.*", "u_recorder.*"]
-to = ["u_axi_regs.*"]
+from = ["u_chan_bus.*", "u_model_eval.*", "u_recorder.*", "u_core_own_sync.*"]
+to = ["u_axi_regs.*", "u_core_to_cfg.*"]
 modes = ["capture"]
 reason = "clk_core registers read by the clk_cfg registers, which run on scan_clk in capture at least 100 ns from the clk_core pulses"
 
