@@ -45,7 +45,7 @@ clock-sim:
 	BUILD_DIR=$(CHECKS_DIR)/clock_ctrl_verilator scripts/run_clock_ctrl_sim.sh
 
 # reset of one domain at many phases of the other clock: no flop that the other domain samples may
-# change off its own clock edge
+# change off its own clock edge, and no such flop left unknown by the reset reaches the reading logic
 reset-phase:
 	@mkdir -p $(CHECKS_DIR)
 	$(CHECK_SIM) $(RTL_FILES) tests/reset_phase_tb.sv --top reset_phase_tb > $(CHECKS_DIR)/reset_phase.log 2>&1; \
