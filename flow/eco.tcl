@@ -3,10 +3,11 @@ source [file dirname [info script]]/settings.tcl
 set design_db $::env(FLOW_ECO_INPUT)
 set mode $::env(FLOW_ECO_MODE)
 set fast_alone [expr {[info exists ::env(FLOW_ECO_FAST)] && $::env(FLOW_ECO_FAST)}]
+set last_pass [expr {[info exists ::env(FLOW_ECO_LAST)] && $::env(FLOW_ECO_LAST)}]
 
-# A pass at the fast corner alone, with the minimum wires, times hold as sign-off does. With both
-# corners loaded the clocks through the controllers took part of the slow corner's latency, and a
-# shift-mode hold miss of 3 ps between the two trees stayed hidden behind the 0.1 ns margin below.
+# A pass at the fast corner alone, with the minimum wires, times hold as sign-off does. The passes
+# with both corners loaded time the fast corner on the maximum wires, and the minimum-rule extraction
+# still reads less delay than sign-off on the wide-spaced clock trunks.
 if {$fast_alone} {
   set design_corners {ff}
   set rc_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
@@ -14,30 +15,42 @@ if {$fast_alone} {
 } else {
   set design_corners {ss ff}
   set rc_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-  set pass $mode
+  set pass [expr {$last_pass ? "last_$mode" : $mode}]
 }
 source [file dirname [info script]]/read_design.tcl
 set ::clock_tree_built 1
 read_sdc $sdc_file
-source $platform_dir/setRC.tcl
 set_extraction_rules_file $rc_rules
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
 # One mode at a time, because the port budgets follow the tree of the clocks that each mode's own
-# constraints build. Slew and load are the same in every mode and are repaired in func alone. In the
-# two-corner pass the fast corner is timed on the slow wires, and rerouting after a round cost up to
-# 0.03 ns of hold, which the hold margin covers.
-set hold_margin [expr {$fast_alone ? 0.03 : 0.1}]
+# constraints build. Every pass at both corners repairs slew and load on the nets that its mode lets
+# switch, 10 % under the limits, because the router's extraction reads up to 11 % less slew than
+# sign-off on nets over 1 ns.
 set slew_margin 10
 set cap_margin 10
-set route_time_limit 1800
 set design_args [list -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length]
+if {$fast_alone} {
+  set design_args {}
+}
+
+# Hold is repaired to 0.1 ns at both corners, which covers the rerouting after a round, and to
+# 0.05 ns at the fast corner alone, which covers its gap to sign-off on the clock trunks. The fast
+# passes see no slow-corner limit, so they may not size a cell down. The last pass repairs the limits
+# and setup that their hold buffers may have broken, and leaves hold alone.
+set hold_margin [expr {$fast_alone ? 0.05 : 0.1}]
+if {$last_pass} {
+  set hold_margin {}
+}
+set size_down [expr {!$fast_alone}]
+
+set route_time_limit 1800
 set route_args [list -bottom_routing_layer met1 -top_routing_layer met4 -droute_time_limit $route_time_limit]
 source $::env(FLOW_REPAIR_HOOK)
-repair_after_routing $rc_rules $hold_margin $route_args [expr {$mode eq "func" && !$fast_alone ? $design_args : {}}]
+repair_after_routing $rc_rules $route_args $design_args $hold_margin $size_down
 
-# slack and limits of this mode on the new wires
+# slack of this mode on the new wires
 extract_parasitics -ext_model_file $rc_rules -for_timing
 foreach corner $design_corners {
   foreach delay {max min} {
@@ -46,6 +59,10 @@ foreach corner $design_corners {
     puts [format "eco: %s %s %s worst slack %.3f" $pass $corner $delay $worst]
   }
 }
+
+# Limits with case analysis lifted, as sign-off reads them, because slew does not depend on the mode.
+# Nets that the mode holds constant otherwise show no driver slew.
+unset_case_analysis [all_inputs]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $result_dir/electrical_$pass.txt
 
 detailed_route -check_only -output_drc $result_dir/drc_$pass.rpt

@@ -4,7 +4,6 @@ set design_db $::env(FLOW_ROUTED)
 source [file dirname [info script]]/read_design.tcl
 set ::clock_tree_built 1
 read_sdc $sdc_file
-source $platform_dir/setRC.tcl
 
 # plain fill in every gap of the rows; decap cells after routing could break spacing to the wires
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
@@ -37,9 +36,16 @@ foreach {corner rules} {ss max ff min} {
     puts $report $line
     puts "finish: $line"
   }
-  report_check_types -scenes $corner -max_slew -max_capacitance -max_fanout -violators > $result_dir/electrical_$corner.txt
 }
 close $report
+
+# Limits with case analysis lifted, after the slack, because sign-off reads slew on nets that the func
+# constraints hold constant.
+unset_case_analysis [all_inputs]
+set limits {-max_slew -max_capacitance -max_fanout -violators}
+report_check_types -scenes ff {*}$limits > $result_dir/electrical_ff.txt
+extract_parasitics -ext_model_file $rc_dir/rules.openrcx.sky130A.max.calibre -for_timing
+report_check_types -scenes ss {*}$limits > $result_dir/electrical_ss.txt
 
 if {$antennas + $wiring + $violations > 0} {
   error "finish: $antennas antenna violations, $wiring wiring faults, $violations router violations"

@@ -5,7 +5,6 @@ set rules [dict get {ss max tt nom ff min} $corner]
 set design_corners [list $corner]
 set design_db $::env(FLOW_FINISHED)
 source [file dirname [info script]]/read_design.tcl
-source $platform_dir/setRC.tcl
 
 # parasitics of this corner, on the kit's wire rules of the same corner
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre -for_timing

@@ -20,6 +20,12 @@ foreach corner $design_corners {
 }
 read_db $design_db
 
+# the platform's wire values for the estimates, with the kit's resistance per cut for extraction
+source $platform_dir/setRC.tcl
+foreach {layer ohms} $cut_resistance {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+
 # tie cells abutting some cells, and some cells abutting the left edge of and2_0, break the implant
 # spacing rule npc.2
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

@@ -7,7 +7,6 @@ source [file dirname [info script]]/read_design.tcl
 # the port budgets count from the mean clock arrival of the built tree
 set ::clock_tree_built 1
 read_sdc $sdc_file
-source $platform_dir/setRC.tcl
 set_extraction_rules_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells

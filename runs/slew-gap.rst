@@ -213,3 +213,43 @@ resistance per cut was not separated from the other changes at sign-off. The
 cause of the extraction gap on the wide-spaced clock trunks was not found.
 Typical corner, DRC, LVS, antennas and the other sign-off checks were not
 run on the trial layouts.
+
+Applied
+-------
+
+The fix above is now the flow: every two-corner ECO pass repairs slew and
+load 10% under the limits, each pass and finish.tcl report the limits with
+case analysis lifted, the fast passes size no cell down and repair hold to
+0.05 ns, and a last two-corner pass in func repairs slew, load and setup
+without hold. The 800 um limit stays, with setup as its reason.
+
+One statement above was wrong. The flow did not leave the resistance per cut
+at 0: the platform's setRC.tcl sets its own values, 9.249, 4.5, 3.369, 0.377
+and 0.0058 ohm on mcon, via, via2, via3 and via4, against the kit's 9.30,
+4.50, 3.41, 3.41 and 0.38 in its nominal technology LEF
+(sky130_fd_sc_hd__nom.tlef). read_design.tcl and the clock report now set
+the kit's values after setRC.tcl, and the stages that sourced setRC.tcl again
+afterwards no longer do. On one layout this raised the total extracted
+resistance by 1.3% (core_trunk_root_net 660 to 702 ohm, sign-off 701).
+
+The change was first run on the layout of 3a5119d (the release's scripts and
+RTL): its ECO and finish stages again from the same routed database, then
+``signoff run signoff/ror_top.toml --only parasitics,electrical,slack -j 4``
+on both layouts, each with an ``--out`` of its own.
+
+==========================  ====================  ====================
+3a5119d layout              ECO as released       ECO changed
+==========================  ====================  ====================
+Setup func / capture, ss    +0.660 / +0.388 ns    +0.662 / +0.388 ns
+Hold shift, ff              +0.058 ns             +0.066 ns
+Hold capture, ff            +0.071 ns             +0.072 ns
+Slew, load, fanout misses   none                  none
+Worst slew, ss              1.225 ns              1.185 ns
+Cells added after routing   701                   938
+ECO stage                   149 s                 289 s (machine shared)
+==========================  ====================  ====================
+
+The extra cells are hold buffers of the shift pass, which found 691 hold
+misses against 567 once the cut resistance changed the extraction, and about
+90 crosstalk buffers that the func pass had undone before and the shift pass
+keeps. No fast pass had a cell to size down, so that guard was not exercised.

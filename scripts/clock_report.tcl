@@ -35,6 +35,9 @@ foreach lib $sram_libs {
 read_db $::env(CLOCK_REPORT_DB)
 read_sdc [file dirname $sdc_file]/clocks_$mode.sdc
 source $platform_dir/setRC.tcl
+foreach {layer ohms} $cut_resistance {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 set_propagated_clock [all_clocks]
 
 # the figures come from extracted wires, so every net must be routed
