@@ -228,6 +228,17 @@ constraints hold scan_en at 0 and repair would shrink them. The stage fails
 unless the estimated delay from the port to the latest pin, setup included,
 is at most 6.0 ns at ss.
 
+Because repair cannot reach the tree, its wire is checked on the routed
+layout. The hub's seven taps hang on the repeater at the port's column, and
+that net, 5.3 mm of star wire (the sum of the distances from the driver to
+each load) and 0.94 pF, read 1.51 ns of slew at sign-off against the 1.5 ns
+limit. Before the repair after routing, every net of the tree is held to
+3 mm of star wire, which keeps a buf_16 near 0.9 ns. The loads nearest the
+driver stay on a wider net, and the others are fed in groups of up to three
+through buf_16 feed buffers placed at their centres and legalized alone; the
+changed nets are routed again, and the step fails if a net still passes the
+budget.
+
 Scan outputs
 ------------
 

@@ -1,0 +1,157 @@
+source [file dirname [info script]]/settings.tcl
+
+set design_db $::env(FLOW_ECO_INPUT)
+set design_corners {ss}
+source [file dirname [info script]]/read_design.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# The scan enable tree is kept from repair, so a net of it that spans too much wire is split here,
+# on the routed layout. The hub's seven taps on one trunk repeater, 5.3 mm of star wire (driver to
+# each load) and 0.94 pF, read 1.51 ns of slew at sign-off, and 3 mm keeps a buf_16 near 0.9 ns. The
+# loads nearest the driver stay on the net while the star fits, and the rest are fed in groups of
+# up to three through buffers at their centres.
+set star_budget 3000.0
+set feed_loads 3
+set feed_cell sky130_fd_sc_hd__buf_16
+
+proc node_of {iterm} {
+  global dbu
+  lassign [$iterm getAvgXY] found x y
+  list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $iterm
+}
+
+proc star_of {driver nodes} {
+  set star 0.0
+  foreach node $nodes {
+    set star [expr {$star + abs([lindex $node 0] - [lindex $driver 0]) + abs([lindex $node 1] - [lindex $driver 1])}]
+  }
+  return $star
+}
+
+# driver and loads of each net of the tree, as nodes {x y iterm}
+proc tree_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![string match scan_en_*_net [$net getName]]} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [node_of $iterm]
+      } else {
+        lappend loads [node_of $iterm]
+      }
+    }
+    if {$driver ne ""} {
+      lappend nets [list $net $driver $loads]
+    }
+  }
+  return $nets
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set wide {}
+foreach entry [tree_nets] {
+  lassign $entry net driver loads
+  if {[star_of $driver $loads] > $star_budget} {
+    lappend wide $entry
+  }
+}
+if {[llength $wide]} {
+  global_route -start_incremental
+}
+
+set feeds {}
+set touched {}
+foreach entry $wide {
+  lassign $entry net driver loads
+  set far [lmap pair [lsort -real -index 0 [lmap node $loads {list [star_of $driver [list $node]] $node}]] {lindex $pair 1}]
+  set near {}
+  while {[llength $far] > 0} {
+    set trial [concat $near [list [lindex $far 0]]]
+    set groups [expr {int(ceil(([llength $far] - 1) / double($feed_loads)))}]
+    if {[star_of $driver $trial] + $groups * 600.0 > $star_budget} {
+      break
+    }
+    set near $trial
+    set far [lrange $far 1 end]
+  }
+
+  # far loads in groups of up to three along the longer side of their box
+  $net setDoNotTouch 0
+  set xs [lmap node $far {lindex $node 0}]
+  set ys [lmap node $far {lindex $node 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set far [lsort -real -index $axis $far]
+  set index 0
+  for {set first 0} {$first < [llength $far]} {incr first $feed_loads} {
+    set group [lrange $far $first [expr {$first + $feed_loads - 1}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap node $group {lindex $node 0}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap node $group {lindex $node 1}]] / [llength $group]}]
+    set name [string range [$net getName] 0 end-4]_feed_$index
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $feed_cell] $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    foreach node $group {
+      set iterm [lindex $node 2]
+      set load [$iterm getInst]
+      $load setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $output
+      $load setDoNotTouch 1
+    }
+    [$cell findITerm A] connect $net
+    [$cell findITerm X] connect $output
+    $cell setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $cell setPlacementStatus PLACED
+    lappend feeds $cell
+    lappend touched $output
+    incr index
+  }
+  lappend touched $net
+  puts [format "scan_en: %s, %.0f um of star wire, %d loads kept, %d fed through %d buffers" [$net getName] \
+    [star_of $driver $loads] [llength $near] [llength $far] $index]
+}
+
+if {[llength $feeds]} {
+  # only the new buffers move in legalization
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $feeds $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+
+  foreach cell $feeds {
+    $cell setDoNotTouch 1
+  }
+  foreach net $touched {
+    $net setDoNotTouch 1
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -droute_time_limit 1800
+}
+puts "scan_en: [llength $feeds] feed buffers added"
+
+# every net of the tree within the budget
+foreach entry [tree_nets] {
+  lassign $entry net driver loads
+  if {[star_of $driver $loads] > $star_budget} {
+    error "scan_en: [$net getName] still spans [format %.0f [star_of $driver $loads]] um of star wire"
+  }
+}
+
+write_db $result_dir/${design}_scan_en.odb
