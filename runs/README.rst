@@ -207,3 +207,30 @@ standard cells without SRAMs.
      - n/a
      - n/a
      - 29 of 30 and 18 of 20 mutants; lines 96.9%, branches 94.9%
+   * - `slew-gap <slew-gap.rst>`_, applied
+     - layout of 3a5119d, its ECO and finish stages again with the flow of 6b6bb47
+     - finished; sign-off parasitics, electrical and slack
+     - setup +0.388 (capture ss, sign-off), as before
+     - not read
+     - +0.066 (shift ff, sign-off; was +0.058)
+     - 0
+     - not run
+     - 237 more hold buffers after routing
+   * - `reset-stages <reset-stages.rst>`_
+     - RTL of 3a5119d, of a7bd6ea without the acknowledge clear, and of a7bd6ea
+     - reset-phase check; eight bench runs; synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 103,737 cells (+423); check fails with 2,252 and 10 unknown reads, passes on a7bd6ea
+   * - `closure-peer-stage <closure-peer-stage.rst>`_
+     - layouts of a7bd6ea, a809ca6 and 42ab664, and two trial layouts
+     - finished; sign-off parasitics, electrical and slack on four
+     - setup +0.055 (capture ss, sign-off) on 42ab664; -0.225 on a7bd6ea
+     - not read
+     - +0.073 (shift ff, sign-off) on 42ab664
+     - 0
+     - not run
+     - 103,737 cells
