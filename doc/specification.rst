@@ -219,9 +219,9 @@ edges on every second one:
   edge at which it may have gone unsettled, as the first flop of a
   synchronizer does.
 
-After the release, the reading logic obeys the reset state again no earlier
-than the sending domain stops clearing the flops, so it sees only cleared
-values until the first new transfer. The registers add two clk_core cycles to
+At the release, the reading domain's view of the reset state falls no later
+than the sending domain's own, which clears the flops until then, so the
+reading logic sees only cleared values until the first new transfer. The registers add two clk_core cycles to
 the AXI channel-bus request and command, the gains and MODEL_VALID, and one
 clk_cfg cycle to the acknowledge, read data, MODEL_ACTIVE, REC_LEVEL and
 REC_WORDS. The model SRAM is written only from clk_cfg. A reset of clk_cfg can
