@@ -88,7 +88,7 @@ reason = "scan_en falls with scan_clk low and starts the two functional pulses t
 # the scan_clk capture edge at least 100 ns from the pulses, and the constraints bound these paths.
 [[crossing]]
 scheme = "other"
-from = ["u_axi_regs.*", "u_core_to_cfg.*"]
+from = ["u_axi_regs.*"]
 modes = ["capture"]
 reason = "clk_cfg registers on scan_clk in capture, whose edge comes at least 100 ns from the clk_core pulses"
 
