@@ -76,6 +76,11 @@ set delay_ladder {
 
 set delay_cells {}
 
+# A drive buffer that passes the late sinks stays if it leaves them closer than it found them, and
+# passes by no more than this limit. Taken out, such drives had left gaps of 0.16 to 0.29 ns that set
+# clk_smp's skew.
+set drive_pass_limit 0.1
+
 proc arrival_gap {early late} {
   estimate_parasitics -placement
   expr {[mean_arrival_of $late] - [mean_arrival_of $early]}
@@ -101,7 +106,7 @@ proc delay_to_match {name loads early late upper lower} {
       replace_cell $drive $cell
       set driven [arrival_gap $early $late]
     }
-    if {$driven < $lower} {
+    if {$driven < $lower && (-$driven > $::drive_pass_limit || -$driven >= $gap)} {
       puts [format "cts: %s drive buffer passes the late sinks by %.3f ns and is taken out" $name [expr {-$driven}]]
       remove_buffers $drive
     } else {
@@ -346,6 +351,73 @@ set cfg_root [get_nets -of_objects [get_pins u_cfg_mux/X]]
 set local_skew 0.4
 clock_tree_synthesis -clk_nets [concat $smp_trees $core_trees $gated_nets [get_full_name $cfg_root]] \
   -max_skew $local_skew -sink_clustering_size 32 -sink_clustering_max_diameter 80
+
+# The tree builder can start a local tree with a chain of buffers that each drive one load near the
+# root. One such chain of three on a channel's clock gate took 0.77 ns and set clk_smp's insertion
+# delay, so these buffers come out. Inverters stay, and so does the buffer after clk_cfg's weak test
+# mux.
+set root_chain_reach 200.0
+# output pin of a net or an instance
+proc output_iterm {object} {
+  foreach iterm [$object getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "cts: no output on [$object getName]"
+}
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+proc take_out_root_chain {net_name} {
+  global block dbu root_chain_reach
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    error "cts: no net $net_name"
+  }
+  lassign [[[output_iterm $net] getInst] getLocation] root_x root_y
+  set removed {}
+  while {[llength [net_loads $net]] == 1 && [llength [$net getBTerms]] == 0} {
+    set buffer [[lindex [net_loads $net] 0] getInst]
+    set master [[$buffer getMaster] getName]
+    if {![string match clkbuf_* [$buffer getName]] || ![regexp {^sky130_fd_sc_hd__(clk)?buf_[0-9]+$} $master]} {
+      break
+    }
+    set next [[output_iterm $buffer] getNet]
+    set far 0
+    foreach iterm [net_loads $next] {
+      lassign [[$iterm getInst] getLocation] x y
+      if {(abs($x - $root_x) + abs($y - $root_y)) / double($dbu) > $root_chain_reach} {
+        set far 1
+      }
+    }
+    if {$far || [llength [$next getBTerms]] > 0} {
+      break
+    }
+    foreach iterm [net_loads $next] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend removed "[$buffer getName] ($master)"
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $next
+  }
+  if {[llength $removed]} {
+    puts "cts: $net_name: took out [join $removed {, }]"
+  }
+  return [llength $removed]
+}
+set root_chain_cells 0
+foreach net_name [concat $smp_trees $core_trees $gated_nets] {
+  incr root_chain_cells [take_out_root_chain $net_name]
+}
+puts "cts: $root_chain_cells single-load buffers taken out at the roots of local trees"
 detailed_placement
 
 # free and gated registers of a channel wait for each other, whichever tree came out later
