@@ -176,11 +176,22 @@ taps of at most 500 sinks gave clk_core 3.851 and 4.008 ns in two runs that
 differed only after the tree, and taps of 250 and 350 sinks gave 3.544 and
 3.450 ns (runs/clock-closure.rst).
 
+The tree builder can start a local tree with buffers in a row that each drive
+one load. Three of them behind channel 2's clock gate took 0.77 ns and set
+clk_smp's insertion at 4.444 ns, so every buffer that drives a single clock
+cell within 200 um of a local tree's root is taken out once the trees are
+built. Inverters stay. A repeater on the 2.8 mm wire to the east half of the
+clk_smp trunk made the east taps later, not earlier, so the trunk has none
+(runs/clock-root-chains.rst).
+
 The local trees come out with different latencies. Clock delay cells ahead of
 each tap that is more than 0.2 ns ahead of the latest tap of its domain make
 it wait, and none may pass the latest by more than 0.05 ns, because the latest
 tap sets the insertion delay. Inside a tap with a clock gate, the free and the
-gated registers wait for each other in the same way within 0.1 ns. clk_cfg's
+gated registers wait for each other in the same way within 0.1 ns. The first
+cell of each such delay is a strong buffer, which stays even where it passes
+the latest sinks, if it passes them by at most 0.1 ns and leaves them closer
+than they were. clk_cfg's
 tree in the hub is matched to clk_core's insertion there, and scan_clk
 reaches the two controllers over routes of matched delay. A strong buffer
 drives the loads behind every chain of delay cells, whose own outputs are too

@@ -24,6 +24,13 @@ set_extraction_rules_file $rc_rules
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
+# Sign-off read 16 % more slew than the router's extraction at the far end of a net that routing had
+# taken round a detour (2,853 um of wire for 350 um between its pins). Repair starts only where a
+# limit is broken, so these passes hold every net to 1.25 ns instead of the specified 1.5 ns.
+if {!$fast_alone} {
+  set_max_transition 1.25 [current_design]
+}
+
 # One mode at a time, because the port budgets follow the tree of the clocks that each mode's own
 # constraints build. Every pass at both corners repairs slew and load on the nets that its mode lets
 # switch, 10 % under the limits, because the router's extraction reads up to 11 % less slew than
@@ -45,10 +52,14 @@ if {$last_pass} {
 }
 set size_down [expr {!$fast_alone}]
 
+# Setup is repaired to 0.3 ns, because sign-off read 0.25 ns less slack than the flow on a path from
+# a channel to the hub, 0.15 ns of it in the launch clock's trunk.
+set setup_margin 0.3
+
 set route_time_limit 1800
 set route_args [list -bottom_routing_layer met1 -top_routing_layer met4 -droute_time_limit $route_time_limit]
 source $::env(FLOW_REPAIR_HOOK)
-repair_after_routing $rc_rules $route_args $design_args $hold_margin $size_down
+repair_after_routing $rc_rules $route_args $design_args $setup_margin $hold_margin $size_down
 
 # slack of this mode on the new wires
 extract_parasitics -ext_model_file $rc_rules -for_timing
