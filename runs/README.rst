@@ -234,3 +234,30 @@ standard cells without SRAMs.
      - 0
      - not run
      - 103,737 cells
+   * - `signoff-42ab664 <signoff-42ab664.rst>`_
+     - 42ab664, clean clone, make gds then make signoff
+     - whole sign-off, three modes, ss, tt, ff: SIGNOFF FAIL on crossings (configuration); clock report missed on clk_smp
+     - setup +0.055 worst (capture ss); +0.497 / +0.268 / +3.565 flow (ss)
+     - 0
+     - +0.073 (shift, ff)
+     - 0
+     - 0
+     - 103,728 cells (sign-off's count)
+   * - `clock-root-chains <clock-root-chains.rst>`_
+     - layout of c8c3615 rebuilt, trial layouts, and the layout of b384d0a
+     - finished; clock report; one-off timing sessions on the routed database
+     - +0.799 / +0.142 / +3.630 flow (ss) on b384d0a
+     - not read
+     - +0.094 / +0.089 / +0.147 flow (ff) on b384d0a
+     - 0
+     - not run
+     - clk_smp 3.685 / 0.363 ns insertion / skew at ss
+   * - `signoff-e0ee5ec <signoff-e0ee5ec.rst>`_
+     - e0ee5ec, clean clone, make signoff; b384d0a and e0ee5ec judged by slack and electrical first
+     - whole sign-off, three modes, ss, tt, ff: SIGNOFF PASS; own checks pass
+     - setup +0.278 worst (capture ss); +0.598 / +0.306 / +3.630 flow (ss)
+     - 0
+     - +0.072 (shift, ff)
+     - 0
+     - 0
+     - 103,728 cells (sign-off's count); 1.33 mm2 cell area
