@@ -9,9 +9,14 @@ description, its behaviour in the specification, and its outline, regions
 and budgets in the physical plan.
 
 Every figure below names the run or layout that gave it. Unless a table says
-otherwise, the figures come from the release layout, which make builds from
-commit 6dcb89e, and from the whole sign-off run on it, the release run
-(runs/signoff-release.rst).
+otherwise, the figures come from the layout that make builds from commit
+e0ee5ec, the e0ee5ec layout, and from the whole sign-off run on it, the
+e0ee5ec run (runs/signoff-e0ee5ec.rst). The run ended with this verdict, and
+the project's own checks after it all passed::
+
+   SIGNOFF PASS ror_top: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Release 1.0 remains commit 6dcb89e (runs/signoff-release.rst).
 
 Views
 -----
@@ -64,17 +69,17 @@ an SRAM.
 Outline and pins
 ----------------
 
-The die of the release layout is 3932.54 x 1123.36 um. The cell rows start
+The die of the e0ee5ec layout is 3932.54 x 1123.36 um. The cell rows start
 11.04 um inside the west and east edges and 10.88 um inside the south and
 north edges. Signal pins sit on the die edge.
 
 =====  =====  =====================================  =========================================
 Edge   Layer  Pins                                   Span
 =====  =====  =====================================  =========================================
-west   met3   clk_smp, smp_i, smp_q (9)              y = 534.82 to 602.14 um, clk_smp at
+west   met3   clk_smp, smp_i, smp_q (9)              y = 547.06 to 612.34 um, clk_smp at
                                                      562.02 um
 east   met3   rec_valid, rec_ready, rec_data (34)    y = 94.18 to 161.50 um, 2.04 um pitch
-south  met2   AXI4-Lite, clk_core, clk_cfg,          x = 3113.97 to 3767.17 um, under the hub
+south  met2   AXI4-Lite, clk_core, clk_cfg,          x = 3102.47 to 3900.57 um, under the hub
               scan_clk, resets, test_mode, scan_en,
               scan_in, scan_out (140)
 north         none
@@ -91,7 +96,7 @@ The table gives the clock arrival at the register and SRAM clock pins, as
 the mean of the early and late arrival, so that the on-chip variation
 derates cancel. The clock controllers' own registers run ahead of the tree
 and are left out. The figures come from the clock report (``make
-clock_report``), which reads the routed database of the release layout with
+clock_report``), which reads the routed database of the e0ee5ec layout with
 the flow's own extraction, one mode and corner a session: func at ss, tt and
 ff, and shift at ss. In shift, scan_clk reaches the same sinks through each
 domain's tree.
@@ -99,41 +104,42 @@ domain's tree.
 ========  =====  ======  ======  =============  =========  ===========  =========
 Domain    Mode   Sinks   Corner  Earliest (ns)  Mean (ns)  Latest (ns)  Skew (ns)
 ========  =====  ======  ======  =============  =========  ===========  =========
-clk_smp   func   8,693   ss      3.436          3.645      3.834        0.398
-clk_smp   func   8,693   tt      1.903          2.013      2.088        0.184
-clk_smp   func   8,693   ff      1.261          1.338      1.378        0.117
-clk_core  func   15,417  ss      3.052          3.233      3.465        0.413
-clk_core  func   15,417  tt      1.711          1.805      1.934        0.223
-clk_core  func   15,417  ff      1.141          1.212      1.294        0.152
-clk_cfg   func   322     ss      3.534          3.567      3.615        0.080
-clk_cfg   func   322     tt      1.920          1.942      1.966        0.046
-clk_cfg   func   322     ff      1.278          1.293      1.305        0.027
-clk_smp   shift  8,693   ss      6.466          6.675      6.864        0.398
-clk_core  shift  15,417  ss      6.210          6.390      6.622        0.413
-clk_cfg   shift  322     ss      6.283          6.316      6.363        0.080
+clk_smp   func   8,693   ss      3.322          3.525      3.681        0.359
+clk_smp   func   8,693   tt      1.825          1.959      2.045        0.221
+clk_smp   func   8,693   ff      1.199          1.307      1.370        0.170
+clk_core  func   15,658  ss      3.130          3.295      3.604        0.474
+clk_core  func   15,658  tt      1.734          1.849      2.012        0.277
+clk_core  func   15,658  ff      1.159          1.240      1.347        0.188
+clk_cfg   func   423     ss      3.698          3.757      3.923        0.225
+clk_cfg   func   423     tt      2.016          2.057      2.163        0.147
+clk_cfg   func   423     ff      1.344          1.373      1.442        0.098
+clk_smp   shift  8,693   ss      6.566          6.769      6.925        0.359
+clk_core  shift  15,658  ss      6.384          6.549      6.858        0.474
+clk_cfg   shift  423     ss      6.543          6.602      6.768        0.225
 ========  =====  ======  ======  =============  =========  ===========  =========
 
 The specification limits the insertion delay at ss to 4.0 ns and the skew
 within a domain to 0.6 ns. The clock report holds func to both limits and
-shift to the skew limit. Every domain meets them. The latest func sink is at
-3.834 ns (clk_smp), and the largest skew is 0.413 ns (clk_core).
+shift to the skew limit. clk_smp and clk_core meet them. The latest func
+sink of clk_smp is at 3.681 ns with a skew of 0.359 ns, and that of clk_core
+at 3.604 ns with a skew of 0.474 ns, the same skews in shift.
 
 The record stream, AXI4-Lite and scan port budgets count from the mean
 clock arrival at the block's registers, which the sign-off command measures
 with its own extraction. The SoC balances the far end of each interface
-against these figures of the release run, which lie 0.03 to 0.10 ns above
+against these figures of the e0ee5ec run, which lie 0.03 to 0.09 ns above
 the func means of the table above.
 
 ========  =======  ===========  ===========  ===========
 Clock     Mode     ss (ns)      tt (ns)      ff (ns)
 ========  =======  ===========  ===========  ===========
-clk_smp   func     3.719        2.085        1.390
-clk_core  func     3.328        1.885        1.269
-clk_cfg   func     3.605        1.979        1.320
-scan_clk  shift    6.602        3.660        2.415
-clk_smp   capture  4.197        2.318        1.537
-clk_core  capture  3.807        2.118        1.415
-scan_clk  capture  6.336        3.480        2.305
+clk_smp   func     3.604        2.029        1.353
+clk_core  func     3.390        1.927        1.293
+clk_cfg   func     3.805        2.100        1.402
+scan_clk  shift    6.756        3.760        2.468
+clk_smp   capture  4.117        2.279        1.510
+clk_core  capture  3.858        2.154        1.436
+scan_clk  capture  6.642        3.660        2.418
 ========  =======  ===========  ===========  ===========
 
 clk_cfg phase
@@ -146,48 +152,53 @@ logic reads is held for two clk_core cycles. A delay of clk_cfg against
 clk_core at the pins takes margin from the clk_cfg to clk_core setup paths
 and the clk_core to clk_cfg hold paths, and an advance takes it from the
 other two. The slacks of these paths bound the phase error that the SoC may
-leave at the pins. The release run reports the worst path of each endpoint,
+leave at the pins. The e0ee5ec run reports the worst path of each endpoint,
 so the table gives the worst slack at the endpoints that the other clock
-reaches (205 clk_core and 104 clk_cfg registers in the sign-off's constraint
-audit). Where that worst path starts in the endpoint's own domain, the figure
-is given as a minimum, because the crossing paths there have at least that
-slack.
+reaches (121 clk_core and 207 clk_cfg registers in the sign-off's constraint
+audit). Most of them are the registers through which each domain reads the
+other. The 121 clk_core endpoints are the first stage of u_cfg_to_core, and
+the clk_cfg endpoints are the 103 registers of u_core_to_cfg and 104
+u_axi_regs registers that read the clk_core reset state (u_core_own_sync)
+directly. Where the worst path of an endpoint starts in its own domain, the
+crossing paths there have at least that slack. At every corner the worst
+figure of each set is on a path from the other clock, so the table gives it
+exactly. The clk_core to clk_cfg setup and hold figures are both paths into
+u_core_to_cfg.
 
 ======  ====================================  ====================================
 Corner  clk_cfg to clk_core setup / hold      clk_core to clk_cfg setup / hold
 ======  ====================================  ====================================
-ss      at least 0.855 / at least 0.825 ns    2.665 / 0.715 ns
-tt      at least 4.982 / at least 0.386 ns    5.695 / 0.334 ns
-ff      at least 6.656 / at least 0.212 ns    6.962 / 0.166 ns
+ss      4.708 / 0.782 ns                      3.617 / 0.590 ns
+tt      6.867 / 0.335 ns                      6.138 / 0.287 ns
+ff      7.750 / 0.197 ns                      7.221 / 0.158 ns
 ======  ====================================  ====================================
 
 The rising edge of clk_cfg must therefore reach its pin no more than
-0.166 ns after and no more than 0.212 ns before the rising edge of clk_core
-at its pin, at every corner. Both bounds are set by hold at ff, and the
-second rests on a minimum, so it may be conservative.
+0.158 ns after and no more than 0.197 ns before the rising edge of clk_core
+at its pin, at every corner. Both bounds are set by hold at ff.
 
 Port timing
 -----------
 
 The budgets are those of the requirements. The slacks are the worst that
-the release run reports at endpoints whose worst path starts or ends at the
+the e0ee5ec run reports at endpoints whose worst path starts or ends at the
 interface's ports.
 
 ==============  ==================================  ========================  ========================
 Interface       Budget                              Setup slack ss / tt / ff  Hold slack ss / tt / ff
 ==============  ==================================  ========================  ========================
-smp_i, smp_q    launched on the falling edge of     0.955 / 0.842 / 0.683     5.071 / 5.854 / 6.246
+smp_i, smp_q    launched on the falling edge of     1.096 / 0.913 / 0.721     4.917 / 5.795 / 6.219
                 clk_smp, valid 5.5 ns after it and
                 held 1.0 ns, at the pin
-rec_ready       4.7 ns input delay                  0.660 / 2.451 / 3.189     0.864 / 0.420 / 0.243
-rec_valid,      3.4 ns output delay                 3.363 / 4.510 / 4.949     0.965 / 0.471 / 0.295
+rec_ready       4.7 ns input delay                  0.326 / 2.244 / 3.042     1.094 / 0.555 / 0.364
+rec_valid,      3.4 ns output delay                 3.226 / 4.488 / 4.960     0.939 / 0.454 / 0.282
 rec_data
-axi_* inputs    8.5 ns input delay                  5.925 / 7.849 / 8.576     0.740 / 0.328 / 0.169
-axi_* outputs   8.5 ns output delay                 8.011 / 8.916 / 9.242     1.069 / 0.517 / 0.312
-scan_in, shift  16.0 ns input delay                 17.932 / 20.215 / 21.201  0.632 / 0.315 / 0.179
-scan_out,       16.0 ns output delay                17.766 / 20.118 / 21.117  1.852 / 0.887 / 0.551
+axi_* inputs    8.5 ns input delay                  6.001 / 7.862 / 8.577     0.802 / 0.353 / 0.184
+axi_* outputs   8.5 ns output delay                 7.938 / 8.844 / 9.181     1.176 / 0.576 / 0.355
+scan_in, shift  16.0 ns input delay                 17.403 / 19.910 / 21.013  0.607 / 0.334 / 0.178
+scan_out,       16.0 ns output delay                17.585 / 20.015 / 21.083  1.777 / 0.851 / 0.533
 shift
-scan_en,        16.0 ns input delay                 6.921 / 14.504 / 17.919   1.703 / 0.906 / 0.595
+scan_en,        16.0 ns input delay                 7.841 / 15.006 / 18.227   1.786 / 0.978 / 0.609
 capture
 ==============  ==================================  ========================  ========================
 
@@ -251,14 +262,14 @@ and the test controller drives this sequence:
 #. give the single clk_cfg capture edge on scan_clk,
 #. raise scan_en with scan_clk low.
 
-scan_en reaches about 24,400 pins through a buffer tree of its own, which is
+scan_en reaches about 24,700 pins through a buffer tree of its own, which is
 built for at most 6.0 ns from the port to the latest pin at ss, setup
-included (physical plan, section Scan enable). In the release run the paths
-from scan_en in capture have a worst slack of 6.921 ns at ss.
+included (physical plan, section Scan enable). In the e0ee5ec run the paths
+from scan_en in capture have a worst slack of 7.841 ns at ss.
 
 Each chain is confined to one domain, so no lockup latch is needed. The
-lengths are those of the placed netlist of the release layout. The longest
-chain takes 3,844 scan_clk cycles, 153.8 us at 25 MHz. Each scan_out is gated
+lengths are those of the placed netlist of the e0ee5ec layout. The longest
+chain takes 3,904 scan_clk cycles, 156.2 us at 25 MHz. Each scan_out is gated
 by test_mode, reads 0 in func mode and is fed from the last flop of its chain
 over buf_8 repeaters (physical plan, section Scan outputs). Clock-controller
 and reset-synchronizer flops are on no chain.
@@ -270,22 +281,22 @@ Chain  Ports                     Domain    Flops
 1      scan_in[1], scan_out[1]   clk_smp   2,167
 2      scan_in[2], scan_out[2]   clk_smp   2,167
 3      scan_in[3], scan_out[3]   clk_smp   2,168
-4      scan_in[4], scan_out[4]   clk_core  3,843
-5      scan_in[5], scan_out[5]   clk_core  3,844
-6      scan_in[6], scan_out[6]   clk_core  3,843
-7      scan_in[7], scan_out[7]   clk_core  3,844
-8      scan_in[8], scan_out[8]   clk_cfg     316
+4      scan_in[4], scan_out[4]   clk_core  3,903
+5      scan_in[5], scan_out[5]   clk_core  3,904
+6      scan_in[6], scan_out[6]   clk_core  3,904
+7      scan_in[7], scan_out[7]   clk_core  3,904
+8      scan_in[8], scan_out[8]   clk_cfg     418
 =====  ========================  ========  =====
 
 Timing exceptions
 -----------------
 
-The release run counted 24 exceptions and 90,386 excepted against 184,914
+The e0ee5ec run counted 24 exceptions and 91,382 excepted against 187,312
 timed endpoints over the three modes. The excepted figure adds up the
 endpoints of each exception, so an endpoint under both a maximum-delay bound
 and a hold cut counts twice, and the capture endpoints of scan_en count once
-more under the scan_clk to clk_core bound. Without repeats, 29,818 endpoints
-are under an exception (2,722 in func, 13 in shift and 27,083 in capture).
+more under the scan_clk to clk_core bound. Without repeats, 30,075 endpoints
+are under an exception (2,721 in func, 12 in shift and 27,342 in capture).
 The counts below are those of the sign-off's constraint audit at ss.
 
 .. list-table::
@@ -315,43 +326,43 @@ The counts below are those of the sign-off's constraint audit at ss.
    * - func, capture
      - maximum delay of the destination period from the reset ports to
        clk_smp, clk_core and the clock of the clk_cfg registers, and no hold
-     - 3, 5 and 5; 13 with no hold
+     - 3, 5 and 4; 12 with no hold
      - the two flops of each reset synchronizer (u_rst_smp, u_rst_core,
-       u_rst_cfg) and the first stage of the seven reset-state synchronizers
+       u_rst_cfg) and the first stage of the six reset-state synchronizers
      - asynchronous ports that reach only synchronizers
    * - shift
      - maximum delay 40 ns from the reset ports to scan_clk, and no hold
-     - 13 each
+     - 12 each
      - as above
      - as above
    * - capture
      - maximum delay 40 ns from scan_en to clk_smp and clk_core, and no hold
-     - 24,052 each
+     - 24,293 each
      - the scan enable of every scan flop of clk_smp (8,669) and clk_core
-       (15,374), the seven clk_smp clock gates, and the capture trigger
+       (15,615), the seven clk_smp clock gates, and the capture trigger
        synchronizer of each controller
      - scan_en changes with scan_clk low and must settle before the next
        scan_clk edge, and its fall starts the pulses through each
        controller's synchronizer
    * - capture
      - maximum delay 9.433 ns and no hold, scan_clk to clk_core
-     - 15,580 each
-     - 205 clk_core registers that read clk_cfg registers (the AXI request
-       port and command registers of u_chan_bus, the gain terms of
-       u_loop_engine, the half flags and SRAM port of u_model_eval), and the
-       15,375 scan_en endpoints of clk_core, where the scan_en bound is the
-       more specific one
+     - 15,737 each
+     - the 121 first-stage registers of u_cfg_to_core, through which
+       clk_core reads the clk_cfg registers, and the 15,616 scan_en
+       endpoints of clk_core, where the scan_en bound is the more specific
+       one
      - the clk_cfg registers run on scan_clk, whose capture edge comes at
        least 100 ns from the clk_core pulses
    * - capture
      - maximum delay 9.433 ns and no hold, clk_core to scan_clk
-     - 104 each
-     - u_axi_regs registers that read clk_core (read data and responses,
-       ready flags, the channel-bus request and write data, half_valid)
+     - 207 each
+     - the 103 registers of u_core_to_cfg, through which clk_cfg reads
+       clk_core, and 104 u_axi_regs registers that read the clk_core reset
+       state (u_core_own_sync) directly
      - as above
 
 In func mode only the handshake crossings between clk_smp and clk_core and
-the reset ports are excepted. Nearly all of the count (84,916 of 90,386) is
+the reset ports are excepted. Nearly all of the count (85,916 of 91,382) is
 in capture.
 
 Power
@@ -371,20 +382,20 @@ VGND   met5   20 straps at y = 40.18 + 54.4 k um (k = 0 to 19), 3.2 um wide, a 1
 =====  =====  ========================================================================
 
 The SRAM supplies (vccd1, vssd1) join VPWR and VGND inside the block. The
-workload of the release run draws 243.7 mW at tt, 135 mA a rail at 1.8 V.
+workload of the e0ee5ec run draws 246.6 mW at tt, 137 mA a rail at 1.8 V.
 
 The static IR drop limit is 3% a rail, and the drops of the block and of the
 SoC grid add. The block's own drop, in the table below, leaves the rest to
 the SoC level, from the supply to the block's pins, at the block's current.
 
 =====  =============  ==================================  ==================
-Rail   Limit          Block, release run (ideal pins)     Left to the SoC
+Rail   Limit          Block, e0ee5ec run (ideal pins)     Left to the SoC
 =====  =============  ==================================  ==================
-VPWR   3% (54.0 mV)   1.28% (23.0 mV)                     1.72% (31.0 mV)
-VGND   3% (54.0 mV)   1.27% (22.9 mV)                     1.73% (31.1 mV)
+VPWR   3% (54.0 mV)   1.29% (23.2 mV)                     1.71% (30.8 mV)
+VGND   3% (54.0 mV)   1.28% (23.0 mV)                     1.72% (31.0 mV)
 =====  =============  ==================================  ==================
 
-The worst point of both rails is at ring 6 (x = 2155.79 um, y = 236.75 um),
+The worst point of both rails is at ring 6 (x = 2147.51 um, y = 236.75 um),
 near the middle of the strip and so far from both feeding edges.
 
 Routing and keep-outs
@@ -407,16 +418,19 @@ estimates:
 =======================================================  =====================  ===============
 Figure                                                   Value                  Run
 =======================================================  =====================  ===============
-setup from SRAM read data (ring dout0 to pop_data), ss   1.643 ns               release run
-setup into SRAM pins (ring addr0), ss                    1.861 ns               release run
-hold into SRAM pins (ring din0), ff                      0.139 ns               release run
-SRAM minimum period slack (model SRAM clk1)              7.477 ns at every      release run
+setup from SRAM read data (ring dout0 to pop_data), ss   0.534 ns in func,      e0ee5ec run
+                                                         0.278 ns in capture
+setup into SRAM pins (ring addr0), ss                    0.535 ns               e0ee5ec run
+hold into SRAM pins (staging addr1), ff                  0.126 ns               e0ee5ec run
+SRAM minimum period slack (model SRAM clk1)              7.477 ns at every      e0ee5ec run
                                                          corner
 clock arrival at the SRAM clock pins, ss and ff          in the clock tables    clock report,
-                                                                                6dcb89e
-power, SRAMs and total                                   71.2 and 243.7 mW      release run
-IR drop VPWR / VGND                                      1.28% / 1.27%          release run
+                                                                                e0ee5ec
+power, SRAMs and total                                   71.2 and 246.6 mW      e0ee5ec run
+IR drop VPWR / VGND                                      1.29% / 1.28%          e0ee5ec run
 =======================================================  =====================  ===============
 
-The SRAM power comes only from their Liberty and the limits file, so the
-power and the IR drop hold only as far as those do.
+The ring read path in capture at ss is the worst setup path of the e0ee5ec
+run, so the block's setup margin rests on the SRAMs' typical view. The SRAM
+power comes only from their Liberty and the limits file, so the power and
+the IR drop hold only as far as those do.

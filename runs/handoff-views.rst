@@ -214,3 +214,83 @@ A clean clone of 2de3025 then ran `make handoff` from an empty build folder
 in 14.3 minutes: every stage from synthesis to the GDS, the views and both
 checks. Its finished DEF is byte for byte that of the release run of
 6dcb89e, and the six readbacks gave the table above again.
+
+On the layout of 42ab664
+------------------------
+
+`make handoff THREADS=4` ran in the clone of 42ab664 after its whole sign-off run,
+with the GDS and the finished database of that build, and passed in 3 min
+10 s with every session on 4 threads. The clone had by then taken a6c4e75,
+which changes only the sign-off configuration, so the flow was that of
+42ab664. No stage of the layout ran again. It wrote every view of the list
+at the top: the GDS, the abstract, the netlist, the pin order, SPEF and a
+Liberty view at ss, tt and ff, and the nine constraint files of three modes
+at three corners. The abstract is 3932.54 x 1123.36 um with 185 pins and
+obstructions on li1 to met5.
+
+The six readbacks equal the block's own figures:
+
+========  ======  ===================  ===================  ==========
+Mode      Corner  Setup block / view   Hold block / view    Difference
+========  ======  ===================  ===================  ==========
+func      ss      0.2683 / 0.2683      0.3846 / 0.3846      0
+func      ff      0.6486 / 0.6486      0.0923 / 0.0923      0
+shift     ss      14.3389 / 14.3389    0.3846 / 0.3846      0
+shift     ff      17.2037 / 17.2037    0.0892 / 0.0892      0
+capture   ss      0.2291 / 0.2291      0.3846 / 0.3846      0
+capture   ff      0.7910 / 0.7910      0.0923 / 0.0923      0
+========  ======  ===================  ===================  ==========
+
+The Liberty views against the flat design differ by at most 7.2 ps on the
+sample, stream and AXI ports at every corner (the stream's longest
+clock-to-output at ss), and by at most 6.2 ps on the scan ports (setup of
+the clk_core scan inputs at ss). The reset ports differ by 1.10 to 3.94 ns,
+since the views leave out their bound. The block's figures here are the
+flow's extraction. Sign-off's own run of this layout read +0.055 ns for
+capture setup at ss, on the ring read path, against 0.2291 ns here.
+
+As on the release layout, the GDS merge did not run again, sign-off did not
+run on the views, and no top read them.
+
+On the layout of e0ee5ec
+------------------------
+
+`make handoff PNR_THREADS=4` ran in the build folder of a checkout of
+e0ee5ec, on the finished layout that the flow of that commit had built, and
+passed in 3 min 13 s with every session on 4 threads. No stage of the layout
+ran again. It wrote every view of the list at the top: the GDS, the
+abstract, the netlist, the pin order, SPEF and a Liberty view at ss, tt and
+ff, and the nine constraint files of three modes at three corners. The
+abstract is 3932.54 x 1123.36 um with 185 pins and obstructions on li1 to
+met5.
+
+The finished DEF of that build is byte for byte the one that the clean clone
+of e0ee5ec built for its whole sign-off run (runs/signoff-e0ee5ec.rst). Both
+have the sha256
+19f43b6cb6ebbc4924721c3605fefbcfb7fb19ae854c44840d43d779256b2156, so the
+views are those of the layout that the sign-off run judged.
+
+The six readbacks equal the block's own figures:
+
+========  ======  ===================  ===================  ==========
+Mode      Corner  Setup block / view   Hold block / view    Difference
+========  ======  ===================  ===================  ==========
+func      ss      0.3378 / 0.3378      0.3727 / 0.3727      0
+func      ff      0.7052 / 0.7052      0.0894 / 0.0894      0
+shift     ss      14.5945 / 14.5945    0.3546 / 0.3546      0
+shift     ff      17.2803 / 17.2803    0.0524 / 0.0524      0
+capture   ss      0.2907 / 0.2907      0.3727 / 0.3727      0
+capture   ff      0.8567 / 0.8567      0.0894 / 0.0894      0
+========  ======  ===================  ===================  ==========
+
+The Liberty views against the flat design differ by at most 6.9 ps on the
+sample, stream and AXI ports at every corner (setup of the AXI inputs at
+ff), and by at most 5.5 ps on the scan ports (setup of the clk_core scan
+inputs at ss). The reset ports differ by 1.10 to 3.40 ns, since the views
+leave out their bound. The block's figures here are the flow's extraction.
+Sign-off's own run of this layout read +0.278 ns for capture setup at ss, on
+the ring read path, against 0.2907 ns here.
+
+The readback covered ss and ff, the port comparison all three corners. As on
+the earlier layouts, the GDS merge did not run again, sign-off did not run on
+the views, and no top read them.
