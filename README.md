@@ -12,53 +12,58 @@ sky130_fd_sc_hd cells and nine sky130_sram_macros, clocked at 106 MHz
 
 ![Routed layout](doc/images/ror_top_routed.png)
 
-The picture shows the routed block of release 1.0 (commit 6dcb89e), coloured
-by unit: four ring SRAMs along the north edge and three along the south, the
-channel logic in the band between them, and the hub with the staging and
-model SRAMs at the east end.
+The picture shows the routed block that make builds from commit e0ee5ec,
+coloured by unit: four ring SRAMs along the north edge and three along the
+south, the channel logic in the band between them, and the hub with the
+staging and model SRAMs at the east end.
 
-**Release 1.0 is commit 6dcb89e (tag v1.0), and it is signed off.** The
-release run, runs/signoff-release.rst, built every stage from synthesis to
-GDS in a clean clone of that commit, then ran `make signoff` there: the
-whole sign-off in every mode (func, shift, capture) at ss, tt and ff ended
+**Release 1.0 is commit 6dcb89e (tag v1.0), and it is signed off**
+(runs/signoff-release.rst). Since then, each clock domain reads the other's
+flops through registers of its own (a7bd6ea), the repair after routing times
+slew as sign-off does (6b6bb47, a809ca6), the scan enable tree's long nets
+are split after routing (f25b59a), the clock-tree stage takes buffer chains
+out of the roots of local trees (f167d99), and the repair after routing aims
+for 0.3 ns of setup and 1.25 ns of slew (e0ee5ec). The layout that make
+builds from e0ee5ec ran the whole sign-off in runs/signoff-e0ee5ec.rst:
 SIGNOFF PASS with 29 checks passed, none open and the pending list empty,
-and every own check passed.
+and every own check passed. CI from a clean clone of e0ee5ec passed.
 
 ## Targets and results
 
-Figures come from the release run unless the row names another run. Flow
-slack is the flow's own extraction with the kit's maximum and minimum wire
-rules, in func mode; sign-off slack is the sign-off command's.
+Figures come from the whole sign-off run of the layout of e0ee5ec
+(runs/signoff-e0ee5ec.rst) unless the row names another run. Flow slack is
+the flow's own extraction with the kit's maximum and minimum wire rules, in
+func mode; sign-off slack is the sign-off command's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS in func, shift and capture | SIGNOFF PASS: 29 passed, none open, pending list empty | release, 6dcb89e |
+| Sign-off verdict | SIGNOFF PASS in func, shift and capture | SIGNOFF PASS: 29 passed, none open, pending list empty | e0ee5ec |
 | Channels N | 7 to 13, nearest 85,000 cells | 7 | runs/synth-n12.rst, decided in 3b40524 |
-| Synthesized cells | about 85,000 | 103,305 (24,424 registers); planned size in the specification | release, 6dcb89e |
-| Die area | at most 4,418,000 um2, frozen at RTL freeze | 4,417,658 um2 (3932.54 x 1123.36 um) | release, 6dcb89e |
-| Sign-off setup / hold WNS, func, ss / tt / ff | >= 0 | setup +0.660 / +0.842 / +0.683 ns; hold +0.385 / +0.190 / +0.096 ns | release, 6dcb89e |
-| Sign-off setup / hold WNS, shift, ss / tt / ff | >= 0 | setup +15.308 / +16.789 / +17.432 ns; hold +0.385 / +0.190 / +0.058 ns | release, 6dcb89e |
-| Sign-off setup / hold WNS, capture, ss / tt / ff | >= 0 | setup +0.388 / +1.062 / +0.822 ns; hold +0.385 / +0.178 / +0.071 ns | release, 6dcb89e |
-| Capture bound on scan_en, ss | >= 0 | +6.921 ns (b6fe1c3: +1.374 ns) | release, 6dcb89e |
-| Flow setup / hold WNS per clock, routed | >= 0 | setup +0.999 / +0.536 / +2.559 ns at ss; hold +0.102 / +0.107 / +0.166 ns at ff | release, 6dcb89e |
-| Sign-off clocks | built trees, clock-pin slew at most 150 ps at tt, port registers near the mean | 27 of 27 items pass; 94 ps; port skew 0.232 ns worst | release, 6dcb89e |
-| Sign-off electrical | no slew, capacitance or fanout miss; a buffer at each port | 28 of 28 items pass, every port buffered | release, 6dcb89e |
-| DRC (KLayout deck), LVS | 0, clean | 0 markers, clean | release, 6dcb89e |
-| IR drop VPWR / VGND | at most 3% per rail | 1.277% / 1.272% (23.0 mV) | release, 6dcb89e |
-| Power, workload at tt | reported | 243.7 mW (clock 71.3 mW, SRAMs 71.2 mW) | release, 6dcb89e |
-| Router violations, antennas, overflow | 0 | 0, 0, 0 | release, 6dcb89e |
-| Insertion clk_smp / clk_core at ss | at most 4.0 ns | 3.834 / 3.465 ns | clock report, release |
-| Skew clk_smp / clk_core at ss, func and shift | at most 0.6 ns | 0.398 / 0.413 ns in both modes | clock report, release |
-| Utilization | 54%; each column and the hub at most 72% | 51.8% placed; columns 50.8, 41.8, 51.3, 70.9%; hub 49.4% | release, 6dcb89e |
+| Synthesized cells | about 85,000 | 103,728 by the sign-off's count (24,766 registers); planned size in the specification | e0ee5ec |
+| Die area | at most 4,418,000 um2, frozen at RTL freeze | 4,417,658 um2 (3932.54 x 1123.36 um) | e0ee5ec |
+| Sign-off setup / hold WNS, func, ss / tt / ff | >= 0 | setup +0.326 / +0.914 / +0.721 ns; hold +0.348 / +0.180 / +0.083 ns | e0ee5ec |
+| Sign-off setup / hold WNS, shift, ss / tt / ff | >= 0 | setup +14.627 / +16.483 / +17.275 ns; hold +0.348 / +0.152 / +0.072 ns | e0ee5ec |
+| Sign-off setup / hold WNS, capture, ss / tt / ff | >= 0 | setup +0.278 / +1.151 / +0.871 ns; hold +0.348 / +0.180 / +0.082 ns | e0ee5ec |
+| scan_en in capture, ss | >= 0 | +7.841 ns (release 1.0: +6.921 ns) | e0ee5ec, doc/integration.rst |
+| Flow setup / hold WNS per clock, routed | >= 0 | setup +0.598 / +0.306 / +3.630 ns at ss; hold +0.094 / +0.089 / +0.148 ns at ff | e0ee5ec |
+| Sign-off clocks | built trees, clock-pin slew at most 150 ps at tt, port registers near the mean | 27 of 27 items pass; 102 ps; port skew 0.220 ns worst in func | e0ee5ec |
+| Sign-off electrical | no slew, capacitance or fanout miss; a buffer at each port | 28 of 28 items pass, every port buffered | e0ee5ec |
+| DRC (KLayout deck), LVS | 0, clean | 0 markers, clean | e0ee5ec |
+| IR drop VPWR / VGND | at most 3% per rail | 1.29% / 1.28% (23.2 mV) | e0ee5ec |
+| Power, workload at tt | reported | 246.6 mW (clock 73.0 mW, SRAMs 71.2 mW) | e0ee5ec |
+| Router violations, antennas, overflow | 0 | 0, 0, 0 | e0ee5ec |
+| Insertion clk_smp / clk_core at ss | at most 4.0 ns | 3.681 / 3.604 ns (42ab664: 4.444 / 3.635 ns) | clock report, e0ee5ec |
+| Skew clk_smp / clk_core at ss, func and shift | at most 0.6 ns | 0.359 / 0.474 ns in both modes | clock report, e0ee5ec |
+| Utilization | 54%; each column and the hub at most 72% | 52.2% placed; columns 52.5, 42.0, 50.2, 69.4%; hub 51.9% | e0ee5ec |
 | Outline and aspect ratio | 3.5:1, fixed at RTL freeze | 3932.29 x 1123.51 um, 3.50:1 | derived at 8fce63d |
-| sample_rate_permille | 1000 | 1000 | release, 6dcb89e |
-| records_dropped | 0 | 0 | release, 6dcb89e |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | release, 6dcb89e |
-| Coverage, bench alone | 90% of lines and branches | 96.9%, 94.9% | release, 6dcb89e |
-| Scan shift, four-state reset, reset phase | every chain shifts clean; no unknown control output; no change off its edge | 9 chains, 0 mismatches; 2,458 samples, none unknown; 0 changes off their edge | release, 6dcb89e |
-| Clock-controller simulation | two full pulses per capture, no runt | 2,000 of 2,000 captures, both controllers | release, 6dcb89e |
-| Hand-off views | delivered constraints read back with the block's slack | equal in all three modes at ss and ff; Liberty ports within 6 ps on data ports | runs/handoff-views.rst, release layout |
-| Equivalence, synthesized netlist to RTL | equivalent | equivalent | CI from a clean clone, 0453927 |
+| sample_rate_permille | 1000 | 1000 | e0ee5ec |
+| records_dropped | 0 | 0 | e0ee5ec |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | e0ee5ec |
+| Coverage, bench alone | 90% of lines and branches | 96.9%, 94.9% | e0ee5ec |
+| Scan shift, four-state reset, reset phase | every chain shifts clean; no unknown control output; no change off its edge, no unknown read of a spoilt flop | 9 chains, 0 mismatches; 2,458 samples, none unknown; 0 changes off their edge, 23,861 reads, none unknown | e0ee5ec |
+| Clock-controller simulation | two full pulses per capture, no runt | 2,000 of 2,000 captures, both controllers | e0ee5ec |
+| Hand-off views | delivered constraints read back with the block's slack | equal in all three modes at ss and ff; Liberty ports within 6.9 ps on data ports | runs/handoff-views.rst, layout of e0ee5ec |
+| Equivalence, synthesized netlist to RTL | equivalent | equivalent | CI from a clean clone, e0ee5ec |
 
 ## RTL freeze
 
@@ -68,37 +73,45 @@ From that commit the routed standard-cell area (116,479 cells, 1.298 mm2,
 `make outline`) gives the frozen die of 3932.29 x 1123.51 um at 54% and
 3.5:1, as the specification's outline section derives. An RTL change after
 the freeze needs a reason from a report, a review or a failing test, written
-in its commit message. One has been made since: 7c0b0a3 holds the loop
+in its commit message. Two have been made since: 7c0b0a3 holds the loop
 integrators and the model segment copies in packed arrays, because the
 sign-off's rtl check of signoff-full2 found their next states differing from
-the RTL.
+the RTL, and a7bd6ea reads each of clk_cfg's and clk_core's flops in the
+other domain through registers of the reader, because of the verification
+plan's listed weakness on reads before a reset state asserts, which the
+reset-phase check's new four-state part showed failing on the earlier RTL
+(2,252 unknown reads).
 
 ## What is closed and what is open
 
-Closed, in the release run: the specification, interface description,
-reference model and testbench; the RTL of every unit at N = 7, frozen;
-constraints of the three modes; placement with the designed scan-enable tree,
-the designed clock trunks with matched taps, routing with repair in every
-mode and a hold pass at the fast corner alone in every mode, the GDS merge;
-every check of the sign-off command, in every mode at ss, tt and ff; and the
-own checks: insertion and skew per domain, utilization and aspect ratio, the
-floorplan and scan targets, scan shift, four-state reset, reset phase and
-the clock-controller simulation. The hand-off views are built by
-`make handoff` and checked against the block's own timing.
+Closed, in the whole run of e0ee5ec: the specification, interface
+description, reference model and testbench; the RTL of every unit at N = 7,
+frozen but for the two changes above; constraints of the three modes;
+placement with the designed scan-enable tree, the designed clock trunks with
+matched taps, routing with repair in every mode and a hold pass at the fast
+corner alone in every mode, and the GDS merge; every check of the sign-off
+command, in every mode at ss, tt and ff; and the own checks: insertion and
+skew per domain, utilization and aspect ratio, the floorplan and scan
+targets, scan shift, four-state reset, reset phase and the clock-controller
+simulation. The hand-off views are built by `make handoff` and checked
+against the block's own timing (runs/handoff-views.rst). Since the release,
+the repair after routing times slew on every net with case analysis lifted
+and the kit's cut resistance (runs/slew-gap.rst), and
+each domain reads the other's flops only through registers of its own
+(runs/reset-stages.rst), which closes the reset weakness that the release
+listed.
 
-Open: nothing in the pending list. Two items of the verification plan stay
-open, listed in doc/verification.rst: clk_cfg and clk_core read a few
-unsynchronized flops of the other domain in the edges before their own reset
-state asserts, which the RTL does not yet prevent, and the rounding's high
-saturation flag is a surviving mutant that no stimulus can reach. The flow's
-view of slew after routing still differs from the sign-off's on nets that a
-mode holds constant (runs/slew-gap.rst); the release meets the sign-off's
-limits, and the change that would close that gap in the flow is recorded
-there but not yet made.
+Open: nothing in the pending list. The rounding's high saturation flag is a
+surviving mutant that no stimulus can reach, listed in doc/verification.rst.
+The flow still reads less slew than sign-off at the far end of nets that
+routing takes round a detour, and less delay on the clock trunks; the repair
+after routing covers both with margins (1.25 ns of slew, 0.3 ns of setup),
+whose causes are not yet removed (runs/signoff-e0ee5ec.rst). Release 1.0
+stays commit 6dcb89e; the layout of e0ee5ec is signed off but not tagged.
 
 The locked limits give a planned size of 170,000 cells, twice the
 requirement's estimate of about 85,000; the size check passes either way,
-and the specification states the measured 103,305 cells as the planned size.
+and the specification states the measured cell count as the planned size.
 
 Known weaknesses that no test yet shows are listed in doc/verification.rst.
 
@@ -135,8 +148,9 @@ simulations, synthesis and placement at full size, the floorplan and scan
 check, the scan shift simulation, the flow through routing, repair after
 routing and finishing, the routed-slack check, the clock report, the early
 sign-off on the placed design and the equivalence check, and ends with a
-line `N passed, M failed`. From a clean clone of 0453927 with an empty HOME
-it took 31 minutes on this machine and ended `13 passed, 0 failed`.
+line `N passed, M failed`. From a clean clone of e0ee5ec with an empty HOME
+it took 42 minutes on this machine, beside a whole sign-off run, and ended
+`13 passed, 0 failed` (31 minutes alone for 0453927).
 
 `make signoff` builds every stage to GDS and runs the whole sign-off, with
 its figures recorded in runs/signoff.csv, and the project's own checks;
