@@ -113,6 +113,11 @@ came from case analysis, which gives a net that a mode holds constant no
 driver slew in the flow's timer while sign-off times slew on every net; for
 setup it still pays, since the worst path at ss (rec_ready into the
 recorder's queue) lost 0.57 ns at sign-off without it (runs/slew-gap.rst).
+After routing, repair holds every net to 1.25 ns of slew and aims for 0.3 ns
+of setup slack. Sign-off read 16% more slew than the flow at the far end of
+a net that routing had taken round a detour, and 0.25 ns less slack on a
+path from a channel to the hub, 0.15 ns of it in clk_core's trunk
+(runs/signoff-e0ee5ec.rst).
 
 Sample window
 -------------
