@@ -18,9 +18,10 @@ south, the channel logic in the band between them, and the hub with the
 staging and model SRAMs at the east end.
 
 **Release 1.0 is commit 6dcb89e (tag v1.0), and it is signed off**
-(runs/signoff-release.rst). Since then, each clock domain reads the other's
-flops through registers of its own (a7bd6ea), the repair after routing times
-slew as sign-off does (6b6bb47, a809ca6), the scan enable tree's long nets
+(runs/signoff-release.rst). Since then, clk_cfg and clk_core read each
+other's flops through registers of their own (a7bd6ea), the repair after
+routing times slew on every net with the kit's cut resistance (6b6bb47,
+a809ca6), the scan enable tree's long nets
 are split after routing (f25b59a), the clock-tree stage takes buffer chains
 out of the roots of local trees (f167d99), and the repair after routing aims
 for 0.3 ns of setup and 1.25 ns of slew (e0ee5ec). The layout that make
@@ -150,7 +151,9 @@ routing and finishing, the routed-slack check, the clock report, the early
 sign-off on the placed design and the equivalence check, and ends with a
 line `N passed, M failed`. From a clean clone of e0ee5ec with an empty HOME
 it took 42 minutes on this machine, beside a whole sign-off run, and ended
-`13 passed, 0 failed` (31 minutes alone for 0453927).
+`13 passed, 0 failed`; from a clean clone of 79e81d1, which changes only
+documents and records after e0ee5ec, it took 28 minutes alone and ended the
+same.
 
 `make signoff` builds every stage to GDS and runs the whole sign-off, with
 its figures recorded in runs/signoff.csv, and the project's own checks;
