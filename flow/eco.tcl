@@ -24,17 +24,16 @@ set_extraction_rules_file $rc_rules
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
-# Sign-off read 16 % more slew than the router's extraction at the far end of a net that routing had
-# taken round a detour (2,853 um of wire for 350 um between its pins). Repair starts only where a
-# limit is broken, so these passes hold every net to 1.25 ns instead of the specified 1.5 ns.
+# Repair starts only on a net over its limit, and sign-off read 16 % more slew than the router's
+# extraction at the far end of a net that routing had taken round a detour (2,853 um of wire for
+# 350 um between its pins), so these passes take 1.25 ns as the limit instead of the specified 1.5.
 if {!$fast_alone} {
   set_max_transition 1.25 [current_design]
 }
 
 # One mode at a time, because the port budgets follow the tree of the clocks that each mode's own
 # constraints build. Every pass at both corners repairs slew and load on the nets that its mode lets
-# switch, 10 % under the limits, because the router's extraction reads up to 11 % less slew than
-# sign-off on nets over 1 ns.
+# switch, to 10 % under the limits.
 set slew_margin 10
 set cap_margin 10
 set design_args [list -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length]
