@@ -27,7 +27,9 @@ out of the roots of local trees (f167d99), and the repair after routing aims
 for 0.3 ns of setup and 1.25 ns of slew (e0ee5ec). The layout that make
 builds from e0ee5ec ran the whole sign-off in runs/signoff-e0ee5ec.rst:
 SIGNOFF PASS with 29 checks passed, none open and the pending list empty,
-and every own check passed. CI from a clean clone of e0ee5ec passed.
+and every own check passed. CI from a clean clone of e0ee5ec passed. The
+commits after e0ee5ec change documents, records and comments only: make
+builds a byte-identical finished DEF from d9067d6.
 
 ## Targets and results
 
