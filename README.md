@@ -100,16 +100,21 @@ simulation. The hand-off views are built by `make handoff` and checked
 against the block's own timing (runs/handoff-views.rst). Since the release,
 the repair after routing times slew on every net with case analysis lifted
 and the kit's cut resistance (runs/slew-gap.rst), and
-each domain reads the other's flops only through registers of its own
-(runs/reset-stages.rst), which closes the reset weakness that the release
-listed.
+clk_cfg and clk_core read each other's flops only through registers of
+their own (runs/reset-stages.rst), which closes the reset weakness that the
+release listed.
 
 Open: nothing in the pending list. The rounding's high saturation flag is a
-surviving mutant that no stimulus can reach, listed in doc/verification.rst.
-The flow still reads less slew than sign-off at the far end of nets that
-routing takes round a detour, and less delay on the clock trunks; the repair
-after routing covers both with margins (1.25 ns of slew, 0.3 ns of setup),
-whose causes are not yet removed (runs/signoff-e0ee5ec.rst). Release 1.0
+surviving mutant that no stimulus can reach, and two control mutants that
+the verification plan argues change no output were left undecided by the
+prover (doc/verification.rst). The flow still reads less slew than sign-off
+at the far end of nets that routing takes round a detour, and less delay on
+the clock trunks. The repair after routing covers both with margins (1.25 ns
+of slew, 0.3 ns of setup), which treat the symptom: why the router detours
+such nets and where the trunk extraction differs were not found
+(runs/signoff-e0ee5ec.rst). Nor was why the tree builder starts a local tree
+with a chain of buffers; the clock-tree stage takes such chains out after it
+(runs/clock-root-chains.rst). Release 1.0
 stays commit 6dcb89e; the layout of e0ee5ec is signed off but not tagged.
 
 The locked limits give a planned size of 170,000 cells, twice the
