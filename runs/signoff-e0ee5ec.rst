@@ -99,15 +99,19 @@ in the passes at both corners. A first try that only raised the slew margin
 of that repair from 10 to 20% left the slew miss as it was, since no limit
 was broken.
 
-=====================================  ===============  ===============
---only slack,electrical                b384d0a          e0ee5ec
-=====================================  ===============  ===============
-worst setup (ns)                       -0.107           +0.278
-worst hold (ns)                        +0.071           +0.072
-slack items                            70 of 72         72 of 72
-electrical items                       25 of 28         28 of 28
-flow setup clk_smp / clk_core, ss      +0.799 / +0.142  +0.598 / +0.306
-=====================================  ===============  ===============
+=====================================  ===============  ===============  ===============
+--only slack,electrical                b384d0a          slew margin 20%  e0ee5ec
+=====================================  ===============  ===============  ===============
+worst setup (ns)                       -0.107           +0.286           +0.278
+worst hold (ns)                        +0.071           +0.071           +0.072
+slack items                            70 of 72         72 of 72         72 of 72
+electrical items                       25 of 28         25 of 28         28 of 28
+worst slew at load_slew16619/A (ns)    1.515            1.515            within limit
+flow setup clk_smp / clk_core, ss      +0.799 / +0.142  +0.799 / +0.318  +0.598 / +0.306
+=====================================  ===============  ===============  ===============
+
+The middle column is the trial with the 0.3 ns setup margin and the slew
+margin raised to 20%, which was not kept.
 
 The clock report is the same on both layouts but for 4 ps on clk_smp:
 3.681 ns insertion and 0.359 ns skew for clk_smp, 3.604 and 0.474 ns for
