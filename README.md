@@ -158,9 +158,9 @@ routing and finishing, the routed-slack check, the clock report, the early
 sign-off on the placed design and the equivalence check, and ends with a
 line `N passed, M failed`. From a clean clone of e0ee5ec with an empty HOME
 it took 42 minutes on this machine, beside a whole sign-off run, and ended
-`13 passed, 0 failed`; from a clean clone of 79e81d1, which changes only
-documents and records after e0ee5ec, it took 28 minutes alone and ended the
-same.
+`13 passed, 0 failed`; from a clean clone of 7acddf7, which changes only
+documents, records and comments after e0ee5ec, it took 31 minutes alone and
+ended the same.
 
 `make signoff` builds every stage to GDS and runs the whole sign-off, with
 its figures recorded in runs/signoff.csv, and the project's own checks;
