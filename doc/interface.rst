@@ -145,12 +145,12 @@ Word   Name            Type  Fields
 0x1E   HANDOVER_INDEX  ro    epoch index of the last load
 0x1F   HANDOVER_PHASE  ro    loaded phase of the last load
 0x20   HANDOVER_STEP   ro    phase step of the last load
-0x21   RING_STATUS     ro    bits 8:0 words that RING_POP can take now,
+0x21   RING_STATUS     ro    bits 8:0 words that the recorder can take now,
                              bits 10:9 ring mode
-0x30   RING_POP        ro    reads and removes the oldest ring word (the
-                             recorder's port; an AXI read removes it too);
-                             in history mode or with nothing to take it
-                             reads 0 and removes nothing
+0x30   RING_POP        ro    the recorder's port, whose read removes the
+                             oldest ring word (0 in history mode or with
+                             nothing to take). An AXI read returns 0 and
+                             removes nothing.
 0x31   DUMP_ACK        wo    acknowledges the last dump
 =====  ==============  ====  ====================================================
 
@@ -166,6 +166,11 @@ Control registers reset to 0, except WINDOWS (0x8080) and LOCK_CTRL
 A write to CTRL, START_INDEX or a rate reaches clk_smp through the write
 crossing and takes effect as the specification states (rates at the next
 epoch). A read of a rw register returns the clk_core shadow.
+
+Unused words and the wo registers of a channel read 0. An AXI read of
+RING_POP is served as a read of an unused word, with the same response, so
+ring words leave only through the recorder. Releases before 1.1 removed the
+oldest waiting word on an AXI read of RING_POP.
 
 Record stream
 -------------
@@ -211,11 +216,11 @@ Ring read and ring write           The read is served at its fixed latency;
 Simultaneous dumps                 Each channel's dump is handled by the
                                    model evaluator and the loop engine in
                                    round-robin order, within 300 cycles each.
-AXI read of RING_POP               Removes the word; the recorder never sees
-                                   it. Inside a switch entry it also breaks
-                                   the recorder's framing of that entry, so
-                                   software reads RING_POP only with the
-                                   ring in history mode.
+AXI read of RING_POP               Returns 0 and removes nothing in every
+                                   ring mode, also while words wait or
+                                   inside a switch entry. RING_STATUS and
+                                   the records on the stream are those of
+                                   the same run without the read.
 =================================  ===========================================
 
 Resets

@@ -527,6 +527,12 @@ header and its three words. The header is channel (bits 31:28), type
 set the channel's state and next index. The staging SRAM is a 512-word FIFO
 read by the stream port, one word per clk_core cycle at most.
 
+The recorder takes a ring word by reading the channel's RING_POP over the
+channel bus, and no other master removes ring words. The AXI slave passes a
+read of RING_POP to the channel bus as a read of the unused word 0x38, so it
+crosses the bus at the fixed read latency, gets the response of any channel
+read and returns 0 in every ring mode, with the ring untouched.
+
 Clock controllers and test
 --------------------------
 

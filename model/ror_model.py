@@ -55,6 +55,9 @@ REG_HANDOVER_INDEX = 0x1E
 REG_HANDOVER_PHASE = 0x1F
 REG_HANDOVER_STEP = 0x20
 REG_RING_STATUS = 0x21
+REG_RING_POP = 0x30
+REG_DUMP_ACK = 0x31
+UNUSED_WORDS = set(range(0x0B, 0x10)) | set(range(0x22, 0x30)) | set(range(0x32, 0x40))
 
 # global registers
 ADDR_PLL_KP = 0x10
@@ -679,6 +682,9 @@ class ChannelCore:
         dump = self.last
         if word in self.registers:
             return self.registers[word]
+        # ring words leave only through the recorder, so an AXI read of RING_POP reads as an unused word
+        if word in UNUSED_WORDS or word in (REG_COMMAND, REG_RING_POP, REG_DUMP_ACK):
+            return 0
         if word == REG_STATUS:
             return (dump.index & 0xFFFF) | (int(self.open_loop) << 16) | (self.ring.mode << 17) | (int(dump.first) << 20)
         correlations = {

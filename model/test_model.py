@@ -396,6 +396,31 @@ def test_drops_and_index_marker():
     assert recorder.records[-1] == [rm.record_header(4, rm.REC_OPEN, 2, 259), 0xABCD]
 
 
+@pytest.mark.parametrize("mode", [rm.RING_HISTORY, rm.RING_OPEN_DRAIN, rm.RING_POST_DRAIN])
+def test_axi_read_of_ring_pop_takes_nothing(mode):
+    config = rm.ChannelConfig(channel=5, prn=1, start=0, carrier_rate=0)
+    core = rm.ChannelCore(config, rm.Hub(rm.Gains()), FakeSampleSide())
+    core.last = make_dump(39)
+    core.ring.mode = mode
+    entry = [rm.MARK_SWITCH_OPEN << 16 | 40, 9000, 0x1111, 0x2222]
+    core.ring.words = entry + [rm.iq_word(3, -3)]
+    status = core.read(rm.REG_RING_STATUS)
+    waiting = list(core.ring.words)
+
+    for _ in range(3):
+        assert core.read(rm.REG_RING_POP) == 0
+        assert core.read(rm.REG_RING_STATUS) == status
+        assert core.ring.words == waiting
+    assert core.read(0x38) == 0
+
+    # the recorder takes the whole entry and the record behind it
+    core.recorder.drain(core.ring)
+    assert core.recorder.records == [
+        [rm.record_header(5, rm.REC_SWITCH_OPEN, 0, 40), 9000, 0x1111, 0x2222],
+        [rm.record_header(5, rm.REC_OPEN, 0, 40), rm.iq_word(3, -3)],
+    ]
+
+
 # vectors
 
 @pytest.mark.parametrize("name", ["handover", "model_ramp", "return_off_model"])
