@@ -40,6 +40,10 @@ Run                                       What it shows
                                           at the epochs, the second up to dump index 259
 ``test=vectors +case=return_off_model``   a signal returning 10 Hz and 200 Hz off the
                                           model; switch back without a rate jump
+``test=ring_pop`` (ECO 1 bench)           AXI reads of RING_POP with words waiting, in
+                                          each ring mode and inside a switch entry; a
+                                          read across an rst_core_n pulse and one in the
+                                          first cycle after its release
 ``test=capture`` (own build)              test mode: exactly two clk_smp pulses per
                                           capture, counted through the correlations;
                                           exactly two clk_core pulses, counted in
@@ -51,6 +55,26 @@ Run                                       What it shows
 Every run checks each channel's prompt correlations, NBP, WBP and
 LOCK_STATUS against the bench's model after every dump, and the workload
 writes and reads back every rw register of every channel.
+
+The ring_pop run comes with the bench patch of ECO 1 and runs only on the
+patched copy of the bench. While the recorder drains freely a word waits in a
+ring for only a few cycles of each dump, so an AXI read of RING_POP finds
+nothing to take on either RTL. The run therefore holds rec_ready low until the
+staging FIFO stops the recorder. The channels other than 0 and 1 switch
+between open and closed loop at every dump to fill the FIFO, because a channel
+adds at most six stream words a dump. Channels 0 and 1 get the same samples,
+settings and start, and lose lock with 13 kept records. Bursts are then let
+through one at a time until one of 16 words from channel 0 has ended after the
+marker and epoch index of its switch entry. RING_POP of channel 0 is read in
+open-loop drain at the index marker, inside that entry, in post drain and in
+history. Each read must return 0 with OKAY and leave RING_STATUS as it was, at
+the value that the waiting words give. Channel 1 is never read, and once the
+stream has drained its records must equal those of channel 0 word for word
+(channel field aside), so it stands for the same run without the reads. A read
+in flight across an rst_core_n pulse must give SLVERR with data 0, and a read
+presented in the first clk_cfg cycle after the release must give 0 with OKAY.
+On the unpatched RTL the run fails at the first read, which returns the index
+marker (0x80000007).
 
 The sign-off mutant run of commit 05c4f54 caught 25 of 30 mutants over all
 modules, and a run on the working tree that followed caught 28 of 30 over all
@@ -145,5 +169,3 @@ that fails on them.
   the lock test can see, so the 10 Hz return of the vector case shows the
   rate rule but not a pull-in.
 * A model segment cannot span a wrap of the 16-bit dump index.
-* An AXI read of RING_POP inside a switch entry breaks the recorder's framing
-  of that entry (stated in the interface description).
