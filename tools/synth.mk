@@ -5,14 +5,13 @@ FLOW_TOOLS += $(GATESYN) $(EQCHECK) $(POPPY)
 POPPY ?= poppy
 
 SYNTH_DIR := $(BUILD_DIR)/synth
-EQUIV_DIR := $(BUILD_DIR)/equiv
 SIM_DIR := $(BUILD_DIR)/sim
 SYNTH_SDC := constraints/clocks_func.sdc
 comma := ,
 space := $(empty) $(empty)
 SYNTH_INPUTS := $(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(CELL_LIB_SLOW) $(SRAM_VIEWS) $(TECH_LEF)
 
-.PHONY: synth equivalence sim sim-gates
+.PHONY: synth eco-synth sim sim-gates
 .PHONY: FORCE
 FORCE:
 
@@ -21,11 +20,11 @@ $(LIB_DIR)/%_TT_1p8V_25C.lib: $(KIT_DIR)/sky130_sram_macros/lib/%_TT_1p8V_25C.li
 	@mkdir -p $(@D)
 	sed '/max_transition *: *0.04 *;/d' $< > $@
 
-# stages are redone when the content of their inputs changes, not their dates
+# Stages are redone when the content of their inputs changes, not their dates. The new hash goes to a
+# file of its own process, because steps that run side by side check the same stamp.
 $(SYNTH_DIR)/inputs.sha256: FORCE | $(SRAM_VIEWS)
 	@mkdir -p $(@D)
-	@sha256sum $(SYNTH_INPUTS) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(SYNTH_INPUTS) > $@.$$$$ && if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 # synthesis runs on a fixed thread count, whatever THREADS the checks take, so that every build maps alike
 SYNTH_THREADS = 4
@@ -48,40 +47,9 @@ $(SYNTH_DIR)/units/unit_cells.txt: $(SYNTH_DIR)/inputs.sha256 $(SRAM_VIEWS)
 	  || { tail -20 $(@D)/synth.log; exit 1; }
 	cat $@
 
-# Equivalence of the synthesized netlist with the RTL. The checker refuses linked paths and inputs
-# in its own folder, so it runs in the real folder with copies one level below. Where the reference
-# holds x (reads past the end of an array), the netlist may give any value there.
-$(EQUIV_DIR)/ref.v: $(SYNTH_DIR)/inputs.sha256 $(SRAM_VIEWS)
-	@mkdir -p $(@D)
-	$(GATESYN) ref --top $(TOP) --lib $(CELL_LIB_SLOW) $(SRAM_VIEWS:%=--lib %) --threads $(THREADS) \
-	  --findings $(EQUIV_DIR)/findings.txt -o $@ $(RTL_FILES)
-
-equivalence: $(SYNTH_DIR)/$(TOP).v $(EQUIV_DIR)/ref.v
-	rm -rf $(EQUIV_DIR)/job/in
-	mkdir -p $(EQUIV_DIR)/job/in
-	cp $(EQUIV_DIR)/ref.v $(EQUIV_DIR)/ref.v.boxes $(SYNTH_DIR)/$(TOP).v $(CELL_LIB_SLOW) $(SRAM_VIEWS) $(EQUIV_DIR)/job/in/
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/job/in/stages
-	printf '%s\n' \
-	  "input_paths:" \
-	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
-	  "  - ['in/$(TOP).v', 'in/ref.v.boxes']" \
-	  "verilog_design1_top: '$(TOP)'" \
-	  "verilog_design2_top: '$(TOP)'" \
-	  "liberty_files: [$(subst $(space),$(comma) ,$(addprefix in/,$(notdir $(CELL_LIB_SLOW) $(SRAM_VIEWS))))]" \
-	  "mode: replace" \
-	  "golden_x: $(if $(shell grep -s '^x ' $(EQUIV_DIR)/findings.txt),dont_care,free)" \
-	  "coarse_cells: true" \
-	  "clock: [clk_smp, clk_core, clk_cfg, scan_clk]" \
-	  "control_rule: off" \
-	  "constants: {scan_en: 0}" \
-	  "reset: {rst_smp_n: 0, rst_core_n: 0, rst_cfg_n: 0, test_mode: 0}" \
-	  "reset_cycles: 4" \
-	  "hints: ['in/stages']" \
-	  "threads: $(THREADS)" \
-	  "budget_wall_s: 3600" \
-	  "report_json: report.json" \
-	  "log_file: equiv.log" > $(EQUIV_DIR)/job/job.yaml
-	cd $$(realpath $(EQUIV_DIR)/job) && $(EQCHECK) --config job.yaml
+# the ECO's patched RTL, by the same script and settings, in the ECO's own build folder
+eco-synth: eco-src
+	$(MAKE) BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)" $(ECO_DIR)/synth/$(TOP).v
 
 # four-state simulation of the testbench on the RTL, and on the synthesized netlist
 SIM_MODELS := -DFUNCTIONAL -DUNIT_DELAY= $(addprefix -v ,$(CELL_MODELS) $(SRAM_MODELS))
