@@ -1,60 +1,104 @@
 #!/usr/bin/env bash
 set -uo pipefail
 
-passed=0
-failed=0
-failures=()
+# The released design is ECO 1 on the frozen layout. Three lanes run side by side after the sources
+# and both syntheses: the ECO's function checks, the frozen flow with the ECO stage behind it, and
+# the equivalence of both synthesized netlists. Each lane writes its log and one result line a step.
+out=build/ci
+rm -rf "$out"
+mkdir -p "$out"
 
 step() {
-  local name=$1
-  shift
+  local lane=$1
+  local name=$2
+  shift 2
   echo "=== $name"
   local start=$SECONDS
   if "$@"; then
-    passed=$((passed + 1))
+    echo "pass $name $((SECONDS - start))" >> "$out/$lane.results"
     echo "=== $name: pass ($((SECONDS - start)) s)"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
+    echo "FAIL $name $((SECONDS - start))" >> "$out/$lane.results"
     echo "=== $name: FAIL ($((SECONDS - start)) s)"
+    return 1
   fi
 }
 
-# a check whose miss the pending list names must still miss, and is counted as open
-listed() {
-  local key=$1
+# a step after a failed one in its lane is not run, and counts as failed
+lane() {
+  local lane=$1
   shift
-  if ! grep -q "^$key " signoff/pending; then
-    "$@"
-    return
-  fi
-  local name=$2
-  echo "=== $name (open: $key)"
-  if "${@:3}"; then
-    failed=$((failed + 1))
-    failures+=("$name passes, so the pending row $key must go")
-  else
-    passed=$((passed + 1))
-    echo "=== $name: open, listed as $key"
-  fi
+  local failed=0
+  for entry in "$@"; do
+    read -r name command <<< "$entry"
+    if [ "$failed" -eq 1 ]; then
+      echo "FAIL $name not run: an earlier step of the lane failed" >> "$out/$lane.results"
+      continue
+    fi
+    step "$lane" "$name" bash -c "$command" || failed=1
+  done
 }
 
-step model python3 -m pytest -q model
-step function make function-signoff
-step clock-sim make clock-sim
-step xprop make xprop
-step reset-phase make reset-phase
-step place make place
-step floorplan make check_floorplan
-step scan-shift make scan-shift
-step route make finish
-step routed-slack python3 scripts/check_routed_slack.py build/ror_top/finish/timing.txt --pending signoff/pending
-listed clock_tree step clock-report make clock_report
-step early make early-placed
-step equivalence make equivalence
+started=$SECONDS
 
-for name in "${failures[@]}"; do
-  echo "failed: $name"
+lane sources "model python3 -m pytest -q model" "eco-src make eco-src" > "$out/sources.log" 2>&1
+cat "$out/sources.log"
+if grep -q '^FAIL' "$out/sources.log" "$out/sources.results"; then
+  echo "failed: sources"
+  exit 1
+fi
+
+lane synth "synth make synth" > "$out/synth.log" 2>&1 &
+lane eco-synth "eco-synth make eco-synth" > "$out/eco-synth.log" 2>&1 &
+wait
+
+lane function \
+  "function make eco-function-signoff" \
+  "clock-sim make clock-sim" \
+  "xprop make eco-xprop" \
+  "reset-phase make eco-reset-phase" \
+  > "$out/function.log" 2>&1 &
+
+lane flow \
+  "place make place" \
+  "floorplan make check_floorplan" \
+  "scan-shift make scan-shift" \
+  "route make finish" \
+  "routed-slack python3 scripts/check_routed_slack.py build/ror_top/finish/timing.txt --pending signoff/pending" \
+  "eco-route make eco-route" \
+  "eco-finish make eco-finish" \
+  "eco-routed-slack python3 scripts/check_routed_slack.py build/ror_top_eco1/finish/timing.txt --pending signoff/pending" \
+  "eco-scan-shift make eco-scan-shift" \
+  "equivalence-final make equivalence-final" \
+  "eco-equivalence-final make eco-equivalence-final" \
+  "clock-report make clock_report" \
+  "early make early-placed" \
+  > "$out/flow.log" 2>&1 &
+
+lane proofs \
+  "equivalence make equivalence" \
+  "eco-equivalence make eco-equivalence-synth" \
+  > "$out/proofs.log" 2>&1 &
+
+wait
+
+passed=0
+failed=0
+for lane in synth eco-synth function flow proofs; do
+  echo "--- lane $lane"
+  cat "$out/$lane.log"
 done
-echo "$passed passed, $failed failed"
+echo "--- results"
+for lane in sources synth eco-synth function flow proofs; do
+  while read -r verdict name rest; do
+    if [ "$verdict" = pass ]; then
+      passed=$((passed + 1))
+      echo "pass    $name ($rest s)"
+    else
+      failed=$((failed + 1))
+      echo "FAILED  $name $rest"
+    fi
+  done < "$out/$lane.results"
+done
+echo "$passed passed, $failed failed, $((SECONDS - started)) s"
 [ "$failed" -eq 0 ]
