@@ -5,7 +5,7 @@ ECO_EDIT_INPUTS = $(ROUTE_VIEWS) $(BUILD_DIR)/finish/ror_top.odb $(BUILD_DIR)/fi
   $(SRAM_VIEWS) $(KIT_VIEWS) flow/settings.tcl flow/read_design.tcl flow/ring_pop_eco.tcl scripts/def_changes.py
 ECO_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_DIR) ECO_ROUTED=$(ECO_DIR)/edit/ror_top.odb
 
-.PHONY: eco-route eco-finish eco-gds eco-clock-report eco-picture eco-handoff
+.PHONY: eco-route eco-finish eco-gds eco-clock-report eco-picture handoff frozen-handoff
 
 $(ECO_DIR)/edit/inputs.sha256: FORCE | $(BUILD_DIR)/finish/ror_top.odb
 	$(call stage_hash,$(ECO_EDIT_INPUTS))
@@ -34,5 +34,9 @@ eco-clock-report: eco-gds
 eco-picture: eco-gds
 	$(ECO_MAKE) routed_picture
 
-eco-handoff: eco-gds
-	$(ECO_MAKE) handoff
+# the hand-off views of the released layout, ECO 1, and those of the frozen layout
+handoff: eco-gds
+	$(ECO_MAKE) views
+
+frozen-handoff: gds
+	$(MAKE) views

@@ -111,7 +111,7 @@ $(LAYOUT_DIR)/finish/clock_report.txt: $(LAYOUT_DIR)/finish/clock_inputs.sha256
 	  for run in $(CLOCK_RUNS); do cat $(@D)/clock_$${run%:*}_$${run#*:}.txt; done; } > $@.new; \
 	cut -c1-90 $@.new; [ $$status -eq 0 ] && mv $@.new $@
 
-.PHONY: cts repair route eco finish gds clock_report routed_picture handoff handoff-readback handoff-ports
+.PHONY: cts repair route eco finish gds clock_report routed_picture views handoff-readback handoff-ports
 cts: $(LAYOUT_DIR)/cts/ror_top.odb
 repair: $(LAYOUT_DIR)/repair/ror_top.odb
 route: $(LAYOUT_DIR)/route/ror_top.odb
@@ -136,7 +136,7 @@ READBACK_CORNERS = ss ff
 HANDOFF_ENV = FLOW_FINISHED=$(abspath $(LAYOUT_DIR)/finish/ror_top.odb) FLOW_HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
   FLOW_HANDOFF_WORK=$(abspath $(HANDOFF_WORK_DIR))
 
-handoff: $(LAYOUT_DIR)/finish/ror_top.gds
+views: $(LAYOUT_DIR)/finish/ror_top.gds
 	mkdir -p $(HANDOFF_DIR)/sdc $(HANDOFF_WORK_DIR)
 	for corner in $(HANDOFF_CORNERS); do \
 	  $(HANDOFF_ENV) FLOW_RESULT_DIR=$(abspath $(HANDOFF_DIR)) FLOW_HANDOFF_CORNER=$$corner \
