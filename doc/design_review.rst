@@ -150,3 +150,72 @@ A second reading of the plan gave the cases R1 to R6.
 The reviewers also found that the handover budget had counted one clk_smp
 cycle twice. The worst case is 171.5 ns (14.0 samples) of the 32-sample
 interval.
+
+ECO 1
+-----
+
+The plan of ECO 1 (an AXI read of RING_POP removes nothing) was read by a
+reviewer who had no part in it, with the requirements, the change and the
+block's documents and RTL. The plan was fixed as below before the patches were
+written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 30 15
+
+   * - #
+     - Finding and failing case
+     - Severity
+     - Fix in the plan
+     - Test or run
+   * - E1
+     - The planned test passed on the unpatched RTL. While the recorder drains
+       freely a word waits in a ring for about 16 cycles of a 5,300-cycle dump
+       period, and an AXI read needs about 20 cycles to reach the channel, so
+       the read finds nothing to take.
+     - serious
+     - rec_ready is held low until the staging FIFO stops the recorder, with a
+       pre-window that ends a burst inside a switch entry, so that words wait.
+       Each read is checked against RING_STATUS before and after it, and the
+       stream against that of the same run without the reads.
+     - ``test=ring_pop``, which fails on the unpatched RTL
+   * - E2
+     - "Reads 0 with OKAY in every ring mode" contradicted the reset rules (a
+       clk_core reset during the access gives SLVERR) and the address map
+       (channel N or more). Gating the channel command alone would leave the
+       AXI slave waiting for a response that never comes.
+     - serious
+     - The read behaves as a read of an unused channel word: 0, nothing
+       removed, the response rules unchanged. It still crosses the channel
+       bus at its fixed latency.
+     - ``test=ring_pop``: a read across an rst_core_n pulse and one in the
+       first cycle after its release
+   * - E3
+     - The equivalence proof failed on a layout netlist, because the stitched
+       scan outputs are the last flop ANDed with test_mode while the RTL drives
+       0, and the proof held test_mode low only in the first reset cycles. CI
+       proved only the synthesized netlist.
+     - serious
+     - test_mode and scan_en are held at 0 for the whole proof, and the last
+       netlist of each flow, frozen and ECO, is proved against its RTL.
+     - CI steps ``equivalence-final`` and ``eco-equivalence-final``
+   * - E4
+     - CI could not stay near its time with a second configuration's bench,
+       coverage and mutants, a second synthesis, the ECO route and a second
+       proof added one after another.
+     - medium
+     - The frozen configuration's function checks leave CI, because its RTL
+       and bench are frozen. Independent steps run side by side, and the new
+       run is kept short.
+     - CI time from a clean clone, in the README
+   * - E5
+     - The router moves neighbouring wires and clock trunks in an ECO route,
+       and the hold margins at ff were 0.07 to 0.08 ns, so a repair limited to
+       the changed cone would leave misses on nets that moved. The frozen
+       clock_tree check compares cells, not wires.
+     - serious
+     - After the ECO route every mode is timed at ss and ff on the whole
+       design and repaired with the flow's margins. The clock report and the
+       rerouted nets are recorded before and after.
+     - The ECO's whole sign-off, and its clock report against that of the
+       e0ee5ec layout
