@@ -34,8 +34,11 @@ eco-clock-report: eco-gds
 eco-picture: eco-gds
 	$(ECO_MAKE) routed_picture
 
-# the hand-off views of the released layout, ECO 1, and those of the frozen layout
+# the hand-off views of the released layout, ECO 1, whose pin order is the frozen one, and those of
+# the frozen layout
 handoff: eco-gds
+	mkdir -p $(ECO_DIR)/floorplan
+	cp $(BUILD_DIR)/floorplan/pin_order.txt $(ECO_DIR)/floorplan/
 	$(ECO_MAKE) views
 
 frozen-handoff: gds
