@@ -272,3 +272,19 @@ Power
 met1 rails, met4 stripes and met5 straps run across the full width. The SRAM
 supplies (vccd1, vssd1) join VPWR and VGND through met5 over each SRAM. Static
 drop must stay within 3% per rail with 2 mA (3.6 mW) per SRAM.
+
+ECO 1
+-----
+
+ECO 1 (an AXI read of RING_POP removes nothing) is made on the finished
+database of the e0ee5ec layout, and the frozen flow builds that database as
+before. The change is on bit 3 of the channel word address that the first
+clk_core stage of u_cfg_to_core takes from the AXI slave. Its input becomes
+bus_addr[3] | (bus_addr[5] & bus_addr[4] & !(bus_write | bus_addr[2] |
+bus_addr[1] | bus_addr[0])), a nor4 and an a31o, so that an AXI read of
+word 0x30 reaches the channel as a read of the unused word 0x38. The stage
+register lies in the hub, and the two cells go in place of the two fillers
+nearest to it in its row. The nets whose pins changed are routed again
+incrementally, the gaps left over are filled, and the frozen flow's repair
+passes after routing then time every mode at ss and ff on the whole design
+with their own margins. Placement, pins, outline and clock tree are kept.
