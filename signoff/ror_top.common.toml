@@ -13,14 +13,15 @@ sdc = ["constraints/clocks_shift.sdc"]
 name = "capture"
 sdc = ["constraints/clocks_capture.sdc"]
 
-# run-time copies of the kit's abstracts with an antenna gate area on each input pin, made by the flow
+# Run-time copies of the kit's abstracts with an antenna gate area on each input pin, which the frozen
+# flow makes in its own build folder. The ECO's layout is built with the same copies.
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "build/$layout/lib/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef = "build/ror_top/lib/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/$layout/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "build/ror_top/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[timing.macro_pin]]
 name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
