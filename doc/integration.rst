@@ -8,21 +8,80 @@ sky130_fd_sc_hd cells. Its ports and registers are in the interface
 description, its behaviour in the specification, and its outline, regions
 and budgets in the physical plan.
 
-Every figure below names the run or layout that gave it. Unless a table says
-otherwise, the figures come from the layout that make builds from commit
-e0ee5ec, the e0ee5ec layout, and from the whole sign-off run on it, the
-e0ee5ec run (runs/signoff-e0ee5ec.rst). The run ended with this verdict, and
-the project's own checks after it all passed::
+Release 1.1 is the layout of ECO 1, which the ECO stage makes on the
+finished database of the layout that make builds from commit e0ee5ec, the
+e0ee5ec layout (physical plan, section ECO 1). Release 1.0 remains commit
+6dcb89e (runs/signoff-release.rst).
+
+Every figure below names the run or layout that gave it. The views, the pins
+and the clock report's table are those of the ECO 1 layout. The other
+figures come from the whole sign-off run on the e0ee5ec layout, the e0ee5ec
+run (runs/signoff-e0ee5ec.rst). The run ended with this verdict, and the
+project's own checks after it all passed::
 
    SIGNOFF PASS ror_top: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-Release 1.0 remains commit 6dcb89e (runs/signoff-release.rst).
+Release 1.1
+-----------
+
+An AXI read of RING_POP (word 0x30 of a channel) returns 0 and removes
+nothing in every ring mode, as a read of an unused word does, and gets the
+same response. Ring words leave only through the recorder, and RING_STATUS
+still gives the words that wait. Releases before 1.1 removed the oldest
+waiting word on such a read. The interface description gives the outcome in
+sections Channel registers and Requests that meet.
+
+Nothing changed at the ports. ECO 1 adds seven cells to the e0ee5ec layout
+and moves none. Two of them are the change, a nor4 and an a31o beside the
+clk_core stage register of bit 3 of the channel word address in the hub. The
+other five are hold buffers (clkbuf_1) that the repair passes after routing
+added in shift mode, on D inputs of u_xfer_write value registers of channels
+0 and 4. Of the existing nets, 45 were routed again, none of them a clock
+net. Outline, pins, pin order, clock tree and scan chains are those of the
+e0ee5ec layout. The views of release 1.1 differ from those of the e0ee5ec
+layout (``make frozen-handoff``) as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - View
+     - Against the e0ee5ec views
+   * - pin order
+     - the same file
+   * - LEF
+     - the same size and the same 185 pins, byte for byte; obstruction
+       shapes differ only where the seven cells were added
+   * - netlist
+     - the same ports, flops and scan connections, and the seven cells
+   * - Liberty
+     - the same pins, pin capacitances and arcs; area 3,237,584.956 um2
+       against 3,237,551.174 um2 (the seven cells, 33.782 um2), and no
+       timing value moves by more than 0.8 ps (the clk_cfg minimum period
+       at ff)
+   * - SDC
+     - the same constraints and delays; in four of the nine files (func at
+       tt and ff, capture at ss and ff) the clk_core port delays count from
+       another register, the one that is now nearest the mean clock arrival
+   * - GDS, SPEF
+     - the seven cells and the nets routed again
+
+The port timing of the Liberty views of release 1.1, and that of the flat
+design that they are compared with, are those of the e0ee5ec views within
+0.2 ps at ss, tt and ff (hold of the AXI inputs at ss). The delivered
+constraint files of ss and ff read back the block's own slack in every mode
+(runs/handoff-views.rst, section On the ECO 1 layout).
 
 Views
 -----
 
-``make handoff`` builds the views from a clean checkout into
-``build/ror_top/handoff``. They are not kept in the repository.
+``make handoff`` builds the views of release 1.1 into
+``build/ror_top_eco1/handoff`` from the finished database of the ECO 1 layout
+in ``build/ror_top_eco1``. It builds the e0ee5ec layout, the ECO stage on it
+and the GDS first where they are not up to date. ``make frozen-handoff``
+builds those of the e0ee5ec layout into ``build/ror_top/handoff``. Both read
+the delivered constraints back against the block's own timing. The views
+are not kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -59,7 +118,8 @@ Views
        and sources nothing
    * - pin order
      - pin_order.txt
-     - edge, position, layer and coordinates of every signal pin
+     - edge, position, layer and coordinates of every signal pin, from the
+       floorplan of the e0ee5ec layout, which ECO 1 keeps
 
 The Liberty views model func mode. Shift and capture are timed at the top
 from the netlist, the SPEF and the SDC of the mode. In func mode every data
@@ -69,7 +129,7 @@ an SRAM.
 Outline and pins
 ----------------
 
-The die of the e0ee5ec layout is 3932.54 x 1123.36 um. The cell rows start
+The die is 3932.54 x 1123.36 um in both layouts. The cell rows start
 11.04 um inside the west and east edges and 10.88 um inside the south and
 north edges. Signal pins sit on the die edge.
 
@@ -95,11 +155,12 @@ the SoC clock controller, and scan_clk comes from the test controller.
 The table gives the clock arrival at the register and SRAM clock pins, as
 the mean of the early and late arrival, so that the on-chip variation
 derates cancel. The clock controllers' own registers run ahead of the tree
-and are left out. The figures come from the clock report (``make
-clock_report``), which reads the routed database of the e0ee5ec layout with
-the flow's own extraction, one mode and corner a session: func at ss, tt and
-ff, and shift at ss. In shift, scan_clk reaches the same sinks through each
-domain's tree.
+and are left out. The figures come from the clock report of the ECO 1
+layout (``make eco-clock-report``), which reads its routed database with the
+flow's own extraction, one mode and corner a session: func at ss, tt and ff,
+and shift at ss. In shift, scan_clk reaches the same sinks through each
+domain's tree. The report of the e0ee5ec layout (``make clock_report``)
+differs from it by at most 1 ps.
 
 ========  =====  ======  ======  =============  =========  ===========  =========
 Domain    Mode   Sinks   Corner  Earliest (ns)  Mean (ns)  Latest (ns)  Skew (ns)
@@ -107,22 +168,22 @@ Domain    Mode   Sinks   Corner  Earliest (ns)  Mean (ns)  Latest (ns)  Skew (ns
 clk_smp   func   8,693   ss      3.322          3.525      3.681        0.359
 clk_smp   func   8,693   tt      1.825          1.959      2.045        0.221
 clk_smp   func   8,693   ff      1.199          1.307      1.370        0.170
-clk_core  func   15,658  ss      3.130          3.295      3.604        0.474
+clk_core  func   15,658  ss      3.130          3.295      3.605        0.474
 clk_core  func   15,658  tt      1.734          1.849      2.012        0.277
 clk_core  func   15,658  ff      1.159          1.240      1.347        0.188
-clk_cfg   func   423     ss      3.698          3.757      3.923        0.225
-clk_cfg   func   423     tt      2.016          2.057      2.163        0.147
+clk_cfg   func   423     ss      3.698          3.758      3.923        0.225
+clk_cfg   func   423     tt      2.016          2.058      2.163        0.147
 clk_cfg   func   423     ff      1.344          1.373      1.442        0.098
 clk_smp   shift  8,693   ss      6.566          6.769      6.925        0.359
 clk_core  shift  15,658  ss      6.384          6.549      6.858        0.474
-clk_cfg   shift  423     ss      6.543          6.602      6.768        0.225
+clk_cfg   shift  423     ss      6.543          6.603      6.768        0.225
 ========  =====  ======  ======  =============  =========  ===========  =========
 
 The specification limits the insertion delay at ss to 4.0 ns and the skew
 within a domain to 0.6 ns. The clock report holds func to both limits and
 shift to the skew limit. clk_smp and clk_core meet them. The latest func
 sink of clk_smp is at 3.681 ns with a skew of 0.359 ns, and that of clk_core
-at 3.604 ns with a skew of 0.474 ns, the same skews in shift.
+at 3.605 ns with a skew of 0.474 ns, the same skews in shift.
 
 The record stream, AXI4-Lite and scan port budgets count from the mean
 clock arrival at the block's registers, which the sign-off command measures
@@ -268,9 +329,10 @@ included (physical plan, section Scan enable). In the e0ee5ec run the paths
 from scan_en in capture have a worst slack of 7.841 ns at ss.
 
 Each chain is confined to one domain, so no lockup latch is needed. The
-lengths are those of the placed netlist of the e0ee5ec layout. The longest
-chain takes 3,904 scan_clk cycles, 156.2 us at 25 MHz. Each scan_out is gated
-by test_mode, reads 0 in func mode and is fed from the last flop of its chain
+lengths are those of the placed netlist of the e0ee5ec layout, and the ECO 1
+netlist has the same flops and scan connections. The longest chain takes
+3,904 scan_clk cycles, 156.2 us at 25 MHz. Each scan_out is gated by
+test_mode, reads 0 in func mode and is fed from the last flop of its chain
 over buf_8 repeaters (physical plan, section Scan outputs). Clock-controller
 and reset-synchronizer flops are on no chain.
 
@@ -425,7 +487,7 @@ hold into SRAM pins (staging addr1), ff                  0.126 ns               
 SRAM minimum period slack (model SRAM clk1)              7.477 ns at every      e0ee5ec run
                                                          corner
 clock arrival at the SRAM clock pins, ss and ff          in the clock tables    clock report,
-                                                                                e0ee5ec
+                                                                                ECO 1
 power, SRAMs and total                                   71.2 and 246.6 mW      e0ee5ec run
 IR drop VPWR / VGND                                      1.29% / 1.28%          e0ee5ec run
 =======================================================  =====================  ===============

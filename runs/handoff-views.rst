@@ -294,3 +294,130 @@ the ring read path, against 0.2907 ns here.
 The readback covered ss and ff, the port comparison all three corners. As on
 the earlier layouts, the GDS merge did not run again, sign-off did not run on
 the views, and no top read them.
+
+On the ECO 1 layout
+-------------------
+
+`make handoff PNR_THREADS=4` ran in the working tree with the scripts of
+685990c, where the target builds the views of the ECO 1 layout in
+build/ror_top_eco1. Before the views, make ran the repair stage after
+routing of the e0ee5ec layout and then that of the ECO 1 layout again, on 8
+threads. Each gave its database of before byte for byte (the sha256 that
+the finish stage of each layout had recorded for its input), so neither
+finish stage nor the GDS merge ran again. The target then wrote the SPEF,
+abstract, constraint files and Liberty views with every session on 4
+threads, and 3 min 40 s after the end of the repair stage it stopped at the
+copy of the GDS, the netlist and the pin order into the views folder::
+
+   cp build/ror_top_eco1/finish/ror_top.gds build/ror_top_eco1/finish/ror_top.v build/ror_top_eco1/floorplan/pin_order.txt build/ror_top_eco1/handoff/
+   cp: cannot stat 'build/ror_top_eco1/floorplan/pin_order.txt': No such file or directory
+   make[1]: *** [tools/route.mk:144: views] Error 1
+   make: *** [tools/eco.mk:39: handoff] Error 2
+
+The ECO's build folder starts at the edit of the finished database and has
+no floorplan stage, so it holds no pin order. ECO 1 keeps the pins, and
+since 74a05cc the target copies the pin order of the e0ee5ec floorplan into
+the ECO's floorplan folder before it builds the views. The rest was then
+run by hand, without building the views again: the two copies of the fixed
+target (the pin order into build/ror_top_eco1/floorplan, then the GDS, the
+netlist and the pin order into the views folder), then `make
+handoff-readback` and `make handoff-ports` with
+LAYOUT_DIR=build/ror_top_eco1, on 4 threads. Both targets passed, in 35 s
+together.
+
+The six readbacks equal the block's own figures. Against the e0ee5ec views
+(above), shift setup gained 0.6 ps at ss and 0.4 ps at ff, and func and
+capture hold at ss lost 0.1 ps. The other figures are the same:
+
+========  ======  ===================  ===================  ==========  ==================
+Mode      Corner  Setup block / view   Hold block / view    Difference  e0ee5ec setup /
+                                                                        hold
+========  ======  ===================  ===================  ==========  ==================
+func      ss      0.3378 / 0.3378      0.3726 / 0.3726      0           0.3378 / 0.3727
+func      ff      0.7052 / 0.7052      0.0894 / 0.0894      0           0.7052 / 0.0894
+shift     ss      14.5951 / 14.5951    0.3546 / 0.3546      0           14.5945 / 0.3546
+shift     ff      17.2807 / 17.2807    0.0524 / 0.0524      0           17.2803 / 0.0524
+capture   ss      0.2907 / 0.2907      0.3726 / 0.3726      0           0.2907 / 0.3727
+capture   ff      0.8567 / 0.8567      0.0894 / 0.0894      0           0.8567 / 0.0894
+========  ======  ===================  ===================  ==========  ==================
+
+The Liberty views against the flat design, with figures and differences as
+in section Liberty views, in ns:
+
+===========  =======  ========  =======  ========  =======  ========  =======
+Interface    Figure   ss flat   ss diff  tt flat   tt diff  ff flat   ff diff
+===========  =======  ========  =======  ========  =======  ========  =======
+samples      setup    -0.8290   -0.0005  -0.6487   -0.0002  -0.4632   -0.0001
+samples      hold     +2.1143   +0.0003  +1.2366   +0.0003  +0.8215   +0.0001
+rec_ready    setup    +0.6531   -0.0004  +0.2377   -0.0001  +0.0850   -0.0001
+rec_ready    hold     +1.9608   +0.0005  +1.1506   +0.0002  +0.7923   +0.0001
+rec_out      out_max  +5.9935   +0.0064  +3.2019   +0.0008  +2.0899   +0.0008
+rec_out      out_min  +4.1556   -0.0006  +2.2887   -0.0012  +1.5282   -0.0002
+axi_in       setup    -0.0959   +0.0018  -0.2018   +0.0058  -0.2098   +0.0069
+axi_in       hold     +2.6574   +0.0002  +1.5226   +0.0002  +1.0569   +0.0001
+axi_out      out_max  +5.8364   +0.0038  +3.1152   +0.0033  +2.0617   +0.0006
+axi_out      out_min  +4.8080   -0.0017  +2.5799   -0.0007  +1.7098   -0.0001
+scan_smp     setup    +1.3306   +0.0026  +0.6086   +0.0013  +0.2548   +0.0009
+scan_smp     hold     +1.7576   +0.0008  +1.0695   +0.0004  +0.7436   +0.0002
+scan_core    setup    +0.4879   +0.0055  +0.1325   +0.0027  -0.0350   +0.0009
+scan_core    hold     +2.3056   +0.0003  +1.3496   +0.0001  +0.9252   +0.0000
+scan_cfg     setup    -2.0195   -0.0003  -1.1692   -0.0001  -0.8173   -0.0000
+scan_cfg     hold     +2.7228   +0.0004  +1.5092   +0.0002  +1.0112   +0.0001
+rst_smp_n    setup    +2.9008   -3.4003  +1.5825   -1.9103  +1.0320   -1.2805
+rst_core_n   setup    +1.7045   -3.0034  +0.9338   -1.6753  +0.6161   -1.1252
+rst_cfg_n    setup    +0.1885   -2.8457  +0.1119   -1.6263  +0.0774   -1.1049
+===========  =======  ========  =======  ========  =======  ========  =======
+
+The sample, stream and AXI ports agree within 6.9 ps (setup of the AXI
+inputs at ff) and the scan ports within 5.5 ps (setup of the clk_core scan
+inputs at ss), as on the e0ee5ec views. The reset ports differ by 1.10 to
+3.40 ns, since the views leave out their bound. No figure of the flat design
+or of the views moved by more than 0.2 ps from those of the e0ee5ec views
+(hold of the AXI inputs at ss).
+
+Against the e0ee5ec views, the pin order is the same file and the abstract
+has the same size and the same 185 pins, byte for byte. Its obstructions
+differ by 11 shapes taken out and 21 put in, all where the seven cells were
+added. The Liberty views have the same pins, pin capacitances and arcs, an
+area of 3,237,584.956 um2 against 3,237,551.174 um2 (the seven added cells),
+and no other value moves by more than 0.8 ps (the clk_cfg minimum period at
+ff). Five of the nine constraint files are byte for byte those of the
+e0ee5ec views. In the other four (func at tt and ff, capture at ss and ff),
+the minimum and maximum delays of the 42 clk_core ports (rec_ready,
+rec_valid, rec_data and scan chains 4 to 7) count from another reference
+register, with the same values. The netlist has the same ports, flops and
+scan connections, plus the two cells of the change and the five hold
+buffers.
+
+The GDS and the netlist in the views folder are those of the finished ECO 1
+layout (the same sha256). Its finished DEF has the sha256
+ce2fc0ab2d4504393a0fa8f6887e901f576dd48aad32a693164c0f9a44dde8fe. The views:
+
+===========================  ================================================================
+View                         sha256
+===========================  ================================================================
+ror_top.gds                  ad93829d82f108728fdfb0a24d6c69a3a5a580195704c72696b3aeabf0043818
+ror_top.lef                  4743d4c1938454d4074dc22e486d933c01de709be842f1d4e002afefdbed525f
+ror_top.v                    bac4ace7ea7707c689a42afcea6e493a6d84a1a12c6fdb5cd2f634acdcdd508a
+pin_order.txt                c69aed94911aa675a06edb1ec950b32b16feb47111ee428b495e8a2dadcaca7d
+ror_top_ss.spef              033cae7ce2f7a122158052c94736f3f34b283149e16db41f74e273bf8cc8a737
+ror_top_tt.spef              78a3f696e5f308593781d2293d62934faa76a5616767819d5f0f1207c2f3177e
+ror_top_ff.spef              324106e286962ca2d7e5caeac1246542c77adddec7c1867d59aea0a731d6cce3
+ror_top_ss.lib               1d5158d081af219a06fcd8da299ef50b8aa346d637ea781a1a69284644ab8630
+ror_top_tt.lib               e79db4cc583c5383dd3dd0f485cd99e3a3ce68f78617226d409f28f30dc1a6be
+ror_top_ff.lib               ffaadb7ecb113fa4be36d9bae0c72a94fe4023d61d36cb6298e658904cc9a3ab
+sdc/ror_top_func_ss.sdc      e10e2deadb5ffaecd85cc38a5cc3180d48521ec461e0171129026448561d9a9a
+sdc/ror_top_func_tt.sdc      82f40ebc8cd7ea03a171cf03d4cf692f81b1b1c5753f87a1c61dabc1fbb611a8
+sdc/ror_top_func_ff.sdc      566dac16b24d579f40e50941412639df790644e4e85315a99d93bdf48c7b1a06
+sdc/ror_top_shift_ss.sdc     06076e582ee5a37aa321d615490e40867ae5550807fc5a98c9acf89f55778ac2
+sdc/ror_top_shift_tt.sdc     ee2a4576b3e74b01470e73f6bb0cb37409cd5eca5bdbf3e49143c94e2d610fed
+sdc/ror_top_shift_ff.sdc     a9ca4575fc1866481601a84a76fb757024712cdf0506df3c0d2ee81e7bacb4b8
+sdc/ror_top_capture_ss.sdc   5cf4ea1b45aa45cf8b7b576c2ecbd03bb7b4d803b88f3333c38f57b613856bfa
+sdc/ror_top_capture_tt.sdc   ab056d8e38a984467c2ad1e15cfb6ff42ae06d1be1e3b9ea1c81af6a108a603b
+sdc/ror_top_capture_ff.sdc   7bd428b4c6a6a1b80b8ea705960c1db742c0f482b071702246848cbd239d2f85
+===========================  ================================================================
+
+The readback covered ss and ff, the port comparison all three corners. The
+figures rest on the flow's extraction. The fixed `make handoff` has not run
+through in one piece, and no clean checkout was built through to these
+views. Sign-off did not run on the views, and no top read them.
