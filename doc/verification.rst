@@ -114,6 +114,15 @@ or a later word of the same drain.
 
 The runs took 89 s in all in Verilator, 53 s of it in the model_ramp case.
 
+The whole sign-off of ECO 1 (runs/signoff-eco1.rst) ran the bench, coverage
+and mutant checks on the patched copy with the ring_pop run among them. It
+caught 29 of 30 mutants over all modules and 18 of 20 in control logic, the
+same three survivors as above, with line coverage of 97.2% (1671 of 1720) and
+branch coverage of 95.4% (807 of 846), or 96.8% and 95.0% by the bench alone.
+No mutant was drawn in the lines of the RTL patch. The runs took 90 s in
+Verilator; ring_pop took 4 s of 74 in an earlier run of the same checks
+(runs/ring-pop-bench.rst).
+
 The reference model's own tests run with ``python3 -m pytest model``.
 
 Own checks

@@ -261,3 +261,30 @@ standard cells without SRAMs.
      - 0
      - 0
      - 103,728 cells (sign-off's count); 1.33 mm2 cell area
+   * - `ring-pop-bench <ring-pop-bench.rst>`_
+     - rtl/ of 7d92590 with the ECO 1 bench patch, and the patched copy of both
+     - bench run ring_pop: fails on the frozen RTL (33 failures), passes on the patched RTL; bench, coverage and mutants of the ECO configuration pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - mutants 29 of 30, 18 of 20; lines 97.2%, branches 95.4% (capture build included)
+   * - `eco1-ring-pop <eco1-ring-pop.rst>`_
+     - ECO 1 on the finished e0ee5ec database, working tree of 3c76088
+     - ECO stage, repair passes after routing in every mode, fill and GDS
+     - +0.258 capture, +0.306 func (flow, ss); stage input +5.681
+     - 0
+     - +0.052 (fast shift pass, ff)
+     - 0
+     - 0
+     - 7 cells added (2 of the change, 5 hold buffers), none moved, 45 nets routed again, no clock net
+   * - `signoff-eco1 <signoff-eco1.rst>`_
+     - 3c76088, clean clone, make signoff; again at 5036913 in the same clone
+     - whole sign-off of ECO 1, three modes, ss, tt, ff: SIGNOFF PASS (first try failed on a missing SRAM abstract); own checks pass
+     - setup +0.278 worst (capture ss); +0.598 / +0.306 / +3.629 flow (ss)
+     - 0
+     - +0.072 (shift, ff)
+     - 0
+     - 0
+     - 103,635 cells (sign-off's count); 1.33 mm2 cell area
