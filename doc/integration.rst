@@ -21,6 +21,16 @@ project's own checks after it all passed::
 
    SIGNOFF PASS ror_top: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
+The whole sign-off of release 1.1 (runs/signoff-eco1.rst) ended SIGNOFF PASS
+as well, with the frozen and equivalence checks, and its own checks passed.
+Its worst setup and hold slack in every mode and corner, its exception
+counts, power and IR drop are those of the e0ee5ec run, but func setup at
+tt (+0.913 against +0.914 ns). The figures per port and per path below were
+read from the e0ee5ec run's reports and not read again from that of
+release 1.1::
+
+   SIGNOFF PASS ror_top_eco1: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
 Release 1.1
 -----------
 
