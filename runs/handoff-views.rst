@@ -417,7 +417,11 @@ sdc/ror_top_capture_tt.sdc   ab056d8e38a984467c2ad1e15cfb6ff42ae06d1be1e3b9ea1c8
 sdc/ror_top_capture_ff.sdc   7bd428b4c6a6a1b80b8ea705960c1db742c0f482b071702246848cbd239d2f85
 ===========================  ================================================================
 
+After the records of the sign-off (73bc0aa), `make handoff PNR_THREADS=4`
+ran again in the same working tree and went through in one piece in 4 min
+35 s, the layouts being up to date. Every view came out with the sha256
+above, and the readback table was the same.
+
 The readback covered ss and ff, the port comparison all three corners. The
-figures rest on the flow's extraction. The fixed `make handoff` has not run
-through in one piece, and no clean checkout was built through to these
-views. Sign-off did not run on the views, and no top read them.
+figures rest on the flow's extraction. No clean checkout was built through
+to these views. Sign-off did not run on the views, and no top read them.
