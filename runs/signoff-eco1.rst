@@ -34,9 +34,10 @@ placement, antenna, grid, equiv, parasitics, electrical, macros, slack,
 corners, crossings, frozen, gatesim, power, ir, exceptions, constrained,
 clocks, sdc, mutants, rtl, routing, lvs, drc and goals. The pending list was
 empty. runs/signoff.csv holds the 16 figures that --record wrote for
-ror_top_eco1. The lock check had nothing to compare in the clone's folder
-(``there is no ../shared/lock``); `signoff run signoff/ror_top_eco1.toml
---only lock` in the project's own checkout of 4a67942 passed, 2 of 2 items.
+ror_top_eco1. The lock check had nothing to compare in the clone's folder, which has no
+locked copy beside it, and reported it as not applicable; `signoff run
+signoff/ror_top_eco1.toml --only lock` in the project's own checkout of
+4a67942 passed, 2 of 2 items.
 
 Figures
 -------
