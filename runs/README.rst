@@ -280,7 +280,7 @@ standard cells without SRAMs.
      - 0
      - 7 cells added (2 of the change, 5 hold buffers), none moved, 45 nets routed again, no clock net
    * - `signoff-eco1 <signoff-eco1.rst>`_
-     - 3c76088, clean clone, make signoff; again at 5036913 in the same clone
+     - 3c76088, clean clone, make signoff; again at 5036913 in the same clone; e28212b, clean clone from an empty build folder
      - whole sign-off of ECO 1, three modes, ss, tt, ff: SIGNOFF PASS (first try failed on a missing SRAM abstract); own checks pass
      - setup +0.278 worst (capture ss); +0.598 / +0.306 / +3.629 flow (ss)
      - 0

@@ -117,6 +117,17 @@ configurations. In the working tree the copies had been put into the ECO's
 folder by hand for an earlier partial run (frozen, equiv, rtl, slack,
 electrical and clocks, all passed), which hid the fault.
 
+From an empty build folder at e28212b
+-------------------------------------
+
+A fresh clone of e28212b, whose layout scripts are those of 5036913, ran
+`make signoff THREADS=12` from an empty build folder alone on the machine, in
+102 minutes with make ending 0. It built the frozen DEF 19f43b6c...2b2156 and
+the ECO DEF ce2fc0ab...44dde8fe again, ended
+``SIGNOFF PASS ror_top_eco1: 29 passed; not applicable: lock, rebuilt,
+levels, faults, record`` with the same 16 recorded figures (runs/signoff.csv
+did not change), and every own check passed, routed slack with no miss.
+
 Not run here
 ------------
 

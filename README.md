@@ -122,7 +122,9 @@ and the routed netlist of the frozen flow equal to rtl/, and the patched
 synthesis and the ECO netlist equal to the patched RTL, with scan_en and
 test_mode held at 0 (tools/README.rst). `make handoff` builds the views of
 release 1.1 and reads the delivered constraints back with the block's own
-slack (runs/handoff-views.rst). The e0ee5ec layout stays signed off
+slack (runs/handoff-views.rst). A fresh clone of e28212b ran `make signoff`
+from an empty build folder to the same DEFs, SIGNOFF PASS and passing own
+checks (runs/signoff-eco1.rst). The e0ee5ec layout stays signed off
 (runs/signoff-e0ee5ec.rst), and make builds it byte for byte.
 
 Open: nothing in the pending list. In the clone where it ran, the sign-off could not compare the lock and reported it as not applicable; the lock check passed in the project's own checkout (runs/signoff-eco1.rst). The rounding's high saturation
