@@ -13,23 +13,18 @@ finished database of the layout that make builds from commit e0ee5ec, the
 e0ee5ec layout (physical plan, section ECO 1). Release 1.0 remains commit
 6dcb89e (runs/signoff-release.rst).
 
-Every figure below names the run or layout that gave it. The views, the pins
-and the clock report's table are those of the ECO 1 layout. The other
-figures come from the whole sign-off run on the e0ee5ec layout, the e0ee5ec
-run (runs/signoff-e0ee5ec.rst). The run ended with this verdict, and the
-project's own checks after it all passed::
-
-   SIGNOFF PASS ror_top: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-
-The whole sign-off of release 1.1 (runs/signoff-eco1.rst) ended SIGNOFF PASS
-as well, with the frozen and equivalence checks, and its own checks passed.
-Its worst setup and hold slack in every mode and corner, its exception
-counts, power and IR drop are those of the e0ee5ec run, but func setup at
-tt (+0.913 against +0.914 ns). The figures per port and per path below were
-read from the e0ee5ec run's reports and not read again from that of
-release 1.1::
+The whole sign-off of release 1.1 (runs/signoff-eco1.rst) ended as below,
+and the project's own checks after it all passed::
 
    SIGNOFF PASS ror_top_eco1: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+Every figure below names the run or layout that gave it. The views, the pins
+and the clock report's table are those of the ECO 1 layout. The figures per
+port and per path were read from the reports of the whole sign-off run on the
+e0ee5ec layout, the e0ee5ec run (runs/signoff-e0ee5ec.rst), and not read
+again from those of release 1.1, whose worst slack in every mode and corner,
+exception counts, power and IR drop are the same but for func setup at tt
+(+0.913 against +0.914 ns).
 
 Release 1.1
 -----------
