@@ -154,8 +154,8 @@ standard cells without SRAMs.
      - 0 (router)
      - n/a
    * - `handoff-views <handoff-views.rst>`_
-     - layout of b6fe1c3, hand-off scripts of 1bfaa95
-     - hand-off views; delivered constraints read back
+     - layout of b6fe1c3, hand-off scripts of 1bfaa95; later sections for the layouts of 6dcb89e, 42ab664, e0ee5ec and ECO 1 (working tree of 685990c, then 0a34b34)
+     - hand-off views; delivered constraints read back (ECO 1: first make handoff stopped at the pin order copy, then ran through after 74a05cc)
      - func setup +0.992 (ss) in the block and in the delivered views
      - not read
      - +0.031 (shift, ff)

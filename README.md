@@ -136,7 +136,9 @@ only as SLVERR with 0 and an empty ring after it, as the frozen RTL does
 (runs/ring-pop-bench.rst). The five hold buffers of the ECO come from the
 repair passes' margins on paths that the edit did not touch; a run of the
 eco stage alone on the frozen database was not made to show that it adds
-the same. The flow still reads less slew than sign-off at the far end of
+the same. The ECO's hand-off copies the frozen pin order into the ECO's build
+folder for the flow's view target, rather than naming the file to it. The
+flow still reads less slew than sign-off at the far end of
 nets that routing takes round a detour, and less delay on the clock trunks;
 the repair after routing covers both with margins (1.25 ns of slew, 0.3 ns of
 setup), which treat the symptom (runs/signoff-e0ee5ec.rst). Nor was it found
