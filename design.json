@@ -99,7 +99,8 @@
       "+test=stall",
       "+test=vectors +case=handover",
       "+test=vectors +case=model_ramp",
-      "+test=vectors +case=return_off_model"
+      "+test=vectors +case=return_off_model",
+      "+test=ring_pop"
     ]
   },
   "spec": "doc/specification.rst",

@@ -78,6 +78,9 @@ module axi_regs
   localparam logic [5:0] WORD_REC_LEVEL = 6'h0C;
   localparam logic [5:0] WORD_REC_WORDS = 6'h0D;
 
+  // a channel word that no register uses
+  localparam logic [5:0] WORD_UNUSED = 6'h38;
+
   typedef enum logic [2:0] {
     IDLE,
     SRAM_ISSUE,
@@ -125,6 +128,7 @@ module axi_regs
   logic sram_cs_next;
   logic bus_req_next;
   logic bus_load;
+  logic [5:0] bus_word;
   logic reg_write;
   logic [31:0] reg_rdata;
   logic [HALVES-1:0] valid_set;
@@ -133,6 +137,11 @@ module axi_regs
   // address decode
   assign op_addr = op_write_next ? aw_addr : ar_addr;
   assign op_word = op_addr[7:2];
+
+  // an AXI read of RING_POP goes to the channel as a read of the unused word 0x38, which returns 0 and
+  // removes nothing, so that ring words leave only through the recorder
+  assign bus_word = (!op_write_next && op_word == REG_RING_POP) ? WORD_UNUSED : op_word;
+
   assign in_global = (op_addr[15:8] == 8'h00);
   assign in_sram = (op_addr[15:11] == 5'b00010);
   assign in_chan = (op_addr[15:12] == 4'h4) && (int'(op_addr[11:8]) < NUM_CHANNELS);
@@ -402,7 +411,7 @@ module axi_regs
     if (bus_load) begin
       bus_write <= op_write_next;
       bus_chan <= op_addr[11:8];
-      bus_addr <= op_addr[7:2];
+      bus_addr <= bus_word;
       bus_wdata <= w_data;
     end
   end

@@ -12,6 +12,9 @@ module ror_tb_stream (
   bit          stall = 0;
   int unsigned ready_percent = 100;
 
+  // words let through a stall, counted down as they are taken
+  int unsigned allow = 0;
+
   // received words; bit 32 marks a reset of the clk_core domain
   bit [32:0]   words [$];
   longint unsigned word_count = 0;
@@ -41,7 +44,7 @@ module ror_tb_stream (
   always @(negedge clk_core) begin
     cycles++;
     if (!paused) begin
-      rec_ready = !stall && ($urandom_range(99) < ready_percent);
+      rec_ready = (!stall || allow != 0) && ($urandom_range(99) < ready_percent);
       if (!rst_core_n) begin
         if (rec_valid) begin
           errors++;
@@ -61,6 +64,8 @@ module ror_tb_stream (
           words.push_back({1'b0, rec_data});
           word_count++;
           held_valid = 0;
+          if (stall && allow != 0)
+            allow--;
         end else begin
           held_valid = rec_valid;
           held_data = rec_data;
