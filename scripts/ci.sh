@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
 set -uo pipefail
 
-# The released design is ECO 1 on the frozen layout. Three lanes run side by side after the sources
-# and both syntheses: the ECO's function checks, the frozen flow with the ECO stage behind it, and
-# the equivalence of both synthesized netlists. Each lane writes its log and one result line a step.
+# Three lanes run side by side after the model and synthesis: the function checks, the flow with the
+# checks of its layout, and the equivalence of the synthesized netlist. Each lane writes its log and
+# one result line a step.
 out=build/ci
 rm -rf "$out"
 mkdir -p "$out"
@@ -41,22 +41,20 @@ lane() {
 
 started=$SECONDS
 
-lane sources "model python3 -m pytest -q model" "eco-src make eco-src" > "$out/sources.log" 2>&1
+lane sources "model python3 -m pytest -q model" > "$out/sources.log" 2>&1
 cat "$out/sources.log"
 if grep -q '^FAIL' "$out/sources.log" "$out/sources.results"; then
   echo "failed: sources"
   exit 1
 fi
 
-lane synth "synth make synth" > "$out/synth.log" 2>&1 &
-lane eco-synth "eco-synth make eco-synth" > "$out/eco-synth.log" 2>&1 &
-wait
+lane synth "synth make synth" > "$out/synth.log" 2>&1
 
 lane function \
-  "function make eco-function-signoff" \
+  "function make function-signoff" \
   "clock-sim make clock-sim" \
-  "xprop make eco-xprop" \
-  "reset-phase make eco-reset-phase" \
+  "xprop make xprop" \
+  "reset-phase make reset-phase" \
   > "$out/function.log" 2>&1 &
 
 lane flow \
@@ -65,31 +63,25 @@ lane flow \
   "scan-shift make scan-shift" \
   "route make finish" \
   "routed-slack python3 scripts/check_routed_slack.py build/ror_top/finish/timing.txt --pending signoff/pending" \
-  "eco-route make eco-route" \
-  "eco-finish make eco-finish" \
-  "eco-routed-slack python3 scripts/check_routed_slack.py build/ror_top_eco1/finish/timing.txt --pending signoff/pending" \
-  "eco-scan-shift make eco-scan-shift" \
   "equivalence-final make equivalence-final" \
-  "eco-equivalence-final make eco-equivalence-final" \
   "clock-report make clock_report" \
   "early make early-placed" \
   > "$out/flow.log" 2>&1 &
 
 lane proofs \
   "equivalence make equivalence" \
-  "eco-equivalence make eco-equivalence-synth" \
   > "$out/proofs.log" 2>&1 &
 
 wait
 
 passed=0
 failed=0
-for lane in synth eco-synth function flow proofs; do
+for lane in synth function flow proofs; do
   echo "--- lane $lane"
   cat "$out/$lane.log"
 done
 echo "--- results"
-for lane in sources synth eco-synth function flow proofs; do
+for lane in sources synth function flow proofs; do
   while read -r verdict name rest; do
     if [ "$verdict" = pass ]; then
       passed=$((passed + 1))

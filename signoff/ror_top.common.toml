@@ -13,8 +13,7 @@ sdc = ["constraints/clocks_shift.sdc"]
 name = "capture"
 sdc = ["constraints/clocks_capture.sdc"]
 
-# Run-time copies of the kit's abstracts with an antenna gate area on each input pin, which the frozen
-# flow makes in its own build folder. The ECO's layout is built with the same copies.
+# run-time copies of the kit's abstracts with an antenna gate area on each input pin, made by the flow
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/ror_top/lib/sky130_sram_1kbyte_1rw1r_32x256_8.lef"

@@ -20,26 +20,21 @@ see.
 
 ## Releases
 
-| Release | Commit | Layout | Sign-off |
+| Release | Commit | Rebuild from a checkout of that commit | Sign-off |
 |---|---|---|---|
-| 1.0 | 6dcb89e | `make gds` of that commit | SIGNOFF PASS (runs/signoff-release.rst) |
-| none | e0ee5ec | `make gds` of that commit; every later commit builds the same DEF (sha256 19f43b6c...2b2156) | SIGNOFF PASS (runs/signoff-e0ee5ec.rst) |
-| 1.1 | 5036913 | ECO 1 on the e0ee5ec layout, `make eco-gds` | SIGNOFF PASS (runs/signoff-eco1.rst) |
+| 1.0 | 6dcb89e | `make signoff` (every stage of the flow to the GDS, then the whole sign-off) | SIGNOFF PASS (runs/signoff-release.rst) |
+| none | e0ee5ec | `make signoff`; every commit up to 5036913 builds the same DEF (sha256 19f43b6c...2b2156) | SIGNOFF PASS (runs/signoff-e0ee5ec.rst) |
+| 1.1 | 5036913 | `make signoff` (the e0ee5ec layout, then ECO 1 on it and the sign-off of the ECO layout); `make handoff` for its views | SIGNOFF PASS (runs/signoff-eco1.rst) |
 
-**Release 1.1 is ECO 1 on the signed-off e0ee5ec layout.** An AXI read of
-RING_POP now returns 0 and removes nothing in every ring mode, as a read of
-an unused channel word does, with the response unchanged; release 1.0 and
-the e0ee5ec layout removed the oldest waiting word (interface description,
-Requests that meet). The RTL and testbench of the e0ee5ec layout are frozen:
-rtl/ and tb/ are unchanged, and the RTL change and the new bench run are
-patches in eco/ that make applies to a copy. The ECO stage
-(flow/ring_pop_eco.tcl) adds a nor4 and an a31o on the finished database,
-routes the touched nets again, and the frozen flow's repair passes then time
-and repair every mode at ss and ff with their own margins. It has its own
-sign-off configuration, signoff/ror_top_eco1.toml, with the locked limits
-and a frozen table against the e0ee5ec DEF. The landed repository holds no
-tag; the table above names each release by its commit. The commits after
-5036913 change documents and records only.
+Release 1.1 is ECO 1 on the signed-off e0ee5ec layout: an AXI read of
+RING_POP returns 0 and removes nothing in every ring mode, as a read of an
+unused channel word does. From 9874003 on, rtl/ and tb/ hold release 1.1's
+function directly (the AXI slave loads the unused word 0x38 as the channel
+bus address of such a read), and the ECO's patches, stage and sign-off
+configuration stay at 5036913. A sign-off of an older commit compares its
+copies with the locked files of today, so its lock check differs from the
+recorded run where those files have changed since. The landed repository
+holds no tag; the table names each release by its commit.
 
 ## Targets and results
 
@@ -179,25 +174,17 @@ with sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`, and the
 
 `make ci` is the test command that CI runs; `.ci/run` installs the Debian
 and Python packages that it uses and stops with a list of any tool or kit
-that is missing. It judges the released design. After the model's tests, the
-patched copy and both syntheses, three lanes run side by side: the ECO
-configuration's lock, design, bench, coverage and mutant checks with the
-clock-controller, four-state reset and reset-phase simulations on the patched
-RTL; the frozen flow at full size through placement, the floorplan and scan
-check, scan shift, routing, repair and finishing, its routed slack, then the
-ECO stage through routing and finishing, its routed slack and scan shift,
-the equivalence proofs of both routed netlists, the clock report and the
-early sign-off on the placed design; and the equivalence proofs of both
-synthesized netlists. The frozen configuration's bench, coverage and mutant
-checks are not in CI, because its RTL and bench are frozen. It ends with a
-line `N passed, M failed, S s`. From a clean clone of 4a67942 with an empty HOME it took 36 minutes on this
-machine, beside the end of a whole sign-off run and a hand-off build, and
-ended `23 passed, 0 failed, 2135 s`; a clean clone of 3c76088 took
-32 minutes beside the start of one and ended the same. The commits after
-4a67942 change documents and records only.
+that is missing. After the model's tests and synthesis, three lanes run side
+by side: the lock, design, bench, coverage and mutant checks with the
+clock-controller, four-state reset and reset-phase simulations; the flow at
+full size through placement, the floorplan and scan check, scan shift,
+routing, repair and finishing, its routed slack, the equivalence proof of
+the routed netlist, the clock report and the early sign-off on the placed
+design; and the equivalence proof of the synthesized netlist. It ends with a
+line `N passed, M failed, S s`. This form of CI has not yet run from a clean
+clone; the runs recorded for 4a67942 and 3c76088 judged release 1.1's ECO.
 
-`make signoff` builds every stage of the frozen flow and the ECO to the
-ECO's GDS, runs the ECO's whole sign-off, with its figures recorded in
-runs/signoff.csv, and the project's own checks on the ECO layout;
-`make frozen-signoff` does the same for the e0ee5ec layout. `make handoff`
-writes the hand-off views of release 1.1 and checks them against the block.
+`make signoff` builds every stage of the flow to the GDS, runs the whole
+sign-off, with its figures recorded in runs/signoff.csv, and the project's
+own checks on the layout. `make handoff` writes the hand-off views of the
+layout and checks them against the block.
