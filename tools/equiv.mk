@@ -3,12 +3,11 @@ EQUIV_DIR := $(BUILD_DIR)/equiv
 EQUIV_FINAL_DIR := $(BUILD_DIR)/equiv_final
 SYNTH_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 FINAL_NETLIST ?= $(BUILD_DIR)/finish/$(TOP).v
-ECO_NETLIST ?= $(ECO_DIR)/finish/$(TOP).v
 EQUIV_HINTS ?= $(SYNTH_DIR)/stages
 SCAN_OUTPUTS := scan_out
 EQUIV_WALL_S ?= 3600
 
-.PHONY: equivalence equivalence-final eco-equivalence eco-equivalence-synth eco-equivalence-final
+.PHONY: equivalence equivalence-final
 
 # references from the RTL, with every port for the synthesized netlist, and without the scan outputs
 # for the stitched one
@@ -71,17 +70,3 @@ equivalence: $(SYNTH_NETLIST) $(EQUIV_DIR)/ref.v
 equivalence-final: $(SYNTH_DIR)/$(TOP).v $(EQUIV_FINAL_DIR)/ref.v
 	@test -f $(FINAL_NETLIST) || { echo "equivalence-final: no netlist $(FINAL_NETLIST)" >&2; exit 1; }
 	$(call equiv_proof,$(EQUIV_FINAL_DIR),$(EQUIV_FINAL_DIR)/ref.v,$(FINAL_NETLIST),$(SCAN_OUTPUTS))
-
-# The ECO's proofs take the patched copy as it stands, so that they can run beside other steps that
-# read it. The ECO's synthesis is redone first if the copy has changed.
-ECO_EQUIV_VARS = BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)"
-
-eco-equivalence-synth:
-	$(MAKE) $(ECO_EQUIV_VARS) equivalence
-
-eco-equivalence-final:
-	$(MAKE) $(ECO_EQUIV_VARS) FINAL_NETLIST=$(ECO_NETLIST) equivalence-final
-
-# both, on a fresh copy, the second even if the first fails
-eco-equivalence: eco-synth
-	$(MAKE) -k eco-equivalence-synth eco-equivalence-final

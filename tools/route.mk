@@ -15,8 +15,7 @@ ROUTE_VIEWS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__
 CTS_INPUTS = $(ROUTE_VIEWS) $(LAYOUT_DIR)/place/ror_top.def $(FLOW_SDC_FILES) $(SRAM_VIEWS) $(KIT_VIEWS) flow/settings.tcl flow/cts.tcl
 REPAIR_INPUTS = $(ROUTE_VIEWS) $(LAYOUT_DIR)/cts/ror_top.odb $(FLOW_SDC_FILES) $(SRAM_VIEWS) $(KIT_VIEWS) flow/settings.tcl flow/read_design.tcl flow/repair.tcl
 ROUTE_INPUTS = $(ROUTE_VIEWS) $(LAYOUT_DIR)/repair/ror_top.odb $(FLOW_SDC_FILES) $(SRAM_VIEWS) $(KIT_VIEWS) flow/settings.tcl flow/read_design.tcl flow/route.tcl
-ECO_ROUTED ?= $(LAYOUT_DIR)/route/ror_top.odb
-ECO_INPUTS = $(ROUTE_VIEWS) $(ECO_ROUTED) $(FLOW_SDC_FILES) $(SRAM_VIEWS) $(KIT_VIEWS) flow/settings.tcl flow/read_design.tcl \
+ECO_INPUTS = $(ROUTE_VIEWS) $(LAYOUT_DIR)/route/ror_top.odb $(FLOW_SDC_FILES) $(SRAM_VIEWS) $(KIT_VIEWS) flow/settings.tcl flow/read_design.tcl \
   flow/eco_scan_enable.tcl flow/eco.tcl tools/eco_repair.tcl tools/route.mk
 FINISH_INPUTS = $(ROUTE_VIEWS) $(LAYOUT_DIR)/eco/ror_top.odb $(FLOW_SDC_FILES) $(SRAM_VIEWS) $(KIT_VIEWS) flow/settings.tcl flow/read_design.tcl flow/finish.tcl
 GDS_INPUTS = $(LAYOUT_DIR)/finish/ror_top.def $(GDS_TECH) $(GDS_LEFS) $(KIT_GDS) scripts/gds_merge.py
@@ -42,7 +41,7 @@ $(LAYOUT_DIR)/repair/inputs.sha256: FORCE | $(LAYOUT_DIR)/cts/ror_top.odb
 $(LAYOUT_DIR)/route/inputs.sha256: FORCE | $(LAYOUT_DIR)/repair/ror_top.odb
 	$(call stage_hash,$(ROUTE_INPUTS))
 
-$(LAYOUT_DIR)/eco/inputs.sha256: FORCE | $(ECO_ROUTED)
+$(LAYOUT_DIR)/eco/inputs.sha256: FORCE | $(LAYOUT_DIR)/route/ror_top.odb
 	$(call stage_hash,$(ECO_INPUTS))
 
 $(LAYOUT_DIR)/finish/inputs.sha256: FORCE | $(LAYOUT_DIR)/eco/ror_top.odb
@@ -77,7 +76,7 @@ export FLOW_REPAIR_HOOK = $(abspath tools/eco_repair.tcl)
 ECO_PASS = FLOW_RESULT_DIR=$(abspath $(@D)) FLOW_ECO_INPUT=$$input FLOW_ECO_MODE=$$mode \
   FLOW_SDC=$(dir $(FLOW_SDC))clocks_$$mode.sdc
 $(LAYOUT_DIR)/eco/ror_top.odb: $(LAYOUT_DIR)/eco/inputs.sha256
-	$(call timed,(FLOW_RESULT_DIR=$(abspath $(@D)) FLOW_ECO_INPUT=$(abspath $(ECO_ROUTED)) \
+	$(call timed,(FLOW_RESULT_DIR=$(abspath $(@D)) FLOW_ECO_INPUT=$(abspath $(LAYOUT_DIR)/route/ror_top.odb) \
 	  $(PNR) -exit -threads $(ROUTE_THREADS) -log $(@D)/eco_scan_en.log flow/eco_scan_enable.tcl || exit 1; \
 	  input=$(abspath $(@D))/ror_top_scan_en.odb; for mode in $(ECO_MODES); do \
 	  $(ECO_PASS) $(PNR) -exit -threads $(ROUTE_THREADS) -log $(@D)/eco_$$mode.log flow/eco.tcl || exit 1; \
@@ -111,7 +110,7 @@ $(LAYOUT_DIR)/finish/clock_report.txt: $(LAYOUT_DIR)/finish/clock_inputs.sha256
 	  for run in $(CLOCK_RUNS); do cat $(@D)/clock_$${run%:*}_$${run#*:}.txt; done; } > $@.new; \
 	cut -c1-90 $@.new; [ $$status -eq 0 ] && mv $@.new $@
 
-.PHONY: cts repair route eco finish gds clock_report routed_picture views handoff-readback handoff-ports
+.PHONY: cts repair route eco finish gds clock_report routed_picture handoff handoff-readback handoff-ports
 cts: $(LAYOUT_DIR)/cts/ror_top.odb
 repair: $(LAYOUT_DIR)/repair/ror_top.odb
 route: $(LAYOUT_DIR)/route/ror_top.odb
@@ -136,7 +135,7 @@ READBACK_CORNERS = ss ff
 HANDOFF_ENV = FLOW_FINISHED=$(abspath $(LAYOUT_DIR)/finish/ror_top.odb) FLOW_HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
   FLOW_HANDOFF_WORK=$(abspath $(HANDOFF_WORK_DIR))
 
-views: $(LAYOUT_DIR)/finish/ror_top.gds
+handoff: $(LAYOUT_DIR)/finish/ror_top.gds
 	mkdir -p $(HANDOFF_DIR)/sdc $(HANDOFF_WORK_DIR)
 	for corner in $(HANDOFF_CORNERS); do \
 	  $(HANDOFF_ENV) FLOW_RESULT_DIR=$(abspath $(HANDOFF_DIR)) FLOW_HANDOFF_CORNER=$$corner \

@@ -11,7 +11,7 @@ comma := ,
 space := $(empty) $(empty)
 SYNTH_INPUTS := $(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(CELL_LIB_SLOW) $(SRAM_VIEWS) $(TECH_LEF)
 
-.PHONY: synth eco-synth sim sim-gates
+.PHONY: synth sim sim-gates
 .PHONY: FORCE
 FORCE:
 
@@ -46,10 +46,6 @@ $(SYNTH_DIR)/units/unit_cells.txt: $(SYNTH_DIR)/inputs.sha256 $(SRAM_VIEWS)
 	$(SYNTH_ENV) SYNTH_OUT=$(@D) SYNTH_BY_UNIT=1 $(GATESYN) tools/synth.tcl > $(@D)/synth.log 2>&1 \
 	  || { tail -20 $(@D)/synth.log; exit 1; }
 	cat $@
-
-# the ECO's patched RTL, by the same script and settings, in the ECO's own build folder
-eco-synth: eco-src
-	$(MAKE) BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)" $(ECO_DIR)/synth/$(TOP).v
 
 # four-state simulation of the testbench on the RTL, and on the synthesized netlist
 SIM_MODELS := -DFUNCTIONAL -DUNIT_DELAY= $(addprefix -v ,$(CELL_MODELS) $(SRAM_MODELS))
