@@ -21,7 +21,7 @@ SRAM_VIEWS := $(SRAM_NAMES:%=$(LIB_DIR)/%_TT_1p8V_25C.lib)
 SIGNOFF_DIR := /opt/signoff
 FLOW_SDC := constraints/clocks_func.sdc
 
-.PHONY: all ci check function-signoff early early-placed outline signoff
+.PHONY: all ci check function-signoff early early-placed outline signoff release-1.1-synth equivalence-1.1
 
 all: synth
 
@@ -41,6 +41,27 @@ check:
 
 function-signoff:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS)
+
+# Release 1.1's function, synthesized by the same script from the RTL of the commit that folded it
+# into rtl/, and the sign-off's equivalence check of the last netlist against it, which takes the
+# clock gates of a later release as enables. The clone must hold that commit.
+RELEASE_1_1_COMMIT := 9874003
+RELEASE_1_1_DIR := build/release_1_1
+RELEASE_1_1_RTL = $(addprefix $(RELEASE_1_1_DIR)/src/,$(filter %/ror_pkg.sv,$(RELEASE_1_1_FILES)) \
+  $(filter-out %/ror_pkg.sv,$(RELEASE_1_1_FILES)))
+RELEASE_1_1_FILES = $(shell git ls-tree --name-only $(RELEASE_1_1_COMMIT) rtl/)
+
+$(RELEASE_1_1_DIR)/src/rtl.sha256:
+	rm -rf $(RELEASE_1_1_DIR)/src && mkdir -p $(RELEASE_1_1_DIR)/src
+	git archive $(RELEASE_1_1_COMMIT) rtl | tar -x -C $(RELEASE_1_1_DIR)/src
+	cd $(RELEASE_1_1_DIR)/src && sha256sum rtl/*.sv > rtl.sha256
+
+release-1.1-synth: $(RELEASE_1_1_DIR)/src/rtl.sha256
+	test -n "$(RELEASE_1_1_FILES)"
+	$(MAKE) --no-print-directory BUILD_DIR=$(RELEASE_1_1_DIR) RTL_FILES="$(RELEASE_1_1_RTL)" $(RELEASE_1_1_DIR)/synth/$(TOP).v
+
+equivalence-1.1: release-1.1-synth
+	signoff run signoff/$(TOP).toml --only equiv -D synthesis=release_1_1 -j $(THREADS) --out build/signoff/ror_top_release_1_1
 
 # constraints on the synthesized netlist, and on the placed layout
 early: $(SYNTH_DIR)/$(TOP).v

@@ -219,3 +219,72 @@ written.
        rerouted nets are recorded before and after.
      - The ECO's whole sign-off, and its clock report against that of the
        e0ee5ec layout
+
+Power recovery
+--------------
+
+The plan of release 1.2 (clock gates on the registers that load on an
+enable, in the footprint of release 1.1) was read against the requirements,
+the change and the block's documents and RTL. The plan was fixed as below
+before the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 30 15
+
+   * - #
+     - Finding and failing case
+     - Severity
+     - Fix in the plan
+     - Test or run
+   * - P1
+     - A gate placed at its bank's centre adds a level below the tap buffer.
+       Release 1.1's latest sinks arrive at 3.681 ns (clk_smp) and 3.605 ns
+       (clk_core) at ss, and sdlclkp_4 takes 0.37 ns lightly loaded and 0.58
+       to 0.63 ns at 87 fF. A 345-flop bank (0.61 pF of clock pins) is over
+       the gate's 0.334 pF limit and needs a buffer level below it, so
+       clk_core would land at 3.98 to 4.24 ns and clk_smp at 4.05 to 4.31 ns
+       against 4.0 ns.
+     - serious
+     - A gate takes the place of a buffer level at the top of its tap's tree,
+       as the channel's clk_smp gate does, with the tree built below it. The
+       insertion budget gets a term for the gate.
+     - Clock report at ss in func and shift, insertion and skew per domain
+       against 4.0 and 0.6 ns
+   * - P2
+     - A gated branch in the hub tap makes the free first stage of
+       u_cfg_to_core wait 0.11 to 0.19 ns at ff while clk_cfg stays as it is,
+       so clk_cfg-to-clk_core hold at ff falls from 0.197 ns to 0.01 to
+       0.09 ns and the SoC's phase window for clk_cfg shrinks. The mean
+       arrivals at the port registers rise by 0.2 to 0.6 ns at ss. Both are
+       figures that the integration notes give the SoC.
+     - serious
+     - clk_cfg's tree is matched again to clk_core's insertion in the hub. The
+       crossing hold slacks at ff stay at least 0.158 and 0.197 ns, and the
+       mean arrivals stay within 0.1 ns of release 1.1's or are stated as a
+       change for the SoC.
+     - Sign-off slack on the crossing endpoints at ff, and the integration
+       notes' arrival and phase tables from the release 1.2 run
+   * - P3
+     - Nothing ties release 1.2's function to release 1.1. If the 8-flop
+       overrun count in chan_core_dump got the handover bank's enable, COUNTS
+       would update only on handover dumps. The locked bench never causes an
+       overrun, a proof against the new RTL alone would pass, and a test
+       cannot be added to the locked bench.
+     - medium
+     - Release 1.2's last netlist is proved equal to release 1.1's synthesized
+       netlist, rebuilt by make from the RTL of the fold commit, with
+       test_mode and scan_en at 0. The sign-off's equivalence check proves
+       clock gates as enables.
+     - ``make equivalence-1.1``, in CI and in ``make signoff``
+   * - P4
+     - Folding ECO 1 as its patch puts a comparator and a mux between the
+       clk_cfg address flops and the first clk_core stage of u_cfg_to_core,
+       which the specification requires to take a bare register, so that a
+       value changing at an rst_cfg_n assertion reaches that stage with no
+       logic in front.
+     - minor
+     - The RING_POP mapping is made where the AXI slave loads its bus address
+       (bus_load in axi_regs).
+     - The reset-phase check and the sign-off's crossings check on the folded
+       RTL

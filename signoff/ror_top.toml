@@ -2,12 +2,14 @@ include = ["signoff/ror_top.limits.toml", "signoff/ror_top.common.toml"]
 design = "design.json"
 patience = 3
 
-# the build folder of the layout under judgement, build/ror_top unless -D layout=NAME names another
+# the build folders of the layout under judgement and of the synthesized netlist it is proved against,
+# build/ror_top unless -D layout=NAME or -D synthesis=NAME names another
 [vars]
 layout = "ror_top"
+synthesis = "ror_top"
 
 [files]
-synth = "build/$layout/synth/ror_top.v"
+synth = "build/$synthesis/synth/ror_top.v"
 def = "build/$layout/finish/ror_top.def"
 gds = "build/$layout/finish/ror_top.gds"
 
