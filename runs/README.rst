@@ -288,3 +288,21 @@ standard cells without SRAMs.
      - 0
      - 0
      - 103,635 cells (sign-off's count); 1.33 mm2 cell area
+   * - `power-breakdown-1.1 <power-breakdown-1.1.rst>`_
+     - the sign-off power and activity files of release 1.1 (signoff-eco1), read at 9874003
+     - analysis only: power by domain, clock tree, registers and bank, and the banks that pay for a clock gate
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 24,766 registers, 17,431 of them in the banks proposed for a gate
+   * - `equiv-1.1 <equiv-1.1.rst>`_
+     - 23cd1ca, release 1.0 layout (e0ee5ec DEF) against the release 1.1 netlist from 9874003
+     - sign-off equiv check alone, as a failure demonstration: FAIL at u_axi_regs.bus_addr[3], 180 s
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 103,200 cells (release 1.1 synthesis)
