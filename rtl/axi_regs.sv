@@ -3,6 +3,7 @@ module axi_regs
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_en,
   input  logic sync_rst,
   input  logic core_rst,
   input  logic smp_rst,

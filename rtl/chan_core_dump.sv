@@ -2,6 +2,7 @@ module chan_core_dump (
   input  logic clk,
   input  logic rst_n,
   input  logic peer_rst,
+  input  logic test_en,
   input  logic dump_strobe,
   input  ror_pkg::dump_t dump_data,
   input  logic dump_ack,

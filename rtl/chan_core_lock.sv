@@ -2,6 +2,7 @@ module chan_core_lock (
   input  logic clk,
   input  logic rst_n,
   input  logic peer_rst,
+  input  logic test_en,
   input  logic dump_loaded,
   input  logic first,
   input  logic [23:0] prompt_i,

@@ -2,6 +2,7 @@ module chan_core_regs (
   input  logic clk,
   input  logic rst_n,
   input  logic peer_rst,
+  input  logic test_en,
   input  logic write,
   input  logic [5:0] addr,
   input  logic [31:0] wdata,

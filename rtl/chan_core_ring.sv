@@ -1,6 +1,7 @@
 module chan_core_ring (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_en,
   input  logic dump_loaded,
   input  logic first,
   input  logic open_loop,

@@ -4,6 +4,7 @@ module loop_engine
   input  logic clk,
   input  logic rst_n,
   input  logic cfg_rst,
+  input  logic test_en,
   input  logic [NUM_CHANNELS-1:0] pending_set,
   input  logic [15:0] kp,
   input  logic [4:0] kp_shift,

@@ -5,6 +5,7 @@ module model_eval
   input  logic rst_n,
   input  logic sync_rst,
   input  logic cfg_rst,
+  input  logic test_en,
   input  logic [NUM_CHANNELS-1:0] dump_event,
   output logic [NUM_CHANNELS-1:0] eval_done,
   input  logic [2*NUM_CHANNELS-1:0] half_valid,

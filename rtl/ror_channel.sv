@@ -63,6 +63,7 @@ module ror_channel (
     .clk_core(clk_core),
     .rst_core_n(rst_core_n),
     .core_peer_rst(core_peer_rst),
+    .test_en(test_en),
     .strobe(dump_strobe),
     .data(dump_data)
   );
@@ -71,6 +72,7 @@ module ror_channel (
     .clk_core(clk_core),
     .rst_core_n(rst_core_n),
     .core_peer_rst(core_peer_rst),
+    .test_en(test_en),
     .wr_valid(wr_valid),
     .wr_id(wr_id),
     .wr_value(wr_value),
@@ -88,6 +90,7 @@ module ror_channel (
     .clk_core(clk_core),
     .rst_core_n(rst_core_n),
     .core_peer_rst(core_peer_rst),
+    .test_en(test_en),
     .send(switch_cmd),
     .clk_smp(clk_smp),
     .rst_smp_n(rst_smp_n),
@@ -99,6 +102,7 @@ module ror_channel (
     .clk(clk_core),
     .rst_n(rst_core_n),
     .peer_rst(core_peer_rst),
+    .test_en(test_en),
     .chan_id(chan_id),
     .cmd_valid(cmd_valid),
     .cmd_write(cmd_write),

@@ -357,6 +357,7 @@ module ror_top
     .clk(core_clk),
     .rst_n(core_rst_n),
     .cfg_rst(core_cfg_rst),
+    .test_en(scan_en),
     .pending_set(eval_done),
     .kp(core_kp),
     .kp_shift(core_kp_shift),
@@ -379,6 +380,7 @@ module ror_top
     .rst_n(core_rst_n),
     .sync_rst(core_sync_rst),
     .cfg_rst(core_cfg_rst),
+    .test_en(scan_en),
     .dump_event(dump_event),
     .eval_done(eval_done),
     .half_valid(core_half_valid),
@@ -421,6 +423,7 @@ module ror_top
   axi_regs u_axi_regs (
     .clk(cfg_clk),
     .rst_n(cfg_rst_n),
+    .test_en(scan_en),
     .sync_rst(cfg_sync_rst),
     .core_rst(cfg_core_rst),
     .smp_rst(cfg_smp_rst),

@@ -8,6 +8,7 @@ module xfer_dump (
   input  logic clk_core,
   input  logic rst_core_n,
   input  logic core_peer_rst,
+  input  logic test_en,
   output logic strobe,
   output ror_pkg::dump_t data
 );

@@ -2,6 +2,7 @@ module xfer_write (
   input  logic clk_core,
   input  logic rst_core_n,
   input  logic core_peer_rst,
+  input  logic test_en,
   input  logic wr_valid,
   input  logic [2:0] wr_id,
   input  logic [31:0] wr_value,
