@@ -27,10 +27,25 @@ module chan_core_dump (
   output logic [31:0] handover_step
 );
 
+  logic dump_enable;
+  logic dump_clk;
   logic seen;
 
+  // Every register on dump_clk loads only with the strobe. The handover words keep their own
+  // condition inside, because the flag is held clk_smp data that the reset does not clear.
+  // The gate also opens in reset, because a simulation that starts with the reset already low
+  // sees no reset edge and clears these counts only on a clock edge.
+  assign dump_enable = dump_strobe || !rst_n;
+
+  clock_gate u_gate_dump (
+    .clk(clk),
+    .en(dump_enable),
+    .test_en(test_en),
+    .gclk(dump_clk)
+  );
+
   // dump registers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge dump_clk) begin
     if (dump_strobe) begin
       dump_index <= dump_data.dump_index;
       epoch_index <= dump_data.epoch_index;
@@ -46,7 +61,7 @@ module chan_core_dump (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge dump_clk) begin
     if (dump_strobe && dump_data.handover) begin
       handover_index <= dump_data.handover_index;
       handover_phase <= dump_data.handover_phase;
@@ -68,22 +83,29 @@ module chan_core_dump (
     end
   end
 
-  // acknowledge and counts
+  // acknowledge
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dump_loaded <= 1'b0;
       unacknowledged <= 1'b0;
-      overruns <= 8'h00;
-      overflows <= 8'h00;
     end else begin
       dump_loaded <= dump_strobe;
-      if (dump_strobe) begin
-        overflows <= dump_data.overflows;
-      end
       if (dump_strobe) begin
         unacknowledged <= 1'b1;
       end else if (dump_ack) begin
         unacknowledged <= 1'b0;
+      end
+    end
+  end
+
+  // counts
+  always_ff @(posedge dump_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      overruns <= 8'h00;
+      overflows <= 8'h00;
+    end else begin
+      if (dump_strobe) begin
+        overflows <= dump_data.overflows;
       end
       if (dump_strobe && unacknowledged && !dump_ack) begin
         overruns <= overruns + 8'h01;

@@ -50,6 +50,10 @@ module chan_core_lock (
   logic test_pass;
   logic [7:0] fail_next;
   logic [7:0] pass_next;
+  logic lose;
+  logic regain;
+  logic detect_enable;
+  logic detect_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -59,9 +63,21 @@ module chan_core_lock (
     end
   end
 
+  // The detector registers load from the dump register load to the decision, edges 1 to 10. The
+  // multiplier loads every cycle and stays on the free clock. The gate also opens in reset, so that
+  // the decision state is cleared by a clock edge in a simulation that sees no reset edge.
+  assign detect_enable = dump_loaded || (step[9:1] != 9'd0) || !rst_n;
+
+  clock_gate u_gate_detect (
+    .clk(clk),
+    .en(detect_enable),
+    .test_en(test_en),
+    .gclk(detect_clk)
+  );
+
   // edges 1 and 2: prompt to 16 bits, and its magnitude
   chan_core_round #(.LOW(-16'sd32767)) u_round_i (
-    .clk(clk),
+    .clk(detect_clk),
     .load(dump_loaded),
     .value(prompt_i),
     .rounded(round_i),
@@ -69,7 +85,7 @@ module chan_core_lock (
   );
 
   chan_core_round #(.LOW(-16'sd32767)) u_round_q (
-    .clk(clk),
+    .clk(detect_clk),
     .load(dump_loaded),
     .value(prompt_q),
     .rounded(round_q),
@@ -78,7 +94,7 @@ module chan_core_lock (
 
   // The first dump after a start has no previous dump, so its sums take zero. The previous values
   // are cleared as they are stored, which keeps first off the adders of edge 3.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge detect_clk) begin
     if (step[1]) begin
       i16 <= round_i;
       q16 <= round_q;
@@ -88,7 +104,7 @@ module chan_core_lock (
   end
 
   // edge 3: sums
-  always_ff @(posedge clk) begin
+  always_ff @(posedge detect_clk) begin
     if (step[2]) begin
       sum_i <= {i16[15], i16} + {i16_last[15], i16_last};
       sum_q <= {q16[15], q16} + {q16_last[15], q16_last};
@@ -97,7 +113,7 @@ module chan_core_lock (
 
   // Edges 2 to 6 queue the magnitudes, so the multiplier reads operand[0] with no select in front.
   // The magnitudes of the sums join the queue at edge 4.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge detect_clk) begin
     if (step[1]) begin
       operand[0] <= magnitude_i;
     end else if (step[3] || step[4] || step[5]) begin
@@ -125,7 +141,7 @@ module chan_core_lock (
 
   // The previous power counts as zero for the first dump too. It is cleared at edge 6, before the
   // wide sum reads it, so first stays off that adder as well.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge detect_clk) begin
     if (step[5]) begin
       square_i <= product;
     end
@@ -157,40 +173,45 @@ module chan_core_lock (
   assign fail_next = (fail_run == 8'hFF) ? 8'hFF : fail_run + 8'd1;
   assign pass_next = (pass_run == 8'hFF) ? 8'hFF : pass_run + 8'd1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign lose = step[9] && !open_loop && !test_pass && (fail_next >= loss_count);
+  assign regain = step[9] && open_loop && test_pass && (pass_next >= reacq_count);
+
+  always_ff @(posedge detect_clk or negedge rst_n) begin
     if (!rst_n) begin
       open_loop <= 1'b0;
       fail_run <= 8'd0;
       pass_run <= 8'd0;
       passed <= 1'b0;
+    end else if (step[9]) begin
+      passed <= test_pass;
+      if (lose) begin
+        open_loop <= 1'b1;
+        fail_run <= 8'd0;
+        pass_run <= 8'd0;
+      end else if (regain) begin
+        open_loop <= 1'b0;
+        fail_run <= 8'd0;
+        pass_run <= 8'd0;
+      end else if (test_pass) begin
+        fail_run <= 8'd0;
+        pass_run <= pass_next;
+      end else begin
+        fail_run <= fail_next;
+        pass_run <= 8'd0;
+      end
+    end
+  end
+
+  // decision pulses
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       switch_cmd <= 1'b0;
       loss <= 1'b0;
       reacq <= 1'b0;
     end else begin
-      switch_cmd <= 1'b0;
-      loss <= 1'b0;
-      reacq <= 1'b0;
-      if (step[9]) begin
-        passed <= test_pass;
-        if (!open_loop && !test_pass && (fail_next >= loss_count)) begin
-          open_loop <= 1'b1;
-          fail_run <= 8'd0;
-          pass_run <= 8'd0;
-          switch_cmd <= !peer_rst;
-          loss <= 1'b1;
-        end else if (open_loop && test_pass && (pass_next >= reacq_count)) begin
-          open_loop <= 1'b0;
-          fail_run <= 8'd0;
-          pass_run <= 8'd0;
-          reacq <= 1'b1;
-        end else if (test_pass) begin
-          fail_run <= 8'd0;
-          pass_run <= pass_next;
-        end else begin
-          fail_run <= fail_next;
-          pass_run <= 8'd0;
-        end
-      end
+      switch_cmd <= lose && !peer_rst;
+      loss <= lose;
+      reacq <= regain;
     end
   end
 

@@ -37,9 +37,24 @@ module chan_core_regs (
   logic [31:0] next_value;
   logic accepted;
   logic load;
+  logic registers_enable;
+  logic registers_clk;
+  logic held_enable;
+  logic held_clk;
+
+  // The gate also opens in reset, because a simulation that starts with the reset already low
+  // sees no reset edge and loads the reset values only on a clock edge.
+  assign registers_enable = write || !rst_n;
+
+  clock_gate u_gate_registers (
+    .clk(clk),
+    .en(registers_enable),
+    .test_en(test_en),
+    .gclk(registers_clk)
+  );
 
   // register writes
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge registers_clk or negedge rst_n) begin
     if (!rst_n) begin
       enable <= 1'b0;
       prn <= 5'd0;
@@ -155,8 +170,17 @@ module chan_core_regs (
     end
   end
 
-  // held copy
-  always_ff @(posedge clk) begin
+  // held copy, loaded only while a flag is pending
+  assign held_enable = (pending != 6'b0);
+
+  clock_gate u_gate_held (
+    .clk(clk),
+    .en(held_enable),
+    .test_en(test_en),
+    .gclk(held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
     if (load) begin
       wr_id <= next_id;
       wr_value <= next_value;

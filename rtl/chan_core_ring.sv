@@ -107,6 +107,9 @@ module chan_core_ring (
   logic pop_fire;
   logic pop_taken;
 
+  logic job_enable;
+  logic job_clk;
+
   // Rounding half away from zero adds 128 to a positive value and 127 to a negative one, so the
   // quotient by 256 is bits 23:8 plus a carry. The carry goes through the low byte at edge 1 and
   // through the high byte at edge 2, with the saturation.
@@ -128,9 +131,23 @@ module chan_core_ring (
     end
   endfunction
 
+  // Requests, jobs, markers and the holding queue change only while a dump is being taken, a
+  // request or job is open, or the queue holds a word. Every write below is a subset of that.
+  // The gate also opens in reset, so that the control flops are cleared by a clock edge in a
+  // simulation that sees no reset edge.
+  assign job_enable = dump_loaded || round_due || record_pending || loss_pending || reacq_pending
+                      || job_active || (queue_used != 2'd0) || !rst_n;
+
+  clock_gate u_gate_job (
+    .clk(clk),
+    .en(job_enable),
+    .test_en(test_en),
+    .gclk(job_clk)
+  );
+
   // The first push of a record comes no earlier than the cycle after edge 2, because a record is
   // never taken while dump_loaded is high.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge job_clk) begin
     if (dump_loaded) begin
       partial_i <= round_low(open_i);
       partial_q <= round_low(open_q);
@@ -219,26 +236,9 @@ module chan_core_ring (
       avail <= 9'd0;
       front_pending <= 1'b0;
       history <= 9'd0;
-      post_count <= 8'd0;
-      gap <= 1'b0;
-      next_index <= 16'd0;
-      drops <= 16'd0;
-      record_pending <= 1'b0;
-      entry_pending <= 1'b0;
-      record_open <= 1'b0;
-      record_first <= 1'b0;
       loss_pending <= 1'b0;
       reacq_pending <= 1'b0;
-      job_active <= 1'b0;
-      job_kind <= JOB_RECORD;
-      job_word <= 2'd0;
-      job_last <= 2'd0;
-      job_addr <= 8'd0;
-      job_counted <= 1'b0;
-      job_front <= 1'b0;
       queue_used <= 2'd0;
-      queue_counted <= 2'b00;
-      queue_front <= 2'b00;
       pop_taken <= 1'b0;
       pop_valid <= 1'b0;
       ring_ready <= 1'b0;
@@ -252,7 +252,86 @@ module chan_core_ring (
       // starts a job and so holds every request back for that cycle.
       index_differs <= (dump_index != next_index);
 
-      // requests
+      // loss and reacquisition requests
+      if (loss) begin
+        loss_pending <= 1'b1;
+      end else if (take_loss) begin
+        loss_pending <= 1'b0;
+      end
+      if (reacq) begin
+        reacq_pending <= 1'b1;
+      end else if (take_reacq) begin
+        reacq_pending <= 1'b0;
+      end
+
+      // pointers and counts
+      write_ptr <= write_ptr + ((start_record && !draining) ? 8'd1 : reserve[7:0]);
+      if (start_freeze) begin
+        read_ptr <= freeze_addr;
+        total <= keep + 9'd1;
+        avail <= keep;
+        front_pending <= 1'b1;
+      end else begin
+        read_ptr <= read_ptr + {7'd0, pop_fire};
+        total <= total + reserve - {8'd0, pop_fire};
+        avail <= avail + {8'd0, commit && queue_counted[0]} - {8'd0, pop_fire};
+        if (commit && queue_front[0]) begin
+          front_pending <= 1'b0;
+        end
+      end
+
+      // history depth
+      if (start_record && !draining) begin
+        if (record_first) begin
+          history <= 9'd1;
+        end else if (history != 9'd256) begin
+          history <= history + 9'd1;
+        end
+      end else if (leave_post) begin
+        history <= 9'd0;
+      end
+
+      // mode
+      if (take_loss) begin
+        mode <= RING_OPEN_DRAIN;
+      end else if (take_reacq && draining) begin
+        mode <= RING_POST_DRAIN;
+      end else if (leave_post) begin
+        mode <= RING_HISTORY;
+      end
+
+      // holding queue fill
+      queue_used <= queue_left + {1'b0, push};
+
+      // read return
+      pop_taken <= pop_fire;
+      pop_valid <= pop_taken;
+      ring_ready <= poppable;
+    end
+  end
+
+  // requests, jobs, drops and queue tags
+  always_ff @(posedge job_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      post_count <= 8'd0;
+      gap <= 1'b0;
+      next_index <= 16'd0;
+      drops <= 16'd0;
+      record_pending <= 1'b0;
+      entry_pending <= 1'b0;
+      record_open <= 1'b0;
+      record_first <= 1'b0;
+      job_active <= 1'b0;
+      job_kind <= JOB_RECORD;
+      job_word <= 2'd0;
+      job_last <= 2'd0;
+      job_addr <= 8'd0;
+      job_counted <= 1'b0;
+      job_front <= 1'b0;
+      queue_counted <= 2'b00;
+      queue_front <= 2'b00;
+    end else begin
+      // requests from the dump
       if (dump_loaded) begin
         record_pending <= 1'b1;
         entry_pending <= handover;
@@ -265,16 +344,6 @@ module chan_core_ring (
         if (take_entry) begin
           entry_pending <= 1'b0;
         end
-      end
-      if (loss) begin
-        loss_pending <= 1'b1;
-      end else if (take_loss) begin
-        loss_pending <= 1'b0;
-      end
-      if (reacq) begin
-        reacq_pending <= 1'b1;
-      end else if (take_reacq) begin
-        reacq_pending <= 1'b0;
       end
 
       // job start
@@ -317,33 +386,6 @@ module chan_core_ring (
         end
       end
 
-      // pointers and counts
-      write_ptr <= write_ptr + ((start_record && !draining) ? 8'd1 : reserve[7:0]);
-      if (start_freeze) begin
-        read_ptr <= freeze_addr;
-        total <= keep + 9'd1;
-        avail <= keep;
-        front_pending <= 1'b1;
-      end else begin
-        read_ptr <= read_ptr + {7'd0, pop_fire};
-        total <= total + reserve - {8'd0, pop_fire};
-        avail <= avail + {8'd0, commit && queue_counted[0]} - {8'd0, pop_fire};
-        if (commit && queue_front[0]) begin
-          front_pending <= 1'b0;
-        end
-      end
-
-      // history depth
-      if (start_record && !draining) begin
-        if (record_first) begin
-          history <= 9'd1;
-        end else if (history != 9'd256) begin
-          history <= history + 9'd1;
-        end
-      end else if (leave_post) begin
-        history <= 9'd0;
-      end
-
       // gaps and drops
       if (drop) begin
         gap <= 1'b1;
@@ -352,14 +394,7 @@ module chan_core_ring (
         gap <= 1'b0;
       end
 
-      // mode
-      if (take_loss) begin
-        mode <= RING_OPEN_DRAIN;
-      end else if (take_reacq && draining) begin
-        mode <= RING_POST_DRAIN;
-      end else if (leave_post) begin
-        mode <= RING_HISTORY;
-      end
+      // post window count
       if (take_reacq && draining) begin
         post_count <= 8'd0;
       end else if (take_record && (mode == RING_POST_DRAIN) && (post_count != 8'hFF)) begin
@@ -367,7 +402,6 @@ module chan_core_ring (
       end
 
       // queue tags
-      queue_used <= queue_left + {1'b0, push};
       if (commit) begin
         queue_counted[0] <= queue_counted[1];
         queue_front[0] <= queue_front[1];
@@ -380,16 +414,11 @@ module chan_core_ring (
         queue_counted[1] <= job_counted;
         queue_front[1] <= job_front;
       end
-
-      // read return
-      pop_taken <= pop_fire;
-      pop_valid <= pop_taken;
-      ring_ready <= poppable;
     end
   end
 
   // first word of a job, a marker
-  always_ff @(posedge clk) begin
+  always_ff @(posedge job_clk) begin
     if (start_open) begin
       job_code <= MARK_SWITCH_OPEN[1:0];
       job_index <= dump_index;
@@ -409,7 +438,7 @@ module chan_core_ring (
   end
 
   // queue data
-  always_ff @(posedge clk) begin
+  always_ff @(posedge job_clk) begin
     if (commit) begin
       queue_addr[0] <= queue_addr[1];
       queue_data[0] <= queue_data[1];
