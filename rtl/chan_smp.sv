@@ -19,6 +19,9 @@ module chan_smp (
   localparam logic [31:0] COUNT_AT_RESET = 32'hFFFF_FFFD;
 
   logic gated_clk;
+  logic write_clk;
+  logic dump_clk;
+  logic dump_enable;
 
   logic [31:0] sample_count;
   logic ctrl_enable;
@@ -93,9 +96,17 @@ module chan_smp (
   end
 
   // registers written over the crossing
+  // the write strobe alone clocks them, so a disabled channel still takes its settings
   assign stop = wr_strobe & (wr_id == WR_COMMAND) & wr_value[1];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_gate_write (
+    .clk(clk),
+    .en(wr_strobe),
+    .test_en(test_en),
+    .gclk(write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       ctrl_enable <= 1'b0;
       ctrl_prn <= 5'd0;
@@ -106,7 +117,7 @@ module chan_smp (
   end
 
   // the start compare runs two samples ahead of the NCO state
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_clk) begin
     if (wr_strobe & (wr_id == WR_START_INDEX)) begin
       start_before <= wr_value - 32'd2;
     end
@@ -190,6 +201,9 @@ module chan_smp (
   // NCOs and code generator
   chan_smp_carrier u_closed (
     .clk(gated_clk),
+    .ungated_clk(clk),
+    .channel_enable(ctrl_enable),
+    .test_en(test_en),
     .start(start_load),
     .apply(mark & carrier_pending),
     .held_rate(carrier_held),
@@ -206,6 +220,9 @@ module chan_smp (
 
   chan_smp_carrier u_open (
     .clk(gated_clk),
+    .ungated_clk(clk),
+    .channel_enable(ctrl_enable),
+    .test_en(test_en),
     .start(start_load),
     .apply(mark & open_pending),
     .held_rate(open_held),
@@ -222,6 +239,9 @@ module chan_smp (
 
   chan_smp_code u_code (
     .clk(gated_clk),
+    .ungated_clk(clk),
+    .channel_enable(ctrl_enable),
+    .test_en(test_en),
     .rst_n(rst_n),
     .start(start_load),
     .apply(mark & code_pending),
@@ -303,6 +323,9 @@ module chan_smp (
   // handover
   chan_smp_handover u_handover (
     .clk(gated_clk),
+    .ungated_clk(clk),
+    .channel_enable(ctrl_enable),
+    .test_en(test_en),
     .rst_n(rst_n),
     .running(running),
     .first(first_a),
@@ -323,9 +346,18 @@ module chan_smp (
   );
 
   // dump, one cycle after the epoch sample
+  // an overflow comes only with a dump load, so the first and epoch flags cover both counters
   assign dump_fire = epoch_b & running;
+  assign dump_enable = first_b | epoch_b;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_gate_dump (
+    .clk(clk),
+    .en(dump_enable),
+    .test_en(test_en),
+    .gclk(dump_clk)
+  );
+
+  always_ff @(posedge dump_clk or negedge rst_n) begin
     if (!rst_n) begin
       dump_index <= 16'd0;
       overflows <= 8'd0;

@@ -90,7 +90,6 @@ module ror_channel (
     .clk_core(clk_core),
     .rst_core_n(rst_core_n),
     .core_peer_rst(core_peer_rst),
-    .test_en(test_en),
     .send(switch_cmd),
     .clk_smp(clk_smp),
     .rst_smp_n(rst_smp_n),

@@ -20,6 +20,7 @@ module xfer_dump (
   logic ack_sync;
   logic busy;
   logic take;
+  logic data_clk;
 
   // sending end, clk_smp
   // live keeps the held data still while this end is in reset
@@ -47,7 +48,15 @@ module xfer_dump (
     end
   end
 
-  always_ff @(posedge clk_smp) begin
+  // held dump, clocked only on a dump load
+  clock_gate u_gate_data (
+    .clk(clk_smp),
+    .en(load),
+    .test_en(test_en),
+    .gclk(data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     if (take) begin
       data <= load_data;
     end

@@ -2,7 +2,6 @@ module xfer_switch (
   input  logic clk_core,
   input  logic rst_core_n,
   input  logic core_peer_rst,
-  input  logic test_en,
   input  logic send,
   input  logic clk_smp,
   input  logic rst_smp_n,

@@ -24,6 +24,7 @@ module xfer_write (
   logic take;
   logic [2:0] held_id;
   logic [31:0] held_value;
+  logic received_clk;
 
   // sending end, clk_core
   // live keeps the held data still while this end is in reset
@@ -88,7 +89,15 @@ module xfer_write (
     end
   end
 
-  always_ff @(posedge clk_smp) begin
+  // received write, clocked while the request is up
+  clock_gate u_gate_received (
+    .clk(clk_smp),
+    .en(req_sync),
+    .test_en(test_en),
+    .gclk(received_clk)
+  );
+
+  always_ff @(posedge received_clk) begin
     if (take) begin
       id <= held_id;
       value <= held_value;
