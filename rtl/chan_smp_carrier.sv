@@ -54,9 +54,7 @@ module chan_smp_carrier (
   );
 
   always_ff @(posedge rate_clk) begin
-    if (apply) begin
-      rate_q <= held_rate;
-    end
+    rate_q <= held_rate;
   end
 
   always_ff @(posedge clk) begin

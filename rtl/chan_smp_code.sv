@@ -114,16 +114,12 @@ module chan_smp_code (
   );
 
   always_ff @(posedge rate_clk) begin
-    if (apply) begin
-      rate_q <= held_rate;
-    end
+    rate_q <= held_rate;
   end
 
   always_ff @(posedge tap_clk) begin
-    if (start) begin
-      tap_a <= one_hot(taps[7:4]);
-      tap_b <= one_hot(taps[3:0]);
-    end
+    tap_a <= one_hot(taps[7:4]);
+    tap_b <= one_hot(taps[3:0]);
   end
 
   always_ff @(posedge clk) begin

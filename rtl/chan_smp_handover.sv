@@ -45,10 +45,8 @@ module chan_smp_handover (
   );
 
   always_ff @(posedge epoch_clk) begin
-    if (mark) begin
-      load_phase <= closed_phase + (closed_rate << 5);
-      epoch_index <= sample_count;
-    end
+    load_phase <= closed_phase + (closed_rate << 5);
+    epoch_index <= sample_count;
   end
 
   // samples since the epoch, load after the 31st

@@ -48,18 +48,16 @@ module xfer_dump (
     end
   end
 
-  // held dump, clocked only on a dump load
+  // held dump, clocked only when a dump is taken
   clock_gate u_gate_data (
     .clk(clk_smp),
-    .en(load),
+    .en(take),
     .test_en(test_en),
     .gclk(data_clk)
   );
 
   always_ff @(posedge data_clk) begin
-    if (take) begin
-      data <= load_data;
-    end
+    data <= load_data;
   end
 
   sync_2ff u_ack_sync (

@@ -89,19 +89,17 @@ module xfer_write (
     end
   end
 
-  // received write, clocked while the request is up
+  // received write, clocked only when the request is taken
   clock_gate u_gate_received (
     .clk(clk_smp),
-    .en(req_sync),
+    .en(take),
     .test_en(test_en),
     .gclk(received_clk)
   );
 
   always_ff @(posedge received_clk) begin
-    if (take) begin
-      id <= held_id;
-      value <= held_value;
-    end
+    id <= held_id;
+    value <= held_value;
   end
 
 endmodule
