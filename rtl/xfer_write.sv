@@ -21,9 +21,11 @@ module xfer_write (
   logic ack;
   logic req_sync;
   logic ack_sync;
+  logic accept;
   logic take;
   logic [2:0] held_id;
   logic [31:0] held_value;
+  logic held_clk;
   logic received_clk;
 
   // sending end, clk_core
@@ -44,18 +46,26 @@ module xfer_write (
       req <= 1'b0;
     end else if (core_peer_rst) begin
       req <= 1'b0;
-    end else if (wr_valid & wr_ready) begin
+    end else if (accept) begin
       req <= 1'b1;
     end else if (ack_sync) begin
       req <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (wr_valid & wr_ready) begin
-      held_id <= wr_id;
-      held_value <= wr_value;
-    end
+  // held write, clocked only when a write is accepted
+  assign accept = wr_valid & wr_ready;
+
+  clock_gate u_gate_held (
+    .clk(clk_core),
+    .en(accept),
+    .test_en(test_en),
+    .gclk(held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_id <= wr_id;
+    held_value <= wr_value;
   end
 
   sync_2ff u_ack_sync (
