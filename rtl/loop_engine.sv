@@ -156,7 +156,6 @@ module loop_engine
       request_index <= 4'd0;
       multiply_step <= 3'd0;
       divide_start <= 1'b0;
-      previous_open <= '0;
       m_req <= 1'b0;
       m_write <= 1'b0;
       m_chan <= '0;
@@ -232,7 +231,6 @@ module loop_engine
         end
 
         RATE_ADD: begin
-          previous_open[channel] <= open_loop;
           state <= MODEL_ADD;
         end
 
@@ -431,8 +429,39 @@ module loop_engine
     end
     if (state == RATE_ADD) begin
       carrier_partial <= integrator_next + proportional_term;
-      integrator[channel] <= integrator_next;
     end
+  end
+
+  // per-channel loop state, written once per update
+  for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_integrator
+    logic integrator_enable;
+    logic integrator_clk;
+    logic [31:0] integrator_value;
+    logic open_value;
+
+    assign integrator_enable = (state == RATE_ADD) && (channel == CHAN_BITS'(c));
+
+    clock_gate u_gate_integrator (
+      .clk(clk),
+      .en(integrator_enable),
+      .test_en(test_en),
+      .gclk(integrator_clk)
+    );
+
+    always_ff @(posedge integrator_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        open_value <= 1'b0;
+      end else begin
+        open_value <= open_loop;
+      end
+    end
+
+    always_ff @(posedge integrator_clk) begin
+      integrator_value <= integrator_next;
+    end
+
+    assign integrator[c] = integrator_value;
+    assign previous_open[c] = open_value;
   end
 
   always_ff @(posedge clk) begin

@@ -235,9 +235,22 @@ module model_eval
     end
   end
 
+  // half flags
+  logic half_enable;
+  logic half_clk;
+
+  assign half_enable = sync_rst || clear_second || (|half_clear) || (state == DECIDE);
+
+  clock_gate u_gate_half (
+    .clk(clk),
+    .en(half_enable),
+    .test_en(test_en),
+    .gclk(half_clk)
+  );
+
   // cleared on the clock only, because clk_cfg reads the half flags. clear
   // requests are held for two cycles so that clk_cfg samples them once
-  always_ff @(posedge clk) begin
+  always_ff @(posedge half_clk) begin
     if (sync_rst) begin
       half_active <= '0;
       half_clear <= '0;
@@ -279,20 +292,44 @@ module model_eval
     sram_word <= sram_rdata;
   end
 
-  always_ff @(posedge clk) begin
-    if (state == LOAD) begin
+  // segment copies of each channel
+  for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_segment
+    logic segment_enable;
+    logic segment_clk;
+    logic [15:0] start_value;
+    logic [15:0] length_value;
+    logic [31:0] rate_value;
+    logic [31:0] step_value;
+    logic [31:0] step2_value;
+
+    assign segment_enable = (state == LOAD) && (channel == CHAN_BITS'(c));
+
+    clock_gate u_gate_segment (
+      .clk(clk),
+      .en(segment_enable),
+      .test_en(test_en),
+      .gclk(segment_clk)
+    );
+
+    always_ff @(posedge segment_clk) begin
       case (load_step)
         3'd2: begin
-          segment_start[channel] <= sram_word[15:0];
-          segment_length[channel] <= sram_word[31:16];
+          start_value <= sram_word[15:0];
+          length_value <= sram_word[31:16];
         end
-        3'd3: segment_rate[channel] <= sram_word;
-        3'd4: segment_step[channel] <= sram_word;
-        3'd5: segment_step2[channel] <= sram_word;
+        3'd3: rate_value <= sram_word;
+        3'd4: step_value <= sram_word;
+        3'd5: step2_value <= sram_word;
         default: begin
         end
       endcase
     end
+
+    assign segment_start[c] = start_value;
+    assign segment_length[c] = length_value;
+    assign segment_rate[c] = rate_value;
+    assign segment_step[c] = step_value;
+    assign segment_step2[c] = step2_value;
   end
 
   // rate for dump index d + 2
@@ -318,8 +355,21 @@ module model_eval
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == EVALUATE && bits_left == 16'd0) begin
+  // rate written to the channel
+  logic wdata_enable;
+  logic wdata_clk;
+
+  assign wdata_enable = (state == EVALUATE);
+
+  clock_gate u_gate_wdata (
+    .clk(clk),
+    .en(wdata_enable),
+    .test_en(test_en),
+    .gclk(wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk) begin
+    if (bits_left == 16'd0) begin
       m_wdata <= rate;
     end
   end
