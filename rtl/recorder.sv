@@ -4,6 +4,7 @@ module recorder
   input  logic clk,
   input  logic rst_n,
   input  logic sync_rst,
+  input  logic test_en,
   input  logic [NUM_CHANNELS-1:0] ring_ready,
   output logic rec_valid,
   output logic [31:0] rec_data,
@@ -208,31 +209,55 @@ module recorder
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (m_rvalid) begin
-      word <= m_rdata;
-      if (return_index == 6'd0) begin
-        dropped <= m_rdata[7:0];
-      end
+  // return data
+  logic return_clk;
+
+  clock_gate u_gate_return (
+    .clk(clk),
+    .en(m_rvalid),
+    .test_en(test_en),
+    .gclk(return_clk)
+  );
+
+  always_ff @(posedge return_clk) begin
+    word <= m_rdata;
+    if (return_index == 6'd0) begin
+      dropped <= m_rdata[7:0];
     end
   end
 
   // records into the staging fifo
   assign write_step = hold_valid || (word_valid && (entry_words_left[channel] != 2'd0 || !is_marker || is_switch));
 
+  // stream state and the second word of a record change only with a ring word in hand
+  logic stream_clk;
+
+  clock_gate u_gate_stream (
+    .clk(clk),
+    .en(word_valid),
+    .test_en(test_en),
+    .gclk(stream_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      open_loop <= '0;
       hold_valid <= 1'b0;
       staging_write <= 1'b0;
+    end else begin
+      staging_write <= write_step;
+      hold_valid <= !hold_valid && word_valid && entry_words_left[channel] == 2'd0 && !is_marker;
+    end
+  end
+
+  always_ff @(posedge stream_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_loop <= '0;
       for (int index = 0; index < NUM_CHANNELS; index++) begin
         next_index[index] <= 16'd0;
         entry_words_left[index] <= 2'd0;
       end
     end else begin
-      staging_write <= write_step;
-      hold_valid <= 1'b0;
-      if (!hold_valid && word_valid) begin
+      if (!hold_valid) begin
         if (entry_words_left[channel] != 2'd0) begin
           entry_words_left[channel] <= entry_words_left[channel] - 2'd1;
         end else if (is_switch) begin
@@ -244,10 +269,13 @@ module recorder
           next_index[channel] <= word[15:0];
         end else begin
           next_index[channel] <= next_index[channel] + 16'd1;
-          hold_valid <= 1'b1;
         end
       end
     end
+  end
+
+  always_ff @(posedge stream_clk) begin
+    hold_word <= word;
   end
 
   always_ff @(posedge clk) begin
@@ -260,9 +288,6 @@ module recorder
       staging_write_data <= switch_header;
     end else begin
       staging_write_data <= data_header;
-    end
-    if (word_valid) begin
-      hold_word <= word;
     end
   end
 
@@ -346,7 +371,20 @@ module recorder
     capture_word <= staging_read_data;
   end
 
-  always_ff @(posedge clk) begin
+  // output queue, idle between records
+  logic queue_enable;
+  logic queue_clk;
+
+  assign queue_enable = capture_valid || (queue_count != 2'd0);
+
+  clock_gate u_gate_queue (
+    .clk(clk),
+    .en(queue_enable),
+    .test_en(test_en),
+    .gclk(queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
     if (take_queue) begin
       rec_data <= queue[0];
       queue[0] <= queue[1];
