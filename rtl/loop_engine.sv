@@ -135,6 +135,16 @@ module loop_engine
   logic [25:0] dll_denominator;
   logic [25:0] dll_difference;
 
+  // clock gates of the update datapath
+  logic words_clk;
+  logic operand_enable;
+  logic operand_clk;
+  logic error_clk;
+  logic multiply_enable;
+  logic multiply_clk;
+  logic rate_enable;
+  logic rate_clk;
+
   // gains read as 0 while the clk_cfg domain is in reset
   assign gain_kp = cfg_rst ? 16'd0 : kp;
   assign gain_kp_shift = cfg_rst ? 5'd0 : kp_shift;
@@ -292,7 +302,14 @@ module loop_engine
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_gate_words (
+    .clk(clk),
+    .en(m_rvalid),
+    .test_en(test_en),
+    .gclk(words_clk)
+  );
+
+  always_ff @(posedge words_clk) begin
     if (m_rvalid) begin
       case (return_index)
         4'd0: begin
@@ -324,8 +341,18 @@ module loop_engine
     end
   end
 
+  // operands, loaded in SUMS and DIVIDE_PLL
+  assign operand_enable = (state == SUMS) || (state == DIVIDE_PLL);
+
+  clock_gate u_gate_operand (
+    .clk(clk),
+    .en(operand_enable),
+    .test_en(test_en),
+    .gclk(operand_clk)
+  );
+
   // integrator at the start of the update
-  always_ff @(posedge clk) begin
+  always_ff @(posedge operand_clk) begin
     if (state == SUMS) begin
       if (first_dump) begin
         integrator_base <= carrier_rate;
@@ -340,14 +367,14 @@ module loop_engine
   end
 
   // magnitudes in the order early I, early Q, prompt I, prompt Q, late I, late Q
-  always_ff @(posedge clk) begin
+  always_ff @(posedge operand_clk) begin
     if (state == SUMS) begin
       early_sum <= {1'b0, magnitude[0]} + {1'b0, magnitude[1]};
       late_sum <= {1'b0, magnitude[4]} + {1'b0, magnitude[5]};
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge operand_clk) begin
     if (state == SUMS) begin
       divide_numerator <= {2'b00, magnitude[3]};
       divide_denominator <= {1'b0, {1'b0, magnitude[2]} + {1'b0, magnitude[3]}};
@@ -362,6 +389,7 @@ module loop_engine
   loop_engine_divider u_divider (
     .clk(clk),
     .rst_n(rst_n),
+    .test_en(test_en),
     .start(divide_start),
     .numerator(divide_numerator),
     .denominator(divide_denominator),
@@ -370,7 +398,14 @@ module loop_engine
     .quotient(quotient)
   );
 
-  always_ff @(posedge clk) begin
+  clock_gate u_gate_error (
+    .clk(clk),
+    .en(divide_done),
+    .test_en(test_en),
+    .gclk(error_clk)
+  );
+
+  always_ff @(posedge error_clk) begin
     if (divide_done && state == DIVIDE_PLL) begin
       phase_error <= quotient;
     end
@@ -380,7 +415,16 @@ module loop_engine
   end
 
   // filters on one multiplier: KI, KP and KC products in turn
-  always_ff @(posedge clk) begin
+  assign multiply_enable = (state == MULTIPLY);
+
+  clock_gate u_gate_multiply (
+    .clk(clk),
+    .en(multiply_enable),
+    .test_en(test_en),
+    .gclk(multiply_clk)
+  );
+
+  always_ff @(posedge multiply_clk) begin
     if (state == MULTIPLY) begin
       case (multiply_step)
         3'd0: begin
@@ -422,7 +466,16 @@ module loop_engine
   );
 
   // rates
-  always_ff @(posedge clk) begin
+  assign rate_enable = (state == FILTER_ADD) || (state == RATE_ADD);
+
+  clock_gate u_gate_rate (
+    .clk(clk),
+    .en(rate_enable),
+    .test_en(test_en),
+    .gclk(rate_clk)
+  );
+
+  always_ff @(posedge rate_clk) begin
     if (state == FILTER_ADD) begin
       integrator_next <= integrator_base + integral_term;
       code_rate <= code_nominal + code_term;

@@ -1,6 +1,7 @@
 module loop_engine_divider (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_en,
   input  logic start,
   input  logic [25:0] numerator,
   input  logic [25:0] denominator,
@@ -31,6 +32,19 @@ module loop_engine_divider (
   assign kept = take ? difference[25:0] : remainder[25:0];
   assign magnitude = {bits[14:0], take};
 
+  // datapath clock, running from start to done
+  logic datapath_enable;
+  logic datapath_clk;
+
+  assign datapath_enable = start || busy;
+
+  clock_gate u_gate_datapath (
+    .clk(clk),
+    .en(datapath_enable),
+    .test_en(test_en),
+    .gclk(datapath_clk)
+  );
+
   // control
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -58,14 +72,14 @@ module loop_engine_divider (
   end
 
   // the remainder stays below twice the divisor, so bit 26 of the difference is the borrow
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (busy && !select_phase) begin
       difference <= remainder - {1'b0, divisor};
     end
   end
 
   // datapath
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (start) begin
       remainder <= {1'b0, numerator};
       divisor <= denominator;
@@ -79,7 +93,7 @@ module loop_engine_divider (
   end
 
   // sign, saturation and the zero denominator
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (busy && select_phase && steps_left == 5'd1) begin
       if (divisor_zero) begin
         quotient <= 16'sd0;

@@ -272,7 +272,19 @@ module model_eval
   end
 
   // status word and segment bounds
-  always_ff @(posedge clk) begin
+  logic bounds_enable;
+  logic bounds_clk;
+
+  assign bounds_enable = (state == WAIT_STATUS) || (state == FETCH) || (state == LOAD);
+
+  clock_gate u_gate_bounds (
+    .clk(clk),
+    .en(bounds_enable),
+    .test_en(test_en),
+    .gclk(bounds_clk)
+  );
+
+  always_ff @(posedge bounds_clk) begin
     if (state == WAIT_STATUS && m_rvalid) begin
       dump_index <= m_rdata[15:0];
     end
@@ -333,7 +345,19 @@ module model_eval
   end
 
   // rate for dump index d + 2
-  always_ff @(posedge clk) begin
+  logic evaluate_enable;
+  logic evaluate_clk;
+
+  assign evaluate_enable = (state == CHECK) || (state == EVALUATE);
+
+  clock_gate u_gate_evaluate (
+    .clk(clk),
+    .en(evaluate_enable),
+    .test_en(test_en),
+    .gclk(evaluate_clk)
+  );
+
+  always_ff @(posedge evaluate_clk) begin
     if (state == CHECK) begin
       rate <= segment_rate[channel];
       scaled_step <= segment_step[channel];
