@@ -300,9 +300,8 @@ module chan_core (
   end
 
   // Idle channels drive 0 into the OR of the returns. The data is cleared in the cycle after a
-  // response and is already 0 while rsp_valid is low, so it is clocked only in those two cycles
-  // and in reset.
-  assign response_enable = read_valid_2 || rsp_valid || !rst_n;
+  // response and is already 0 while rsp_valid is low, so it is clocked only in those two cycles.
+  assign response_enable = read_valid_2 || rsp_valid;
 
   clock_gate u_gate_response (
     .clk(clk),

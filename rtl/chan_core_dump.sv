@@ -33,9 +33,7 @@ module chan_core_dump (
 
   // Every register on dump_clk loads only with the strobe. The handover words keep their own
   // condition inside, because the flag is held clk_smp data that the reset does not clear.
-  // The gate also opens in reset, because a simulation that starts with the reset already low
-  // sees no reset edge and clears these counts only on a clock edge.
-  assign dump_enable = dump_strobe || !rst_n;
+  assign dump_enable = dump_strobe;
 
   clock_gate u_gate_dump (
     .clk(clk),

@@ -64,9 +64,8 @@ module chan_core_lock (
   end
 
   // The detector registers load from the dump register load to the decision, edges 1 to 10. The
-  // multiplier loads every cycle and stays on the free clock. The gate also opens in reset, so that
-  // the decision state is cleared by a clock edge in a simulation that sees no reset edge.
-  assign detect_enable = dump_loaded || (step[9:1] != 9'd0) || !rst_n;
+  // multiplier loads every cycle and stays on the free clock.
+  assign detect_enable = dump_loaded || (step[9:1] != 9'd0);
 
   clock_gate u_gate_detect (
     .clk(clk),

@@ -37,14 +37,24 @@ module chan_core_regs (
   logic [31:0] next_value;
   logic accepted;
   logic load;
+  logic resetting;
   logic registers_enable;
   logic registers_clk;
   logic held_enable;
   logic held_clk;
 
-  // The gate also opens in reset, because a simulation that starts with the reset already low
-  // sees no reset edge and loads the reset values only on a clock edge.
-  assign registers_enable = write || !rst_n;
+  // Several registers reset to values other than 0. The gate also opens in reset and on the first
+  // edge after it, from a local flop rather than the reset tree, because a simulation that starts
+  // with the reset already low sees no reset edge and loads the reset values only on a clock edge.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      resetting <= 1'b1;
+    end else begin
+      resetting <= 1'b0;
+    end
+  end
+
+  assign registers_enable = write || resetting;
 
   clock_gate u_gate_registers (
     .clk(clk),

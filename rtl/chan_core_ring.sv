@@ -133,10 +133,8 @@ module chan_core_ring (
 
   // Requests, jobs, markers and the holding queue change only while a dump is being taken, a
   // request or job is open, or the queue holds a word. Every write below is a subset of that.
-  // The gate also opens in reset, so that the control flops are cleared by a clock edge in a
-  // simulation that sees no reset edge.
   assign job_enable = dump_loaded || round_due || record_pending || loss_pending || reacq_pending
-                      || job_active || (queue_used != 2'd0) || !rst_n;
+                      || job_active || (queue_used != 2'd0);
 
   clock_gate u_gate_job (
     .clk(clk),
