@@ -3,7 +3,6 @@ module axi_regs
 (
   input  logic clk,
   input  logic rst_n,
-  input  logic test_en,
   input  logic sync_rst,
   input  logic core_rst,
   input  logic smp_rst,
@@ -134,22 +133,6 @@ module axi_regs
   logic [31:0] reg_rdata;
   logic [HALVES-1:0] valid_set;
   logic [HALVES-1:0] valid_clear;
-
-  // clock gates
-  logic write_held;
-  logic gain_enable;
-  logic gain_clk;
-  logic valid_enable;
-  logic valid_clk;
-  logic command_enable;
-  logic command_clk;
-  logic read_data_clk;
-  logic write_address_enable;
-  logic write_address_clk;
-  logic write_data_enable;
-  logic write_data_clk;
-  logic read_address_enable;
-  logic read_address_clk;
 
   // address decode
   assign op_addr = op_write_next ? aw_addr : ar_addr;
@@ -374,84 +357,20 @@ module axi_regs
     end
   end
 
-  // Register writes, SRAM accesses and channel commands all start from a held address and data pair or
-  // a held read address, so those flags gate the banks that the decode loads.
-  assign write_held = aw_full && w_full;
-  assign gain_enable = sync_rst || write_held;
-  assign valid_enable = sync_rst || write_held || (|half_clear);
-  assign command_enable = write_held || ar_full;
-  assign write_address_enable = axi_awvalid && axi_awready;
-  assign write_data_enable = axi_wvalid && axi_wready;
-  assign read_address_enable = axi_arvalid && axi_arready;
-
-  clock_gate u_gate_gain (
-    .clk(clk),
-    .en(gain_enable),
-    .test_en(test_en),
-    .gclk(gain_clk)
-  );
-
-  clock_gate u_gate_valid (
-    .clk(clk),
-    .en(valid_enable),
-    .test_en(test_en),
-    .gclk(valid_clk)
-  );
-
-  clock_gate u_gate_command (
-    .clk(clk),
-    .en(command_enable),
-    .test_en(test_en),
-    .gclk(command_clk)
-  );
-
-  clock_gate u_gate_read_data (
-    .clk(clk),
-    .en(ar_full),
-    .test_en(test_en),
-    .gclk(read_data_clk)
-  );
-
-  clock_gate u_gate_write_address (
-    .clk(clk),
-    .en(write_address_enable),
-    .test_en(test_en),
-    .gclk(write_address_clk)
-  );
-
-  clock_gate u_gate_write_data (
-    .clk(clk),
-    .en(write_data_enable),
-    .test_en(test_en),
-    .gclk(write_data_clk)
-  );
-
-  clock_gate u_gate_read_address (
-    .clk(clk),
-    .en(read_address_enable),
-    .test_en(test_en),
-    .gclk(read_address_clk)
-  );
-
   // cleared on the clock only, because clk_core reads the bus request, the
   // gains and the valid flags
   always_ff @(posedge clk) begin
     if (sync_rst) begin
       bus_req <= 1'b0;
-    end else begin
-      bus_req <= bus_req_next;
-    end
-  end
-
-  always_ff @(posedge gain_clk) begin
-    if (sync_rst) begin
       kp <= '0;
       kp_shift <= '0;
       ki <= '0;
       ki_shift <= '0;
       kc <= '0;
       kc_shift <= '0;
+      half_valid <= '0;
     end else begin
+      bus_req <= bus_req_next;
       if (reg_write && op_word == WORD_PLL_KP) begin
         kp <= w_data[15:0];
         kp_shift <= w_data[20:16];
@@ -464,39 +383,25 @@ module axi_regs
         kc <= w_data[15:0];
         kc_shift <= w_data[20:16];
       end
-    end
-  end
-
-  always_ff @(posedge valid_clk) begin
-    if (sync_rst) begin
-      half_valid <= '0;
-    end else begin
       half_valid <= (half_valid & ~(half_clear & {HALVES{!core_rst}}) & ~valid_clear) | valid_set;
     end
   end
 
   // held transfer data
-  always_ff @(posedge write_address_clk) begin
-    aw_addr <= axi_awaddr;
-  end
-
-  always_ff @(posedge write_data_clk) begin
-    w_data <= axi_wdata;
-    w_strb <= axi_wstrb;
-  end
-
-  always_ff @(posedge read_address_clk) begin
-    ar_addr <= axi_araddr;
-  end
-
-  always_ff @(posedge read_data_clk) begin
+  always_ff @(posedge clk) begin
+    if (axi_awvalid && axi_awready) begin
+      aw_addr <= axi_awaddr;
+    end
+    if (axi_wvalid && axi_wready) begin
+      w_data <= axi_wdata;
+      w_strb <= axi_wstrb;
+    end
+    if (axi_arvalid && axi_arready) begin
+      ar_addr <= axi_araddr;
+    end
     if (rdata_load) begin
       axi_rdata <= rdata_next;
     end
-  end
-
-  // SRAM access and channel command
-  always_ff @(posedge command_clk) begin
     if (sram_cs_next) begin
       sram_we <= op_write_next;
       sram_wmask <= w_strb;

@@ -5,7 +5,6 @@ module chan_bus
   input  logic rst_n,
   input  logic sync_rst,
   input  logic cfg_rst,
-  input  logic test_en,
 
   // recorder
   input  logic rec_req,
@@ -115,7 +114,6 @@ module chan_bus
     .rst_n(rst_n),
     .sync_rst(sync_rst),
     .cfg_rst(cfg_rst),
-    .test_en(test_en),
     .cfg_req(cfg_req),
     .cfg_write(cfg_write),
     .cfg_chan(cfg_chan),

@@ -3,7 +3,6 @@ module chan_bus_cfg (
   input  logic rst_n,
   input  logic sync_rst,
   input  logic cfg_rst,
-  input  logic test_en,
   input  logic cfg_req,
   input  logic cfg_write,
   input  logic [3:0] cfg_chan,
@@ -25,7 +24,6 @@ module chan_bus_cfg (
   logic read_wait;
   logic write_taken;
   logic done;
-  logic read_data_clk;
 
   // The request and command come through the two clk_core registers of peer_stage, so no clk_cfg
   // launch reaches the arbiter. The request is ignored while the clk_cfg domain is in reset.
@@ -55,15 +53,10 @@ module chan_bus_cfg (
     cfg_ack <= request & ~sync_rst & (cfg_ack | (done & rst_n));
   end
 
-  clock_gate u_gate_read_data (
-    .clk(clk),
-    .en(m_rvalid),
-    .test_en(test_en),
-    .gclk(read_data_clk)
-  );
-
-  always_ff @(posedge read_data_clk) begin
-    cfg_rdata <= m_rdata;
+  always_ff @(posedge clk) begin
+    if (m_rvalid) begin
+      cfg_rdata <= m_rdata;
+    end
   end
 
 endmodule

@@ -41,8 +41,6 @@ module chan_core (
   logic read_valid_2;
   logic [31:0] read_data_2;
   logic [31:0] read_value;
-  logic response_enable;
-  logic response_clk;
 
   logic enable;
   logic [4:0] prn;
@@ -292,31 +290,16 @@ module chan_core (
       read_valid_1 <= 1'b0;
       read_valid_2 <= 1'b0;
       rsp_valid <= 1'b0;
+      rsp_data <= 32'd0;
     end else begin
       read_valid_1 <= read_hit;
       read_valid_2 <= read_valid_1;
       rsp_valid <= read_valid_2;
-    end
-  end
-
-  // Idle channels drive 0 into the OR of the returns. The data is cleared in the cycle after a
-  // response and is already 0 while rsp_valid is low, so it is clocked only in those two cycles.
-  assign response_enable = read_valid_2 || rsp_valid;
-
-  clock_gate u_gate_response (
-    .clk(clk),
-    .en(response_enable),
-    .test_en(test_en),
-    .gclk(response_clk)
-  );
-
-  always_ff @(posedge response_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rsp_data <= 32'd0;
-    end else if (read_valid_2) begin
-      rsp_data <= pop_valid ? pop_data : read_data_2;
-    end else if (rsp_valid) begin
-      rsp_data <= 32'd0;
+      if (read_valid_2) begin
+        rsp_data <= pop_valid ? pop_data : read_data_2;
+      end else begin
+        rsp_data <= 32'd0;
+      end
     end
   end
 

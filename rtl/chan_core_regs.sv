@@ -40,8 +40,6 @@ module chan_core_regs (
   logic resetting;
   logic registers_enable;
   logic registers_clk;
-  logic held_enable;
-  logic held_clk;
 
   // Several registers reset to values other than 0. The gate also opens in reset and on the first
   // edge after it, from a local flop rather than the reset tree, because a simulation that starts
@@ -180,17 +178,8 @@ module chan_core_regs (
     end
   end
 
-  // held copy, loaded only while a flag is pending
-  assign held_enable = (pending != 6'b0);
-
-  clock_gate u_gate_held (
-    .clk(clk),
-    .en(held_enable),
-    .test_en(test_en),
-    .gclk(held_clk)
-  );
-
-  always_ff @(posedge held_clk) begin
+  // held copy
+  always_ff @(posedge clk) begin
     if (load) begin
       wr_id <= next_id;
       wr_value <= next_value;

@@ -20,8 +20,6 @@ module chan_smp (
 
   logic gated_clk;
   logic write_clk;
-  logic dump_clk;
-  logic dump_enable;
 
   logic [31:0] sample_count;
   logic ctrl_enable;
@@ -201,9 +199,6 @@ module chan_smp (
   // NCOs and code generator
   chan_smp_carrier u_closed (
     .clk(gated_clk),
-    .ungated_clk(clk),
-    .channel_enable(ctrl_enable),
-    .test_en(test_en),
     .start(start_load),
     .apply(mark & carrier_pending),
     .held_rate(carrier_held),
@@ -220,9 +215,6 @@ module chan_smp (
 
   chan_smp_carrier u_open (
     .clk(gated_clk),
-    .ungated_clk(clk),
-    .channel_enable(ctrl_enable),
-    .test_en(test_en),
     .start(start_load),
     .apply(mark & open_pending),
     .held_rate(open_held),
@@ -239,9 +231,6 @@ module chan_smp (
 
   chan_smp_code u_code (
     .clk(gated_clk),
-    .ungated_clk(clk),
-    .channel_enable(ctrl_enable),
-    .test_en(test_en),
     .rst_n(rst_n),
     .start(start_load),
     .apply(mark & code_pending),
@@ -323,9 +312,6 @@ module chan_smp (
   // handover
   chan_smp_handover u_handover (
     .clk(gated_clk),
-    .ungated_clk(clk),
-    .channel_enable(ctrl_enable),
-    .test_en(test_en),
     .rst_n(rst_n),
     .running(running),
     .first(first_a),
@@ -346,18 +332,9 @@ module chan_smp (
   );
 
   // dump, one cycle after the epoch sample
-  // an overflow comes only with a dump load, so the first and epoch flags cover both counters
   assign dump_fire = epoch_b & running;
-  assign dump_enable = first_b | epoch_b;
 
-  clock_gate u_gate_dump (
-    .clk(clk),
-    .en(dump_enable),
-    .test_en(test_en),
-    .gclk(dump_clk)
-  );
-
-  always_ff @(posedge dump_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dump_index <= 16'd0;
       overflows <= 8'd0;

@@ -1,8 +1,5 @@
 module chan_smp_carrier (
   input  logic clk,
-  input  logic ungated_clk,
-  input  logic channel_enable,
-  input  logic test_en,
   input  logic start,
   input  logic apply,
   input  logic [31:0] held_rate,
@@ -18,8 +15,6 @@ module chan_smp_carrier (
 );
 
   logic [31:0] rate_q;
-  logic rate_clk;
-  logic rate_enable;
   logic [2:0] octant;
   logic cos_negative;
   logic cos_double;
@@ -42,22 +37,8 @@ module chan_smp_carrier (
   assign rate = apply ? held_rate : rate_q;
   assign next_phase = apply ? phase + held_rate : phase + rate_q;
 
-  // held rate, clocked only when a new rate applies
-  // the bank gate runs off the ungated clock, so it takes the channel enable itself
-  assign rate_enable = channel_enable & apply;
-
-  clock_gate u_gate_rate (
-    .clk(ungated_clk),
-    .en(rate_enable),
-    .test_en(test_en),
-    .gclk(rate_clk)
-  );
-
-  always_ff @(posedge rate_clk) begin
-    rate_q <= held_rate;
-  end
-
   always_ff @(posedge clk) begin
+    rate_q <= rate;
     if (start) begin
       phase <= 32'd0;
     end else if (load) begin

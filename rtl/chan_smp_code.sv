@@ -1,8 +1,5 @@
 module chan_smp_code (
   input  logic clk,
-  input  logic ungated_clk,
-  input  logic channel_enable,
-  input  logic test_en,
   input  logic rst_n,
   input  logic start,
   input  logic apply,
@@ -32,10 +29,6 @@ module chan_smp_code (
   logic chip_before;
   logic chip_after;
   logic [7:0] taps;
-  logic rate_clk;
-  logic rate_enable;
-  logic tap_clk;
-  logic tap_enable;
 
   // G2 phase-selector taps of IS-GPS-200 table 3-Ia, PRN 32 coded as 0
   function automatic logic [7:0] prn_taps(input logic [4:0] number);
@@ -94,35 +87,8 @@ module chan_smp_code (
   // chip k+1 from the generator state
   assign chip_after = g1[10] ^ (|(g2 & tap_a)) ^ (|(g2 & tap_b));
 
-  // The bank gates run off the ungated clock, so each takes the channel enable itself. The held
-  // rate is clocked only when a new rate applies, the PRN taps only at the start.
-  assign rate_enable = channel_enable & apply;
-  assign tap_enable = channel_enable & start;
-
-  clock_gate u_gate_rate (
-    .clk(ungated_clk),
-    .en(rate_enable),
-    .test_en(test_en),
-    .gclk(rate_clk)
-  );
-
-  clock_gate u_gate_tap (
-    .clk(ungated_clk),
-    .en(tap_enable),
-    .test_en(test_en),
-    .gclk(tap_clk)
-  );
-
-  always_ff @(posedge rate_clk) begin
-    rate_q <= held_rate;
-  end
-
-  always_ff @(posedge tap_clk) begin
-    tap_a <= one_hot(taps[7:4]);
-    tap_b <= one_hot(taps[3:0]);
-  end
-
   always_ff @(posedge clk) begin
+    rate_q <= rate;
     if (start) begin
       fraction <= 32'd0;
       chip_index <= 10'd0;
@@ -130,6 +96,8 @@ module chan_smp_code (
       g2 <= CHIP1_STATE;
       chip_now <= 1'b1;
       chip_before <= 1'b0;
+      tap_a <= one_hot(taps[7:4]);
+      tap_b <= one_hot(taps[3:0]);
     end else begin
       fraction <= fraction_sum;
       if (carry) begin

@@ -1,8 +1,5 @@
 module chan_smp_handover (
   input  logic clk,
-  input  logic ungated_clk,
-  input  logic channel_enable,
-  input  logic test_en,
   input  logic rst_n,
   input  logic running,
   input  logic first,
@@ -28,25 +25,13 @@ module chan_smp_handover (
   logic step_high_due;
   logic step_borrow;
   logic [5:0] since_epoch;
-  logic epoch_clk;
-  logic epoch_enable;
-  logic handover_clk;
-  logic handover_enable;
 
   // capture at each epoch, load value precomputed so the load is a mux
-  // the bank gates run off the ungated clock, so each takes the channel enable itself
-  assign epoch_enable = channel_enable & mark;
-
-  clock_gate u_gate_epoch (
-    .clk(ungated_clk),
-    .en(epoch_enable),
-    .test_en(test_en),
-    .gclk(epoch_clk)
-  );
-
-  always_ff @(posedge epoch_clk) begin
-    load_phase <= closed_phase + (closed_rate << 5);
-    epoch_index <= sample_count;
+  always_ff @(posedge clk) begin
+    if (mark) begin
+      load_phase <= closed_phase + (closed_rate << 5);
+      epoch_index <= sample_count;
+    end
   end
 
   // samples since the epoch, load after the 31st
@@ -90,17 +75,7 @@ module chan_smp_handover (
 
   // Replaced phase first, then the step in its place, low half before high half to keep each
   // subtraction short. The step is complete two cycles after the load, far ahead of the next dump.
-  // The bank is clocked from the load flag to the end of the step.
-  assign handover_enable = channel_enable & (load_due | step_low_due | step_high_due);
-
-  clock_gate u_gate_handover (
-    .clk(ungated_clk),
-    .en(handover_enable),
-    .test_en(test_en),
-    .gclk(handover_clk)
-  );
-
-  always_ff @(posedge handover_clk) begin
+  always_ff @(posedge clk) begin
     if (load) begin
       handover_index <= epoch_index;
       handover_phase <= load_phase;

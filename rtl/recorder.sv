@@ -245,7 +245,7 @@ module recorder
       staging_write <= 1'b0;
     end else begin
       staging_write <= write_step;
-      hold_valid <= !hold_valid && word_valid && entry_words_left[channel] == 2'd0 && !is_marker;
+      hold_valid <= !hold_valid && word_valid && entry_words_left[channel] == 2'd0 && !is_switch && !is_marker;
     end
   end
 

@@ -72,7 +72,6 @@ module ror_channel (
     .clk_core(clk_core),
     .rst_core_n(rst_core_n),
     .core_peer_rst(core_peer_rst),
-    .test_en(test_en),
     .wr_valid(wr_valid),
     .wr_id(wr_id),
     .wr_value(wr_value),

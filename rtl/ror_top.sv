@@ -312,7 +312,6 @@ module ror_top
     .rst_n(core_rst_n),
     .sync_rst(core_sync_rst),
     .cfg_rst(core_cfg_rst),
-    .test_en(scan_en),
     .rec_req(rec_req),
     .rec_write(rec_write),
     .rec_chan(rec_chan),
@@ -425,7 +424,6 @@ module ror_top
   axi_regs u_axi_regs (
     .clk(cfg_clk),
     .rst_n(cfg_rst_n),
-    .test_en(scan_en),
     .sync_rst(cfg_sync_rst),
     .core_rst(cfg_core_rst),
     .smp_rst(cfg_smp_rst),

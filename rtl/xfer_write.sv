@@ -2,7 +2,6 @@ module xfer_write (
   input  logic clk_core,
   input  logic rst_core_n,
   input  logic core_peer_rst,
-  input  logic test_en,
   input  logic wr_valid,
   input  logic [2:0] wr_id,
   input  logic [31:0] wr_value,
@@ -21,12 +20,9 @@ module xfer_write (
   logic ack;
   logic req_sync;
   logic ack_sync;
-  logic accept;
   logic take;
   logic [2:0] held_id;
   logic [31:0] held_value;
-  logic held_clk;
-  logic received_clk;
 
   // sending end, clk_core
   // live keeps the held data still while this end is in reset
@@ -46,26 +42,18 @@ module xfer_write (
       req <= 1'b0;
     end else if (core_peer_rst) begin
       req <= 1'b0;
-    end else if (accept) begin
+    end else if (wr_valid & wr_ready) begin
       req <= 1'b1;
     end else if (ack_sync) begin
       req <= 1'b0;
     end
   end
 
-  // held write, clocked only when a write is accepted
-  assign accept = wr_valid & wr_ready;
-
-  clock_gate u_gate_held (
-    .clk(clk_core),
-    .en(accept),
-    .test_en(test_en),
-    .gclk(held_clk)
-  );
-
-  always_ff @(posedge held_clk) begin
-    held_id <= wr_id;
-    held_value <= wr_value;
+  always_ff @(posedge clk_core) begin
+    if (wr_valid & wr_ready) begin
+      held_id <= wr_id;
+      held_value <= wr_value;
+    end
   end
 
   sync_2ff u_ack_sync (
@@ -99,17 +87,11 @@ module xfer_write (
     end
   end
 
-  // received write, clocked only when the request is taken
-  clock_gate u_gate_received (
-    .clk(clk_smp),
-    .en(take),
-    .test_en(test_en),
-    .gclk(received_clk)
-  );
-
-  always_ff @(posedge received_clk) begin
-    id <= held_id;
-    value <= held_value;
+  always_ff @(posedge clk_smp) begin
+    if (take) begin
+      id <= held_id;
+      value <= held_value;
+    end
   end
 
 endmodule
