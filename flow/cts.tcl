@@ -81,8 +81,22 @@ set delay_cells {}
 # clk_smp's skew.
 set drive_pass_limit 0.1
 
+# Sets of sinks are compared by their mean arrival, or, where match_edge is late, by the arrival that
+# 95% of each set reach, so that a delayed tree's late sinks do not pass the latest ones and raise the
+# insertion delay.
+set match_edge mean
+
+proc late_arrival_of {pins} {
+  set arrivals [lsort -real [lmap pin $pins {mean_arrival $pin}]]
+  lindex $arrivals [expr {int(0.95 * ([llength $arrivals] - 1))}]
+}
+
 proc arrival_gap {early late} {
+  global match_edge
   estimate_parasitics -placement
+  if {$match_edge eq "late"} {
+    return [expr {[late_arrival_of $late] - [late_arrival_of $early]}]
+  }
   expr {[mean_arrival_of $late] - [mean_arrival_of $early]}
 }
 
@@ -165,13 +179,11 @@ detailed_placement
 
 # Each controller drives a trunk along the middle of the band: an inverter at the controller, an
 # inverter for each half of the band at the centre of that half's taps, and a buffer at each tap.
-# A channel whose registers sit behind a clock gate needs no tap buffer, since its gate and balance
-# buffer load the half's wire no more than a tap would.
 # Each channel has a tap, and one more takes the rest (the west end for clk_smp, the hub for clk_core)
-# with the sinks nearest it. A tap with a clock gate behind it also drives a balance buffer for the
-# free registers, which is delayed later to match the gate. Inverters drive the long wires faster
-# than buffers at the slow corner, and the taps are buffers because their input is a fifth of an
-# inverter's load on the half's wire.
+# with the sinks nearest it. A tap with clock gates behind it also drives a balance buffer for the
+# free registers, and gates and balance buffer are delayed later to match each other. Inverters
+# drive the long wires faster than buffers at the slow corner, and the taps are buffers because their
+# input is a fifth of an inverter's load on the half's wire.
 set inverter_cell sky130_fd_sc_hd__clkinv_16
 set tap_cell sky130_fd_sc_hd__clkbuf_16
 set balance_cell sky130_fd_sc_hd__clkbuf_16
@@ -201,6 +213,24 @@ proc insert_clock_cell {master loads x y name} {
   return $cell
 }
 
+# output pin of a net or an instance
+proc output_iterm {object} {
+  foreach iterm [$object getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "cts: no output on [$object getName]"
+}
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
 proc build_trunk {domain controller strip_y tap_sinks_max} {
   global inverter_cell tap_cell balance_cell balance_pairs taps trunk_nets trunk_cells dbu block
   set root [get_nets -of_objects [get_pins $controller.u_mux/X]]
@@ -254,9 +284,13 @@ proc build_trunk {domain controller strip_y tap_sinks_max} {
     }
   }
 
-  # A group with a clock gate hangs the gate and a balance buffer for its free registers on its half's
-  # wire directly, and any other group hangs there through a tap buffer. Each group keeps the pins
-  # that a delay goes ahead of and the pins that its registers hang behind.
+  # A group with clock gates hangs its gates on its half's wire directly, in the place of a tap, each
+  # standing on the strip at its own x with the tree of its bank below it, and a balance buffer on
+  # the strip for the free registers on each side of it, so that no free tree spans the band. Any
+  # other group hangs there through a tap buffer. With 161 gates the half's wire took up to 54 loads
+  # and its edge came 0.5 ns later after global routing, so the banks under 100 registers have no
+  # gate. The hub's gates stay where placement put them, because the hub's groups span its height.
+  # Each group keeps the pins that a delay goes ahead of and the pins that its registers hang behind.
   set tree_nets {}
   set tap_pins {}
   dict for {name pins} $parts_of {
@@ -271,19 +305,40 @@ proc build_trunk {domain controller strip_y tap_sinks_max} {
       }
     }
     if {[llength $gates]} {
-      set balance [insert_buffer -buffer_cell $balance_cell -load_pins $free -buffer_name ${domain}_balance_$name \
-        -net_name ${domain}_balance_$name -location [list $x $strip_y]]
-      set balance [get_full_name $balance]
+      foreach gate $gates {
+        if {![string match chan* $name]} {
+          continue
+        }
+        set inst [sta::sta_to_db_inst [$gate instance]]
+        $inst setLocation [lindex [$inst getLocation] 0] [expr {round($strip_y * $dbu)}]
+        $inst setPlacementStatus PLACED
+      }
       set gate_names [lmap gate $gates {get_full_name $gate}]
-      lappend balance_pairs [list ${domain}_$name $balance $gate_names]
-      lappend tree_nets [get_full_name [get_nets -of_objects [get_pins $balance/X]]]
-      set inputs [concat [list $balance/A] $gate_names]
-      set outputs [concat [list $balance/X] [lmap gate $gate_names {string map {/CLK /GCLK} $gate}]]
+      set outputs [lmap gate $gate_names {string map {/CLK /GCLK} $gate}]
+      set branches $gate_names
+      foreach side {north south} {
+        set half {}
+        foreach pin $free {
+          if {([pin_y $pin] / $dbu > $strip_y) == ($side eq "north")} {
+            lappend half $pin
+          }
+        }
+        if {![llength $half]} {
+          continue
+        }
+        set balance [get_full_name [insert_buffer -buffer_cell $balance_cell -load_pins $half \
+          -buffer_name ${domain}_balance_${name}_$side -net_name ${domain}_balance_${name}_$side -location [list $x $strip_y]]]
+        lappend tree_nets [get_full_name [get_nets -of_objects [get_pins $balance/X]]]
+        lappend outputs $balance/X
+        lappend branches $balance/A
+      }
+      set inputs $branches
+      lappend balance_pairs [list ${domain}_$name $branches]
     } else {
       set tap [insert_clock_cell $tap_cell $pins $x $strip_y ${domain}_tap_$name]
       lappend trunk_cells $tap
-      lappend tree_nets ${domain}_tap_${name}_net
       set inputs [list ${domain}_tap_$name/A]
+      lappend tree_nets ${domain}_tap_${name}_net
       set outputs [list ${domain}_tap_$name/X]
     }
     foreach input $inputs {
@@ -348,8 +403,30 @@ foreach gate [get_cells -filter "ref_name =~ sky130_fd_sc_hd__*dlclkp*" *] {
   }
 }
 set cfg_root [get_nets -of_objects [get_pins u_cfg_mux/X]]
+
+# clk_cfg's gates hang on its test mux directly, as the channels' do on their half's wire, and its
+# free registers behind a balance buffer at their centre
+set cfg_gates {}
+set cfg_free {}
+foreach pin [pins_of_net $cfg_root] {
+  if {[is_clock_gate $pin]} {
+    lappend cfg_gates $pin
+  } else {
+    lappend cfg_free $pin
+  }
+}
+set cfg_trees [list [get_full_name $cfg_root]]
+if {[llength $cfg_gates] && [llength $cfg_free]} {
+  set centre [list [expr {[mean_of [lmap pin $cfg_free {pin_x $pin}]] / $dbu}] [expr {[mean_of [lmap pin $cfg_free {pin_y $pin}]] / $dbu}]]
+  set balance [get_full_name [insert_buffer -buffer_cell $balance_cell -load_pins $cfg_free -buffer_name cfg_balance \
+    -net_name cfg_balance -location $centre]]
+  lappend balance_pairs [list cfg [concat [lmap gate $cfg_gates {get_full_name $gate}] [list $balance/A]]]
+  set cfg_trees [list [get_full_name [get_nets -of_objects [get_pins $balance/X]]]]
+  detailed_placement
+}
+
 set local_skew 0.4
-clock_tree_synthesis -clk_nets [concat $smp_trees $core_trees $gated_nets [get_full_name $cfg_root]] \
+clock_tree_synthesis -clk_nets [concat $smp_trees $core_trees $gated_nets $cfg_trees] \
   -max_skew $local_skew -sink_clustering_size 32 -sink_clustering_max_diameter 80
 
 # The tree builder can start a local tree with a chain of buffers that each drive one load near the
@@ -357,24 +434,6 @@ clock_tree_synthesis -clk_nets [concat $smp_trees $core_trees $gated_nets [get_f
 # delay, so these buffers come out. Inverters stay, and so does the buffer after clk_cfg's weak test
 # mux.
 set root_chain_reach 200.0
-# output pin of a net or an instance
-proc output_iterm {object} {
-  foreach iterm [$object getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  error "cts: no output on [$object getName]"
-}
-proc net_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
 proc take_out_root_chain {net_name} {
   global block dbu root_chain_reach
   set net [$block findNet $net_name]
@@ -420,30 +479,6 @@ foreach net_name [concat $smp_trees $core_trees $gated_nets] {
 puts "cts: $root_chain_cells single-load buffers taken out at the roots of local trees"
 detailed_placement
 
-# free and gated registers of a channel wait for each other, whichever tree came out later
-set gate_window 0.1
-foreach pair $balance_pairs {
-  lassign $pair name balance gates
-  set gated [concat {*}[lmap gate $gates {sinks_behind [get_pins [string map {/CLK /GCLK} $gate]]}]]
-  set free [sinks_behind [get_pins $balance/X]]
-  if {[arrival_gap $free $gated] >= 0.0} {
-    delay_to_match ${name}_gate [get_pins $balance/A] $free $gated $gate_window 0.0
-  } else {
-    delay_to_match ${name}_free [get_pins $gates] $gated $free $gate_window 0.0
-  }
-}
-
-# The local trees below the taps come out with different latencies, so each tap that is more than
-# the window ahead of the latest one of its domain waits for it, and none passes it, because the
-# latest tap sets the insertion delay. The hub's taps of clk_core take part; the west end of clk_smp
-# is matched below.
-set tap_window 0.2
-
-# registers behind the output pins of a group
-proc group_sinks {group} {
-  concat {*}[lmap pin [dict get $group outputs] {sinks_behind [get_pins $pin]}]
-}
-
 # the input of the first of the delay cells that earlier matches put ahead of a pin, or the pin
 proc outermost {pin} {
   global delay_cells
@@ -458,6 +493,55 @@ proc outermost {pin} {
   }
 }
 
+# The branches of a group, its gates and its balance buffers, drive trees of different sizes and
+# depths. Each branch whose registers are more than the window ahead of the group's latest branch
+# waits for it, by delay cells ahead of its input. One delay ahead of all the gates of a group passed
+# the free registers by up to 0.5 ns and could not be used.
+set gate_window 0.1
+set match_edge late
+
+# the output pin of a branch: a gate's gated clock or a buffer's output
+proc branch_output {input} {
+  regsub {/(CLK|A)$} $input {} cell
+  expr {[string match */CLK $input] ? "$cell/GCLK" : "$cell/X"}
+}
+
+foreach pair $balance_pairs {
+  lassign $pair name branches
+  set branch_arrival [dict create]
+  foreach input $branches {
+    set sinks [sinks_behind [get_pins [branch_output $input]]]
+    if {[llength $sinks]} {
+      dict set branch_arrival $input [late_arrival_of $sinks]
+    }
+  }
+  if {[dict size $branch_arrival] < 2} {
+    continue
+  }
+  set latest [lindex [lsort -stride 2 -index 1 -real -decreasing $branch_arrival] 0]
+  set latest_sinks [sinks_behind [get_pins [branch_output $latest]]]
+  set index 0
+  dict for {input arrival} $branch_arrival {
+    if {[dict get $branch_arrival $latest] - $arrival > $gate_window} {
+      delay_to_match ${name}_branch$index [get_pins $input] [sinks_behind [get_pins [branch_output $input]]] \
+        $latest_sinks $gate_window 0.0
+    }
+    incr index
+  }
+}
+
+# The local trees below the taps come out with different latencies, so each tap that is more than
+# the window ahead of the latest one of its domain waits for it, and none passes it, because the
+# latest tap sets the insertion delay. The hub's taps of clk_core take part; the west end of clk_smp
+# is matched below.
+set tap_window 0.2
+
+# registers behind the output pins of a group
+proc group_sinks {group} {
+  concat {*}[lmap pin [dict get $group outputs] {sinks_behind [get_pins $pin]}]
+}
+
+
 foreach domain {smp core} {
   set tap_sinks [dict create]
   set tap_arrival [dict create]
@@ -466,7 +550,7 @@ foreach domain {smp core} {
       continue
     }
     dict set tap_sinks $name [group_sinks $group]
-    dict set tap_arrival $name [mean_arrival_of [dict get $tap_sinks $name]]
+    dict set tap_arrival $name [late_arrival_of [dict get $tap_sinks $name]]
   }
   set latest [lindex [lsort -stride 2 -index 1 -real -decreasing $tap_arrival] 0]
   dict for {name sinks} $tap_sinks {
@@ -479,6 +563,7 @@ foreach domain {smp core} {
 }
 
 # the few registers at the west end of clk_smp's band hang on their own tap, and wait for the channels
+set match_edge mean
 set west_window 0.15
 set channel_smp {}
 dict for {name group} [dict get $taps smp] {

@@ -64,6 +64,23 @@ if {[llength $wide]} {
   global_route -start_incremental
 }
 
+# far loads in groups of up to three along the longer side of their box, each group as {x y nodes}
+proc feed_groups {far} {
+  global feed_loads
+  set xs [lmap node $far {lindex $node 0}]
+  set ys [lmap node $far {lindex $node 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set far [lsort -real -index $axis $far]
+  set groups {}
+  for {set first 0} {$first < [llength $far]} {incr first $feed_loads} {
+    set group [lrange $far $first [expr {$first + $feed_loads - 1}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap node $group {lindex $node 0}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap node $group {lindex $node 1}]] / [llength $group]}]
+    lappend groups [list $x $y $group]
+  }
+  return $groups
+}
+
 set feeds {}
 set touched {}
 foreach entry $wide {
@@ -80,17 +97,21 @@ foreach entry $wide {
     set far [lrange $far 1 end]
   }
 
-  # far loads in groups of up to three along the longer side of their box
+  # The estimate of 600 um a feed buffer can fall short where the far loads lie apart, so the
+  # farthest kept load goes to the feeds until the net with its feed buffers fits the budget.
+  while {[llength $near] > 0 && [llength $far] > 0} {
+    set ends [concat $near [lmap group [feed_groups $far] {lrange $group 0 1}]]
+    if {[star_of $driver $ends] <= $star_budget} {
+      break
+    }
+    set far [concat [list [lindex $near end]] $far]
+    set near [lrange $near 0 end-1]
+  }
+
   $net setDoNotTouch 0
-  set xs [lmap node $far {lindex $node 0}]
-  set ys [lmap node $far {lindex $node 1}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  set far [lsort -real -index $axis $far]
   set index 0
-  for {set first 0} {$first < [llength $far]} {incr first $feed_loads} {
-    set group [lrange $far $first [expr {$first + $feed_loads - 1}]]
-    set x [expr {[tcl::mathop::+ {*}[lmap node $group {lindex $node 0}]] / [llength $group]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap node $group {lindex $node 1}]] / [llength $group]}]
+  foreach feed [feed_groups $far] {
+    lassign $feed x y group
     set name [string range [$net getName] 0 end-4]_feed_$index
     set cell [odb::dbInst_create $block [[ord::get_db] findMaster $feed_cell] $name]
     set output [odb::dbNet_create $block ${name}_net]

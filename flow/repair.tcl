@@ -136,6 +136,15 @@ foreach repeater $repeaters {
 # slew, load and wire length after the tree, scan_en and test_mode included
 repair_design -case_ports -max_wire_length $max_wire_length
 repair_timing -setup
+
+# Setup is repaired again on the global routes. With the clock gates the long nets along the band
+# met setup by 0.19 ns on the placement estimate and missed it by 2.7 ns once globally routed, and the
+# router's own repair after global routing could not win that back.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_route -allow_congestion
+estimate_parasitics -global_routing
+repair_timing -setup
+estimate_parasitics -placement
 set hold_margin 0.1
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
