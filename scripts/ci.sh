@@ -2,8 +2,8 @@
 set -uo pipefail
 
 # Three lanes run side by side after the model and synthesis: the function checks, the flow with the
-# checks of its layout, and the equivalence of the synthesized netlist. Each lane writes its log and
-# one result line a step.
+# checks of its layout and the proofs of its last netlist, against the RTL and against release 1.1,
+# and the equivalence of the synthesized netlist. Each lane writes its log and one result line a step.
 out=build/ci
 rm -rf "$out"
 mkdir -p "$out"
@@ -64,7 +64,8 @@ lane flow \
   "route make finish" \
   "routed-slack python3 scripts/check_routed_slack.py build/ror_top/finish/timing.txt --pending signoff/pending" \
   "equivalence-final make equivalence-final" \
-  "clock-report make clock_report" \
+  "equivalence-1.1 make equivalence-1.1" \
+  "clock-report scripts/listed.sh clock_tree make clock_report" \
   "early make early-placed" \
   > "$out/flow.log" 2>&1 &
 

@@ -19,3 +19,8 @@ top = "ror_tb"
 files = ["tb/ror_tb_pkg.sv", "tb/ror_tb_model.sv", "tb/ror_tb_axi.sv", "tb/ror_tb_stream.sv", "tb/ror_tb.sv"]
 defines = ["ROR_TB_CAPTURE"]
 plusargs = ["+test=capture"]
+
+# release 1.2: power on the sign-off's workload at tt, at most 215 mW (release 1.1: 246.6 mW)
+[[goal]]
+figure = "power_mw"
+max = 215
