@@ -161,11 +161,14 @@ controller drives a trunk along the band's centre line: two inverters at the
 controller, one for each half of the band, and an inverter for each half at
 the centre of that half's taps. Each channel has a tap, and one more takes the
 rest (the west end for clk_smp, the hub for clk_core). A tap is a clock buffer
-on the half's wire, except where the channel's registers sit behind a clock
-gate: there the gate and a balance buffer for the free registers hang on the
-wire directly. A group of more sinks than a tap may take, 1,000 in clk_smp and
-350 in clk_core, is cut along x into parts of equal count, each with a tap of
-its own, so that no local tree grows deeper than the others. The tree builder
+on the half's wire, except in a group with clock gates: there the gates hang
+on the wire directly, in the place of the tap, each moved onto the strip at
+its own x with the tree of its bank built below it, and a balance buffer on
+the strip drives the group's free registers on each side of it, so that no
+free tree spans the band. A group of more sinks than a tap may take, 1,000
+in clk_smp and 350 in clk_core, is cut along x into parts of equal count,
+each with a tap of its own, so that no local tree grows deeper than the
+others. The tree builder
 builds each tap's local tree within 0.4 ns of skew. The ring SRAMs' clock pins
 hang on their column's clk_core tree. Each controller's clock mux is
 sky130_fd_sc_hd__mux2_8, because the mux2_4 that synthesis kept gave the two
@@ -192,8 +195,12 @@ clk_smp trunk made the east taps later, not earlier, so the trunk has none
 The local trees come out with different latencies. Clock delay cells ahead of
 each tap that is more than 0.2 ns ahead of the latest tap of its domain make
 it wait, and none may pass the latest by more than 0.05 ns, because the latest
-tap sets the insertion delay. Inside a tap with a clock gate, the free and the
-gated registers wait for each other in the same way within 0.1 ns. The first
+tap sets the insertion delay. Inside a group with clock gates, each gate and
+balance buffer whose registers are more than 0.1 ns ahead of the group's
+latest ones waits for them by delay cells ahead of its input, and these
+matches compare the arrival that 95% of each set of registers reach, so that
+a delayed branch's late registers do not pass the latest and raise the
+insertion delay. The first
 cell of each such delay is a strong buffer, which stays even where it passes
 the latest sinks, if it passes them by at most 0.1 ns and leaves them closer
 than they were. clk_cfg's
@@ -207,7 +214,7 @@ Budget at ss                                clk_smp            clk_core
 ==========================================  =================  =================
 insertion delay, controller included        4.0 ns             4.0 ns
 skew within the domain                      0.6 ns             0.6 ns
-planned insertion: controller, trunk, tree  1.3 + 0.7 + 0.8    1.3 + 0.7 + 0.8
+planned: controller, trunk, gate, tree      1.3+0.7+0.4+1.0    1.3+0.7+0.4+1.0
 planned skew: trunk, local tree             0.1 + 0.4          0.1 + 0.4
 ==========================================  =================  =================
 

@@ -236,6 +236,70 @@ and the lock detector's previous dumps are the exception. They are read again
 after a reset of clk_core without a reload, so software starts the channels
 again after that reset, which reloads both.
 
+Clock gating
+------------
+
+Most registers with a load enable load once per dump, once per register
+write or once per crossing transfer, and hold for the rest of the time. Such
+a bank is clocked through a ``clock_gate`` (sky130_fd_sc_hd__sdlclkp_4) in
+the module that owns it, one gate for each bank and enable. The gate's enable
+covers every condition under which a register of the bank changes, its
+synchronous clears and the clears from another domain's reset state
+included, and is taken from reset-cleared control state through at most two
+or three levels of logic. The test enable of every gate is scan_en, so shift
+clocks every flop and capture uses the functional enables. No clock passes
+two gates: a bank inside the channel's clk_smp gate is clocked from the
+ungated clk_smp through its own gate, with the channel enable in its enable
+where the bank must not load in a disabled channel.
+
+A bank whose flops the reset clears needs no reset term in its enable. The
+channel register bank is the exception: several of its registers reset to
+values other than 0, and a simulation that starts with the reset already low
+sees no reset edge, so its gate also opens from a local flop that is set by
+the reset and cleared on the first edge after it. A register that clears
+itself on every idle cycle (the channel's response data, the AXI read data)
+has no gate, because its gated form equals the ungated one only on reachable
+states.
+
+A bank gets a gate when it has at least eight flops, its enable is off on
+most cycles of the workload, and its gate pays for its place in the tree.
+Every gate stands at the top of its tap's tree, on the trunk's wire
+(physical plan, clock structure). In the channels, a gate for each bank of
+eight or more flops put 18 gates a channel on the trunk, and the trunk's
+wires then came out 0.5 ns slower, so in the channels and in clk_cfg only
+banks of 100 flops or more have a gate. The hub's banks keep theirs, because
+the hub's taps hang on the short end of the clk_core trunk.
+
+Release 1.1 drew 246.6 mW on the workload at tt, and 170 mW of that went to
+register clock pins and the clock tree (the power-breakdown-1.1 run). The
+table gives the gated banks and the saving that the run expects from each,
+counting the bank's clock-pin power and hold logic and the leaf clock cells
+that drive only the bank, less the gates' own power.
+
+=====================================  ========  =====  ======  =====================  ===========
+Bank                                   Domain    Gates  Flops   Enable                 Saving (mW)
+=====================================  ========  =====  ======  =====================  ===========
+dump registers and counts              clk_core  7      2,471   dump strobe            11.7
+lock detector per-dump state           clk_core  7      3,374   dump loaded to step 9  15.6
+channel registers and shadows          clk_core  7      1,666   register write         8.9
+ring control jobs, markers and queue   clk_core  7      1,610   pending job or queue   6.2
+loop engine state and datapath         clk_core  13     981     update steps           4.9
+model evaluator segments and datapath  clk_core  11     1,182   load and evaluation    6.7
+recorder return, stream and queue      clk_core  3      333     burst, record          1.8
+received dump                          clk_smp   7      2,415   take                   10.2
+written settings and held rates        clk_smp   7      938     write strobe           4.2
+=====================================  ========  =====  ======  =====================  ===========
+
+With the channel's clk_smp gate (651 flops a channel, which now also holds
+the NCO rates, PRN taps and handover registers), 19,527 of the 24,773
+registers are gated, and the expected saving is about 70 mW. These registers
+keep a free clock, because they load on most cycles or must see every edge:
+the correlator accumulators, NCO phases and code fraction, sample counters,
+multiplier pipelines, the channels' command, read and response pipeline, the
+``peer_stage`` copies and every synchronizer. The write crossing's copies,
+the clk_smp dump counters and every clk_cfg bank are under 100 flops and stay
+free too.
+
 Sample path
 -----------
 

@@ -153,9 +153,60 @@ Check                  What it shows
 ``check_floorplan``    utilization, regions, keep-outs, pin sides, macro
                        orientation, chains and routing layers of the placed
                        design
+``equivalence-1.1``    the last netlist is equal to release 1.1's synthesized
+                       netlist, rebuilt from the RTL of 9874003, with the
+                       clock gates taken as enables and test_mode and scan_en
+                       at 0 (the sign-off's equiv check alone)
+``scripts/listed.sh``  a check named in the pending list still misses, so
+                       that its row may stand
 =====================  ======================================================
 
-Each was seen to fail once on a broken input.
+Each was seen to fail once on a broken input. ``equivalence-1.1`` failed on
+the release 1.0 layout at the AXI slave's bus address register, where the
+fold maps RING_POP, and ``scripts/listed.sh`` failed on a listed check that
+passed and on an unlisted one that missed.
+
+Clock gates
+-----------
+
+A gate whose enable misses a write condition changes the function only when
+that condition comes. The bench, the four-state reset check and the
+reset-phase check were run on scratch copies of the RTL with one term of one
+enable dropped:
+
+==============================================  ===================================
+Enable with one term dropped                    Caught by
+==============================================  ===================================
+ring control without the lost-lock request      every bench run
+lock detector without the dump load             every bench run
+channel register bank without its reset term    every bench run
+handover result without its high step           every bench run
+model evaluator bounds without WAIT_STATUS      ``test=collide``, ``model_ramp``
+loop engine operands without DIVIDE_PLL         ``vectors`` handover and return
+gain registers without the clk_cfg reset        the reset-phase check
+clk_smp dump counters without the first flag    ``test=stall`` only
+overrun count on the handover bank's enable     nothing
+ring queue without its queue-holds-a-word term  nothing
+carrier rate without the channel enable fold    nothing
+received dump without its busy term             nothing
+PRN taps without the start                      nothing
+model evaluator half flags without the clear    nothing
+==============================================  ===================================
+
+The bench never overruns a dump, disables a channel in the cycle that a
+rate applies, changes the PRN in a run or writes a valid bit to a half right
+after the evaluator clears it, so these faults pass every run. The proof
+against release 1.1 compares every register's next state with that of
+release 1.1's netlist, with each gate taken as an enable, so a dropped term
+makes the register's next state differ where the term is true. The faults
+of the table were not run through the proof one by one. On the first layout
+of the gated RTL the proof found three banks that differ (the channels'
+response data, the AXI read data and the recorder's hold flag), each gated on
+a condition that equals release 1.1's only on reachable states; those banks
+have no gate now. The carrier rate, PRN tap and clk_smp dump counter banks
+lost their gates with the other channel banks under 100 registers
+(c73a5ae), and the overrun count, ring queue, received dump and half flag
+faults are left to the proof alone.
 
 Known weaknesses
 ----------------

@@ -306,3 +306,12 @@ standard cells without SRAMs.
      - not run
      - not run
      - 103,200 cells (release 1.1 synthesis)
+   * - `clock-gates-tree <clock-gates-tree.rst>`_
+     - f93f4c8 to c73a5ae, working tree of flow/cts.tcl; builds 1 to 8 in one build folder
+     - tree stage variants judged after a global route; builds 1 to 3 and 8 routed and finished, 5 to 7 stopped in the scan enable repair
+     - build 8: +0.143 / -0.759 / +3.710 (flow, ss)
+     - clk_core -62.5 (build 8)
+     - +0.078 (clk_smp ff, build 8)
+     - 0
+     - 0
+     - 101,636 cells (c73a5ae synthesis); 76 bank gates
