@@ -229,35 +229,19 @@ module recorder
   // records into the staging fifo
   assign write_step = hold_valid || (word_valid && (entry_words_left[channel] != 2'd0 || !is_marker || is_switch));
 
-  // stream state and the second word of a record change only with a ring word in hand
-  logic stream_clk;
-
-  clock_gate u_gate_stream (
-    .clk(clk),
-    .en(word_valid),
-    .test_en(test_en),
-    .gclk(stream_clk)
-  );
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      open_loop <= '0;
       hold_valid <= 1'b0;
       staging_write <= 1'b0;
-    end else begin
-      staging_write <= write_step;
-      hold_valid <= !hold_valid && word_valid && entry_words_left[channel] == 2'd0 && !is_switch && !is_marker;
-    end
-  end
-
-  always_ff @(posedge stream_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      open_loop <= '0;
       for (int index = 0; index < NUM_CHANNELS; index++) begin
         next_index[index] <= 16'd0;
         entry_words_left[index] <= 2'd0;
       end
     end else begin
-      if (!hold_valid) begin
+      staging_write <= write_step;
+      hold_valid <= 1'b0;
+      if (!hold_valid && word_valid) begin
         if (entry_words_left[channel] != 2'd0) begin
           entry_words_left[channel] <= entry_words_left[channel] - 2'd1;
         end else if (is_switch) begin
@@ -269,13 +253,10 @@ module recorder
           next_index[channel] <= word[15:0];
         end else begin
           next_index[channel] <= next_index[channel] + 16'd1;
+          hold_valid <= 1'b1;
         end
       end
     end
-  end
-
-  always_ff @(posedge stream_clk) begin
-    hold_word <= word;
   end
 
   always_ff @(posedge clk) begin
@@ -288,6 +269,9 @@ module recorder
       staging_write_data <= switch_header;
     end else begin
       staging_write_data <= data_header;
+    end
+    if (word_valid) begin
+      hold_word <= word;
     end
   end
 
