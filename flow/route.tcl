@@ -59,10 +59,16 @@ detailed_placement
 global_route -end_incremental
 
 # Antenna repair adds repeaters and jumpers after the repair above, and their nets broke the slew
-# limit once routed, so slew and load are repaired again on the updated routes.
+# limit once routed, so slew and load are repaired again on the updated routes. That repair also
+# makes the loads of a long net smaller to meet its driver's limits, and it took the inverters that
+# setup repair had sized up on a channel's path to the recorder back to inv_2 (that path from +1.48
+# to -1.38 ns on the global routes, clk_core at ss to -1.1 ns once routed), so setup and hold are
+# repaired once more after it.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 set antennas [check_antennas -report_file $result_dir/antenna_global.rpt]
