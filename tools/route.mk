@@ -16,7 +16,7 @@ CTS_INPUTS = $(ROUTE_VIEWS) $(LAYOUT_DIR)/place/ror_top.def $(FLOW_SDC_FILES) $(
 REPAIR_INPUTS = $(ROUTE_VIEWS) $(LAYOUT_DIR)/cts/ror_top.odb $(FLOW_SDC_FILES) $(SRAM_VIEWS) $(KIT_VIEWS) flow/settings.tcl flow/read_design.tcl flow/repair.tcl
 ROUTE_INPUTS = $(ROUTE_VIEWS) $(LAYOUT_DIR)/repair/ror_top.odb $(FLOW_SDC_FILES) $(SRAM_VIEWS) $(KIT_VIEWS) flow/settings.tcl flow/read_design.tcl flow/route.tcl
 ECO_INPUTS = $(ROUTE_VIEWS) $(LAYOUT_DIR)/route/ror_top.odb $(FLOW_SDC_FILES) $(SRAM_VIEWS) $(KIT_VIEWS) flow/settings.tcl flow/read_design.tcl \
-  flow/eco_scan_enable.tcl flow/eco.tcl tools/eco_repair.tcl tools/route.mk
+  flow/clock_match.tcl flow/eco_scan_enable.tcl flow/eco.tcl tools/eco_repair.tcl tools/route.mk
 FINISH_INPUTS = $(ROUTE_VIEWS) $(LAYOUT_DIR)/eco/ror_top.odb $(FLOW_SDC_FILES) $(SRAM_VIEWS) $(KIT_VIEWS) flow/settings.tcl flow/read_design.tcl flow/finish.tcl
 GDS_INPUTS = $(LAYOUT_DIR)/finish/ror_top.def $(GDS_TECH) $(GDS_LEFS) $(KIT_GDS) scripts/gds_merge.py
 CLOCK_REPORT_INPUTS = $(ROUTE_VIEWS) $(LAYOUT_DIR)/finish/ror_top.odb $(FLOW_SDC_FILES) $(SRAM_VIEWS) $(KIT_VIEWS) flow/settings.tcl \
@@ -65,7 +65,8 @@ $(LAYOUT_DIR)/route/ror_top.odb: $(LAYOUT_DIR)/route/inputs.sha256
 	$(call timed,FLOW_RESULT_DIR=$(abspath $(@D)) FLOW_REPAIRED=$(abspath $(LAYOUT_DIR)/repair/ror_top.odb) \
 	  $(PNR) -exit -threads $(ROUTE_THREADS) -log $(@D)/route.log flow/route.tcl)
 
-# The scan enable tree's wide nets split first, then repair on the extracted routes, one pass after
+# The clock branches are matched again on the extracted routes first, then the scan enable tree's
+# wide nets split, then repair on the extracted routes, one pass after
 # the other, each on the database of the one before. Hold, slew and load are repaired in every mode
 # at both corners, then hold in every mode at the fast corner alone, as sign-off times it, and last
 # slew, load and setup in func at both corners.
@@ -77,6 +78,8 @@ ECO_PASS = FLOW_RESULT_DIR=$(abspath $(@D)) FLOW_ECO_INPUT=$$input FLOW_ECO_MODE
   FLOW_SDC=$(dir $(FLOW_SDC))clocks_$$mode.sdc
 $(LAYOUT_DIR)/eco/ror_top.odb: $(LAYOUT_DIR)/eco/inputs.sha256
 	$(call timed,(FLOW_RESULT_DIR=$(abspath $(@D)) FLOW_ECO_INPUT=$(abspath $(LAYOUT_DIR)/route/ror_top.odb) \
+	  $(PNR) -exit -threads $(ROUTE_THREADS) -log $(@D)/clock_match.log flow/clock_match.tcl || exit 1; \
+	  FLOW_RESULT_DIR=$(abspath $(@D)) FLOW_ECO_INPUT=$(abspath $(@D))/ror_top_clock.odb \
 	  $(PNR) -exit -threads $(ROUTE_THREADS) -log $(@D)/eco_scan_en.log flow/eco_scan_enable.tcl || exit 1; \
 	  input=$(abspath $(@D))/ror_top_scan_en.odb; for mode in $(ECO_MODES); do \
 	  $(ECO_PASS) $(PNR) -exit -threads $(ROUTE_THREADS) -log $(@D)/eco_$$mode.log flow/eco.tcl || exit 1; \
