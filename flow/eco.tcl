@@ -20,6 +20,18 @@ if {$fast_alone} {
 source [file dirname [info script]]/read_design.tcl
 set ::clock_tree_built 1
 read_sdc $sdc_file
+
+# The SoC may place clk_cfg's edge within a window that the hold slacks at ff of the hub's crossings
+# bound, 0.158 ns for clk_core to clk_cfg and 0.197 ns for clk_cfg to clk_core in release 1.1. The
+# hold repair's own margin had left the clk_core to clk_cfg paths into u_core_to_cfg at 0.111 ns, so
+# in func these passes add the bound to that pair's hold uncertainty, which the repair then clears.
+# The clk_cfg to clk_core paths end on the bare first stage of u_cfg_to_core and met their bound.
+set crossing_hold_bounds {clk_core clk_cfg 0.158}
+if {$mode eq "func"} {
+  foreach {from to bound} $crossing_hold_bounds {
+    set_clock_uncertainty -hold [expr {0.05 + $bound}] -from [get_clocks $from] -to [get_clocks $to]
+  }
+}
 set_extraction_rules_file $rc_rules
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
