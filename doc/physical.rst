@@ -106,6 +106,14 @@ south  AXI4-Lite, clk_core, clk_cfg, scan_clk, resets, test_mode,
 north  none
 =====  ==========================================================
 
+Up to release 1.1 the pin placer chose the positions on each edge, and
+they depend on the netlist: the gated netlist moved 137 of the 183 signal
+pins along the south edge. From release 1.2 every signal pin is drawn at
+release 1.1's position with release 1.1's shape, from flow/pin_positions.txt
+(release 1.1's pin order, which the floorplan stage of commit 5036913
+wrote), and the floorplan stage fails if a pin lands anywhere else. The
+floorplan DEF's PINS section is then identical to release 1.1's.
+
 Signals route on met1 to met4. met5 carries the power straps, which are the
 block's supply pins, fed at the west and east edges. Repair buffers every
 net longer than 800 um. The limit was set for slew, but the gap it covered
@@ -209,6 +217,31 @@ reaches the two controllers over routes of matched delay. A strong buffer
 drives the loads behind every chain of delay cells, whose own outputs are too
 weak for the clock slew limit.
 
+The tree stage judges every match on the placement estimate. On the first
+layout of release 1.2 that passed every other check (1da3e19), the routed
+extraction read the clock nets of the hub and of the trunk's east half 0.15
+to 0.5 ns later than that estimate and those of the west half 0.0 to 0.13 ns
+later: the east half's wire, with the hub's tap drives off the strip, routed
+at 3,360 um for 2,179 um of bounding box. clk_core's registers then spread
+from 3.375 to 4.089 ns. So the branches are matched again on the routed
+layout, as the first step of the repair after routing (flow/clock_match.tcl),
+with the clock report's own measure: the mean of early and late arrival at
+each register and SRAM clock pin, extracted at ss in func. A branch is the
+root of a local tree: a bank's clock gate, a balance buffer or a tap buffer.
+A branch whose latest register passes 3.95 ns loses one of the tree stage's
+delay or drive cells between it and the trunk, the smallest that ends the
+excess (or else the largest), where every register behind that cell stays
+within 0.5 ns of the domain's latest; a branch whose first register is more
+than 0.5 ns ahead of the latest gets one delay cell at its input, the
+largest of clkdlybuf4s50_2 (0.80 ns), clkdlybuf4s25_2 (0.50), clkdlybuf4s18_2
+(0.37), clkdlybuf4s15_2 (0.30), clkbuf_2 (0.19) and clkbuf_4 (0.15) that
+neither passes the latest nor overshoots the need by more than 0.1 ns. Only
+the new cells move in legalization, the nets whose pins changed are routed
+again, and the next round measures again, up to three rounds. On that layout
+one round took out three drive cells (one of them channel 4's tap drive) and
+added eight delay cells, and clk_core's registers came to 3.542 to 3.937 ns;
+clk_smp's, at 3.352 to 3.880 ns, needed nothing.
+
 ==========================================  =================  =================
 Budget at ss                                clk_smp            clk_core
 ==========================================  =================  =================
@@ -216,7 +249,11 @@ insertion delay, controller included        4.0 ns             4.0 ns
 skew within the domain                      0.6 ns             0.6 ns
 planned: controller, trunk, gate, tree      1.3+0.7+0.4+1.0    1.3+0.7+0.4+1.0
 planned skew: trunk, local tree             0.1 + 0.4          0.1 + 0.4
+measured at 6a59d37, func: latest, skew     3.890, 0.533 ns    3.943, 0.399 ns
 ==========================================  =================  =================
+
+The measured row is the flow's clock report on the layout that make builds
+from commit 6a59d37; shift has the same skews.
 
 The plan's alternative, one met3 spine driven by one strong buffer, was
 built and routed. At 0.8 um width (the widest that passes between the via
@@ -272,6 +309,30 @@ placement had estimated. The repair stage feeds each scan output gate from its
 chain's last flop again, takes out the old buffers, and lays buf_8 repeaters
 every 400 um along the band and down to the gate, kept from later repair. Each
 output port has a buffer of at least buf_4, and every port buffer is kept.
+
+Repair on the global routes
+---------------------------
+
+The route stage repairs slew and load on the global routes, then setup and
+hold, and, after the antenna diodes, slew and load once more. That last
+repair makes a long net's loads smaller to meet its driver's limits. On the
+layout of ff2c482 it took inverters that setup repair had sized to inv_8 and
+inv_12 on channel 4's ring_ready path to the recorder back to inv_2, and
+with nothing to repair setup after it, clk_core missed setup by 1.116 ns once
+routed (the path from +1.48 to -1.38 ns on the global routes). Setup and hold
+are therefore repaired after every slew repair of the route stage; the same
+layout then met setup by 0.339 ns at ss once routed.
+
+clk_cfg crossings
+-----------------
+
+The hold slacks at ff of the hub's crossings bound the phase of clk_cfg that
+the SoC may leave at the pins (integration notes, clk_cfg phase): release
+1.1 gave 0.158 ns from clk_core to clk_cfg and 0.197 ns back. The hold
+repair's own margin of 0.05 ns left the paths into u_core_to_cfg at 0.111 ns,
+so in func the repair passes after routing add 0.158 ns to that pair's hold
+uncertainty and clear it. The paths from clk_cfg end on the bare first stage
+of u_cfg_to_core and meet their bound without help.
 
 Power
 -----
