@@ -8,23 +8,83 @@ sky130_fd_sc_hd cells. Its ports and registers are in the interface
 description, its behaviour in the specification, and its outline, regions
 and budgets in the physical plan.
 
+Release 1.2 is the release to integrate: the layout that make builds from
+commit 6a59d37, with release 1.1's function and 75 clock gates on the
+register banks that load on an enable. Its whole sign-off
+(runs/signoff-1.2.rst) ended as below, and the project's own checks after it
+all passed::
+
+   SIGNOFF PASS ror_top: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
 Release 1.1 is the layout of ECO 1, which the ECO stage makes on the
 finished database of the layout that make builds from commit e0ee5ec, the
 e0ee5ec layout (physical plan, section ECO 1). Release 1.0 remains commit
-6dcb89e (runs/signoff-release.rst).
+6dcb89e (runs/signoff-release.rst). The sections after Release 1.2 give
+release 1.1's figures, and each names the run or layout that gave it: its
+views, pins and clock report are those of the ECO 1 layout, and its figures
+per port and per path come from the whole sign-off run on the e0ee5ec layout
+(runs/signoff-e0ee5ec.rst), whose worst slack in every mode and corner,
+exception counts, power and IR drop equal release 1.1's but for func setup
+at tt (+0.913 against +0.914 ns).
 
-The whole sign-off of release 1.1 (runs/signoff-eco1.rst) ended as below,
-and the project's own checks after it all passed::
+Release 1.2
+-----------
 
-   SIGNOFF PASS ror_top_eco1: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+What stays as in release 1.1: the function at every port (the last netlist
+is proved equal to release 1.1's synthesized netlist with test_mode and
+scan_en at 0), the ports and the edge of each pin, the outline (4,417,658
+um2, 3932.54 x 1123.36 um), the power grid and its met5 straps, and the
+SDC's port budgets and exceptions; the floorplan, constraints and pin
+scripts have no change since release 1.1's commit.
 
-Every figure below names the run or layout that gave it. The views, the pins
-and the clock report's table are those of the ECO 1 layout. The figures per
-port and per path were read from the reports of the whole sign-off run on the
-e0ee5ec layout, the e0ee5ec run (runs/signoff-e0ee5ec.rst), and not read
-again from those of release 1.1, whose worst slack in every mode and corner,
-exception counts, power and IR drop are the same but for func setup at tt
-(+0.913 against +0.914 ns).
+What changes for the SoC:
+
+* Pin order: the pin placer's positions depend on the netlist, and 137 of
+  the 183 signal pins (all on the south edge: AXI4-Lite, clk_core, clk_cfg,
+  scan_clk, resets, test_mode and scan) stand at other positions along that
+  edge than in release 1.1; the west and east pins are where they were. The
+  delivered pin_order.txt and LEF give the new positions. Release 1.2 is
+  therefore not a drop-in for the SoC's abstract placement of the south
+  pins.
+
+* Power on the workload at tt: 152.1 mW, against 246.6 mW. IR drop 0.787% /
+  0.784% (VPWR / VGND), against 1.29% / 1.28%.
+* New views: every file of ``make handoff`` is written from the release 1.2
+  layout (GDS, LEF, netlist, SPEF and Liberty at ss, tt and ff, the SDC of
+  func, shift and capture, the pin order). The delivered constraints read
+  back with the block's own slack in every mode at ss and ff. The Liberty
+  timing of the ports follows the new clock trees.
+* The mean clock arrival at the port registers, by the sign-off's clocks
+  check of the 6a59d37 run. clk_smp moved by 0.09 ns at ss; clk_core, clk_cfg
+  and scan_clk moved by 0.41 to 0.52 ns at ss, so the SoC balances the far
+  end of each interface against the new figures:
+
+  ========  =======  ====================  ====================  ====================
+  Clock     Mode     ss (ns), 1.1 / 1.2    tt (ns), 1.1 / 1.2    ff (ns), 1.1 / 1.2
+  ========  =======  ====================  ====================  ====================
+  clk_smp   func     3.604 / 3.692         2.029 / 2.067         1.353 / 1.373
+  clk_core  func     3.390 / 3.851         1.927 / 2.147         1.293 / 1.426
+  clk_cfg   func     3.805 / 4.210         2.100 / 2.293         1.402 / 1.508
+  scan_clk  shift    6.756 / 7.271         3.760 / 4.027         2.468 / 2.640
+  clk_smp   capture  4.117 / 4.232         2.279 / 2.331         1.510 / 1.538
+  clk_core  capture  3.858 / 4.338         2.154 / 2.384         1.436 / 1.576
+  scan_clk  capture  6.642 / 7.188         3.660 / 3.943         2.418 / 2.600
+  ========  =======  ====================  ====================  ====================
+
+  The delivered SDC gives each port delay that follows the tree as a
+  ``-reference_pin`` on the register nearest the mean, so it carries the new
+  arrivals itself.
+* Clock trees at ss, by the flow's clock report: clk_smp latest 3.890 ns,
+  skew 0.533 ns; clk_core latest 3.943 ns, skew 0.399 ns; clk_cfg mean
+  4.184 ns, skew 0.136 ns.
+* clk_cfg phase: the hold slack at ff of the paths launched by the other
+  clock, from the flow's extraction of the finished database, is 0.213 ns
+  from clk_core to clk_cfg (u_core_to_cfg) and 0.221 ns from clk_cfg to
+  clk_core (the first stage of u_cfg_to_core), against release 1.1's 0.158
+  and 0.197 ns, so the phase window that the next section derives for
+  release 1.1 holds for release 1.2 as well. The sign-off keeps only the
+  worst path of each endpoint; those of the u_cfg_to_core endpoints whose
+  worst path starts in u_axi_regs read 0.206 ns at ff.
 
 Release 1.1
 -----------

@@ -106,13 +106,16 @@ south  AXI4-Lite, clk_core, clk_cfg, scan_clk, resets, test_mode,
 north  none
 =====  ==========================================================
 
-Up to release 1.1 the pin placer chose the positions on each edge, and
-they depend on the netlist: the gated netlist moved 137 of the 183 signal
-pins along the south edge. From release 1.2 every signal pin is drawn at
-release 1.1's position with release 1.1's shape, from flow/pin_positions.txt
-(release 1.1's pin order, which the floorplan stage of commit 5036913
-wrote), and the floorplan stage fails if a pin lands anywhere else. The
-floorplan DEF's PINS section is then identical to release 1.1's.
+The pin placer chooses the positions on each edge, and they depend on the
+netlist: on release 1.2's netlist it moved 137 of the 183 signal pins along
+the south edge against release 1.1, and the west and east pins kept their
+places. Drawing every pin at release 1.1's position with release 1.1's shape
+(commit 21d1aec, reverted in f7fcaf0) gave a floorplan DEF whose PINS section
+equalled release 1.1's, but its placement broke the antenna rule on one
+clock net at channel 1's ring SRAM and missed the flow's capture setup at ss
+by 1.345 ns (scan_out[4] and the rec_data outputs), and release 1.2 keeps the
+pin placer's positions. Its pin order therefore differs from release 1.1's
+on the south edge (integration notes).
 
 Signals route on met1 to met4. met5 carries the power straps, which are the
 block's supply pins, fed at the west and east edges. Repair buffers every
@@ -240,7 +243,12 @@ the new cells move in legalization, the nets whose pins changed are routed
 again, and the next round measures again, up to three rounds. On that layout
 one round took out three drive cells (one of them channel 4's tap drive) and
 added eight delay cells, and clk_core's registers came to 3.542 to 3.937 ns;
-clk_smp's, at 3.352 to 3.880 ns, needed nothing.
+clk_smp's, at 3.352 to 3.880 ns, needed nothing. With release 1.1's pin
+positions (d69132a, not kept) the placement and tree changed, and clk_core's registers
+came from the tree stage at 3.062 to 3.994 ns; the first round added 28 delay
+cells, three of which, at hub gates, took 0.45 to 0.53 ns instead of 0.15 to
+0.19 ns and passed the latest, and the second round took those three out:
+3.463 to 3.994 ns.
 
 ==========================================  =================  =================
 Budget at ss                                clk_smp            clk_core

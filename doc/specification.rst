@@ -285,14 +285,18 @@ channel registers and shadows          clk_core  7      1,666   register write  
 ring control jobs, markers and queue   clk_core  7      1,610   pending job or queue   6.2
 loop engine state and datapath         clk_core  13     981     update steps           4.9
 model evaluator segments and datapath  clk_core  11     1,182   load and evaluation    6.7
-recorder return, stream and queue      clk_core  3      333     burst, record          1.8
+recorder return and queue              clk_core  2      168     burst, record          under 1.8
 received dump                          clk_smp   7      2,415   take                   10.2
 written settings and held rates        clk_smp   7      938     write strobe           4.2
 =====================================  ========  =====  ======  =====================  ===========
 
 With the channel's clk_smp gate (651 flops a channel, which now also holds
-the NCO rates, PRN taps and handover registers), 19,527 of the 24,773
-registers are gated, and the expected saving is about 70 mW. These registers
+the NCO rates, PRN taps and handover registers), 75 gates clock 19,362 of
+the 24,773 registers: 11,452 of clk_core's 15,658, 7,910 of clk_smp's 8,692
+and none of clk_cfg's 423. The expected saving is about 70 mW. The
+recorder's stream state (165 flops on word_valid) had a gate of its own at
+first, and lost it because the proof against release 1.1 failed there
+(hold_valid). These registers
 keep a free clock, because they load on most cycles or must see every edge:
 the correlator accumulators, NCO phases and code fraction, sample counters,
 multiplier pipelines, the channels' command, read and response pipeline, the

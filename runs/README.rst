@@ -307,11 +307,20 @@ standard cells without SRAMs.
      - not run
      - 103,200 cells (release 1.1 synthesis)
    * - `clock-gates-tree <clock-gates-tree.rst>`_
-     - f93f4c8 to c73a5ae, working tree of flow/cts.tcl; builds 1 to 8 in one build folder
-     - tree stage variants judged after a global route; builds 1 to 3 and 8 routed and finished, 5 to 7 stopped in the scan enable repair
-     - build 8: +0.143 / -0.759 / +3.710 (flow, ss)
-     - clk_core -62.5 (build 8)
-     - +0.078 (clk_smp ff, build 8)
+     - f93f4c8 to c73a5ae, working tree of flow/cts.tcl; builds 1 to 8 in one build folder; builds 9 to 13 from ff2c482 to d69132a
+     - tree stage variants judged after a global route; builds 1 to 3 and 8 to 13 routed and finished, 5 to 7 stopped in the scan enable repair
+     - build 8: +0.143 / -0.759 / +3.710; build 12 (6a59d37, the release layout): +1.019 / +0.357 / +3.411 (flow, ss)
+     - clk_core -62.5 (build 8); 0 (builds 10 to 13)
+     - +0.078 (clk_smp ff, build 8); +0.091 (clk_core ff, build 12)
      - 0
      - 0
-     - 101,636 cells (c73a5ae synthesis); 76 bank gates
+     - 101,636 cells (c73a5ae synthesis); 76 bank gates; 75 from ff2c482
+   * - `signoff-1.2 <signoff-1.2.rst>`_
+     - 6a59d37 in the project's checkout, make signoff; a clone of 6a59d37 from an empty build folder, stopped in drc after 26 checks passed; a clone of d69132a, stopped after 25
+     - whole sign-off of release 1.2, three modes, ss, tt, ff: SIGNOFF PASS, own checks pass; the d69132a clone failed the antenna check
+     - setup +0.288 worst (func and capture ss); +1.019 / +0.357 / +3.411 flow (ss)
+     - 0
+     - +0.047 (shift, ff)
+     - 0
+     - 0
+     - 101,815 cells (sign-off's count); 1.337 mm2 cell area; 152.1 mW
