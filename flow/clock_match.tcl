@@ -215,10 +215,7 @@ proc add_delay {branch master index} {
   set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   reconnect $input $output
-  set kept [$net isDoNotTouch]
-  $net setDoNotTouch 0
-  [$cell findITerm A] connect $net
-  $net setDoNotTouch $kept
+  reconnect [$cell findITerm A] $net
   [output_iterm $cell] connect $output
   lassign [$branch getLocation] x y
   $cell setLocation $x $y
