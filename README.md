@@ -66,7 +66,9 @@ names each release by its commit. After 6a59d37, d69132a drew the pins at
 release 1.1's positions and f7fcaf0 reverted that; the flow files of
 655a7bf differ from 6a59d37 only in a fix of the clock branch matching for a
 delay on a kept net, a path that the 6a59d37 layout does not take, and make
-built the same finished DEF (af01e487...) at 655a7bf.
+built the same finished DEF (af01e487...) at 655a7bf and again after the
+branch matching's delay cells joined their nets through its own reconnect
+step.
 
 ## Targets and results
 
