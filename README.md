@@ -219,7 +219,8 @@ routing, repair and finishing, its routed slack, the equivalence proof of
 the routed netlist, the clock report and the early sign-off on the placed
 design; and the equivalence proof of the synthesized netlist. It ends with a
 line `N passed, M failed, S s`. A clean clone of 655a7bf ran `.ci/run` with
-an empty HOME: 16 passed, 0 failed, 657 s.
+an empty HOME: 16 passed, 0 failed, 657 s; one of 674a5fb: 16 passed, 0
+failed, 750 s.
 
 `make signoff` builds every stage of the flow to the GDS, runs the whole
 sign-off, with its figures recorded in runs/signoff.csv, and the project's
