@@ -106,16 +106,21 @@ south  AXI4-Lite, clk_core, clk_cfg, scan_clk, resets, test_mode,
 north  none
 =====  ==========================================================
 
-The pin placer chooses the positions on each edge, and they depend on the
-netlist: on release 1.2's netlist it moved 137 of the 183 signal pins along
-the south edge against release 1.1, and the west and east pins kept their
-places. Drawing every pin at release 1.1's position with release 1.1's shape
-(commit 21d1aec, reverted in f7fcaf0) gave a floorplan DEF whose PINS section
-equalled release 1.1's, but its placement broke the antenna rule on one
-clock net at channel 1's ring SRAM and missed the flow's capture setup at ss
-by 1.345 ns (scan_out[4] and the rec_data outputs), and release 1.2 keeps the
-pin placer's positions. Its pin order therefore differs from release 1.1's
-on the south edge (integration notes).
+The pin placer chose the positions on each edge up to release 1.1, and they
+depend on the netlist: on release 1.2's netlist it moved 137 of the 183
+signal pins along the south edge against release 1.1. So every signal pin is
+now drawn at release 1.1's position with release 1.1's shape, from
+flow/pin_positions.txt (release 1.1's pin order, which the floorplan stage of
+commit 5036913 wrote), and the floorplan stage fails if a pin lands anywhere
+else. The floorplan DEF's PINS section is then identical to release 1.1's, and
+so is the pin order of the hand-off (integration notes).
+
+The first layout with those pins (commit 21d1aec, reverted in f7fcaf0 and
+drawn again later) missed the flow's capture setup at ss by 1.345 ns on
+scan_out[4] and broke the sign-off's antenna rule on one clock net (section
+Antennas). The scan-output lines now run along the band (section Scan
+outputs), and the clock branch matching may size up a drive cell (section
+Clock structure).
 
 Signals route on met1 to met4. met5 carries the power straps, which are the
 block's supply pins, fed at the west and east edges. Repair buffers every
@@ -244,11 +249,18 @@ again, and the next round measures again, up to three rounds. On that layout
 one round took out three drive cells (one of them channel 4's tap drive) and
 added eight delay cells, and clk_core's registers came to 3.542 to 3.937 ns;
 clk_smp's, at 3.352 to 3.880 ns, needed nothing. With release 1.1's pin
-positions (d69132a, not kept) the placement and tree changed, and clk_core's registers
-came from the tree stage at 3.062 to 3.994 ns; the first round added 28 delay
-cells, three of which, at hub gates, took 0.45 to 0.53 ns instead of 0.15 to
-0.19 ns and passed the latest, and the second round took those three out:
-3.463 to 3.994 ns.
+positions the placement and tree changed. A late branch can then have no
+matching cell that it may lose, because every cell ahead of it also feeds
+branches that would run ahead of the floor: on one such layout channel 1's
+ring-control gate hung behind a clkbuf_8 tap drive that took 0.59 ns from
+the trunk's 0.51 ns edge, and its registers ended at 4.016 ns, past the
+insertion limit. Such a branch has its nearest drive cell sized up one step
+(clkbuf_4 to clkbuf_8, clkbuf_8 to clkbuf_16), which gives every branch
+behind that drive a sharper edge, where every register behind it stays at or
+past the floor on the present wires. On the layout of release 1.2 the tree
+stage left clk_core at 3.043 to 3.947 ns; the first round added delay cells
+and overshot to 4.004 ns at the hub, and the second round sized up the hub's
+rest_1 tap drive (0.224 ns earlier): 3.402 to 3.947 ns.
 
 ==========================================  =================  =================
 Budget at ss                                clk_smp            clk_core
@@ -314,9 +326,18 @@ The chains are cut by x, so a chain ends up to 3.4 mm from its scan output at
 the south edge, and capture times that path at the functional clock. Slew
 repair gave those wires small buffers, which routed about 2.5 ns slower than
 placement had estimated. The repair stage feeds each scan output gate from its
-chain's last flop again, takes out the old buffers, and lays buf_8 repeaters
-every 400 um along the band and down to the gate, kept from later repair. Each
-output port has a buffer of at least buf_4, and every port buffer is kept.
+chain's last flop again, takes out the old buffers, and lays buf_16 repeaters
+every 400 um, kept from later repair: up from the gate, along the band and up
+or down to the flop. The line runs along the band at the flop's height where
+no SRAM lies across that height between the two, and along the band's middle
+otherwise. With release 1.1's pins chain 4 ended at a flop of channel 1 at
+y = 903 um, between two ring SRAMs of the north row, and a line at that
+height had its repeaters legalized into the gaps between the SRAMs and its
+wires routed round them: repair added two buf_2 cells for wire length, and
+scan_out[4] missed capture setup at ss by 1.345 ns. Along the middle of the
+band with buf_8 it missed by 0.068 ns, and buf_16 on the same wires read
+0.63 ns faster. A line that would run upright across an SRAM stops the stage.
+Each output port has a buffer of at least buf_4, and every port buffer is kept.
 
 Repair on the global routes
 ---------------------------
@@ -330,6 +351,25 @@ with nothing to repair setup after it, clk_core missed setup by 1.116 ns once
 routed (the path from +1.48 to -1.38 ns on the global routes). Setup and hold
 are therefore repaired after every slew repair of the route stage; the same
 layout then met setup by 0.339 ns at ss once routed.
+
+Antennas
+--------
+
+The SRAM abstracts carry no antenna values, so the flow reads run-time copies
+with a gate area of 0.06 um2 on each input pin, and the route stage repairs
+the global routes with diodes, repeaters and load gates to 30 % under the
+ratios. The flow's own check after routing and the sign-off's antenna check
+can disagree on an SRAM clock pin. On the layout of 21d1aec the net from a
+clock leaf inverter to channel 1's ring SRAM clk1 pin (met4, at the SRAM's
+top edge) ran 160 um up on met4 beside the SRAM and along met3 to the pin.
+The flow's check read that pin's met4 side-area ratio as 1011.4 against
+2956.4, counting the leaf inverter's output diffusion and a load gate that
+the repair had added; the sign-off's check read 4316.8 against 400, with the
+pin's gate area alone and no diffusion. OpenROAD's check_antennas on that DEF
+gave the sign-off's figures, and with the load gate disconnected it still did.
+Why the two differ was not found. The flow cannot see such a net, so the
+antenna check of the sign-off is run on each layout that is a candidate for
+a release; the layout of release 1.2 passes it (see the release record).
 
 clk_cfg crossings
 -----------------

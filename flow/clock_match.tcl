@@ -248,6 +248,53 @@ proc take_out {inst} {
   lappend touched_nets $input_net
 }
 
+# A late branch whose matching cells all feed registers that would then run ahead of the floor can
+# still gain on a drive cell ahead of it, one that it shares: one size up gives a sharper edge to every
+# branch behind it. On the layout with the pins of release 1.1, channel 1's ring-control gate hung
+# behind a clkbuf_8 drive that took 0.59 ns from the trunk's 0.51 ns edge, and its registers ended
+# 0.02 ns past the insertion limit. The cell is sized up where every register behind it stays at or
+# past the floor on the present wires; the gain comes back, or 0 if none was taken.
+set size_up {
+  sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
+  sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+}
+proc size_up_drive {branch ceiling} {
+  global size_up skew_target new_cells touched_nets
+  foreach cell [matching_cells $branch] {
+    set master [[$cell getMaster] getName]
+    if {![regexp {_drive\d+$} [$cell getName]] || ![dict exists $size_up $master]} {
+      continue
+    }
+    set output_pin [[[output_iterm $cell] getMTerm] getName]
+    set old_out [mean_arrival [sta_pin $cell $output_pin]]
+    set first [first_behind $cell]
+    if {$old_out eq "" || $first eq ""} {
+      continue
+    }
+    set kept [$cell isDoNotTouch]
+    $cell setDoNotTouch 0
+    replace_cell [sta_pin_cell $cell] [dict get $size_up $master]
+    set gain [expr {$old_out - [mean_arrival [sta_pin $cell $output_pin]]}]
+    if {$gain <= 0.0 || $first - $gain < $ceiling - $skew_target} {
+      replace_cell [sta_pin_cell $cell] $master
+      $cell setDoNotTouch $kept
+      continue
+    }
+    $cell setDoNotTouch $kept
+    lappend new_cells $cell
+    lappend touched_nets [[clock_input $cell] getNet] [[output_iterm $cell] getNet]
+    puts [format "clock match: %s sized up from %s to %s, %.3f ns earlier on the present wires" [$cell getName] \
+      $master [dict get $size_up $master] $gain]
+    return $gain
+  }
+  return 0.0
+}
+
+# an instance for the timer
+proc sta_pin_cell {inst} {
+  get_cells [string map {[ \\[ ] \\]} [$inst getName]]
+}
+
 proc route_changes {} {
   global block new_cells touched_nets
   set locked {}
@@ -328,11 +375,18 @@ for {set round 1} {$round <= $rounds} {incr round} {
         incr changes
         set done [expr {$best_delay >= $excess}]
       }
+      if {$best eq ""} {
+        set best_delay [size_up_drive $branch $ceiling]
+        if {$best_delay > 0.0} {
+          incr changes
+          set done [expr {$best_delay >= $excess}]
+        }
+      }
       if {!$done} {
         set new_last [expr {max($new_last, [dict get $figures last] - $best_delay)}]
-        if {$best eq ""} {
-          puts [format "clock match: round %d %s %.3f..%.3f past the target, no matching cell to take out" $round $name \
-            [dict get $figures first] [dict get $figures last]]
+        if {$best_delay <= 0.0} {
+          puts [format "clock match: round %d %s %.3f..%.3f past the target, no matching cell to take out or size up" \
+            $round $name [dict get $figures first] [dict get $figures last]]
         }
       }
     }

@@ -11,21 +11,46 @@ proc ports_matching {pattern} {
   return $names
 }
 
-# clk_smp at the middle of the west edge, the samples beside it
-set west_middle [expr {$die_uy / 2}]
-place_pin -pin_name clk_smp -layer $pin_hor_layer -location [list 0 $west_middle] -force_to_die_boundary
-set_io_pin_constraint -pin_names [ports_matching {^smp_}] \
-  -region left:[expr {$west_middle - 60}]-[expr {$west_middle + 60}]
-
-# record stream on the east edge below the hub SRAMs
-set_io_pin_constraint -pin_names [ports_matching {^rec_}] \
-  -region right:[expr {$core_ly + $pin_corner_keepout}]-[expr {$staging_y - $macro_halo}]
-
-# the rest on the south edge under the hub; nothing on the north edge
-set south_ports [ports_matching {^(axi_|rst_|scan_|test_mode$|clk_core$|clk_cfg$)}]
-set_io_pin_constraint -pin_names $south_ports -region bottom:[expr {$hub_lx + $pin_corner_keepout}]-[expr {$core_ux - $pin_corner_keepout}]
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance $pin_corner_keepout \
-  -exclude top:* -min_distance $pin_spacing
+# Every pin stands where release 1.1 put it, so that the SoC's floorplan and abstract placement stay
+# as they are. Release 1.1's floorplan placed clk_smp at the middle of the west edge with the samples
+# beside it, the record stream on the east edge below the hub SRAMs and the rest on the south edge
+# under the hub, nothing on the north edge, by the pin placer; its positions depend on the netlist,
+# and the gated netlist moved 137 of the 183 pins along the south edge. flow/pin_positions.txt holds
+# release 1.1's positions, and each pin is drawn there with the shape of release 1.1's floorplan DEF:
+# the box around the pin's point by layer, in um. The listed centre gives the point to the nanometre:
+# a met2 pin's point is 0.242 um above the south edge, a met3 pin's is the centre of its box.
+set pin_boxes {met2 {-0.070 -0.242 0.070 0.243} met3 {-0.400 -0.150 0.400 0.150}}
+set pin_positions {}
+set listing [open [file dirname [info script]]/pin_positions.txt]
+foreach line [split [read $listing] \n] {
+  if {[string match #* $line] || [string trim $line] eq ""} {
+    continue
+  }
+  lassign [split [string trim $line] " "] edge position name layer x y
+  dict set pin_positions $name [list $layer $x $y]
+}
+close $listing
+set signal_ports [ports_matching {.}]
+if {[llength $signal_ports] != [dict size $pin_positions]} {
+  error "pins: [llength $signal_ports] signal ports, [dict size $pin_positions] positions in pin_positions.txt"
+}
+foreach name $signal_ports {
+  if {![dict exists $pin_positions $name]} {
+    error "pins: no position for $name in pin_positions.txt"
+  }
+  lassign [dict get $pin_positions $name] layer x y
+  set bterm [$block findBTerm $name]
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  set point_x [expr {round($x * $dbu)}]
+  set point_y [expr {round($y * $dbu)}]
+  lassign [lmap offset [dict get $pin_boxes $layer] {expr {round($offset * $dbu)}}] x1 y1 x2 y2
+  odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] [expr {$point_x + $x1}] [expr {$point_y + $y1}] \
+    [expr {$point_x + $x2}] [expr {$point_y + $y2}]
+  $bpin setPlacementStatus [expr {$name eq "clk_smp" ? "FIRM" : "PLACED"}]
+}
 
 # pin order of the hand-off, edge by edge
 set pin_rows {}
@@ -60,3 +85,12 @@ foreach row [lsort -index 0 [lsort -index 1 -real $pin_rows]] {
   puts $pin_file [format "%s %.3f %s %s %.3f %.3f" {*}$row]
 }
 close $pin_file
+
+# each pin where the positions file puts it
+foreach row $pin_rows {
+  lassign $row edge position name layer x y
+  lassign [dict get $pin_positions $name] want_layer want_x want_y
+  if {$layer ne $want_layer || abs($x - $want_x) > 0.001 || abs($y - $want_y) > 0.001} {
+    error "pins: $name at $layer $x $y, not at $want_layer $want_x $want_y"
+  }
+}

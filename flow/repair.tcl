@@ -66,7 +66,10 @@ foreach port [get_ports -filter "direction == input || direction == output"] {
 # functional clocks. The small buffers that slew repair gave those wires at placement routed 2.5 ns
 # slower than placement had estimated. So each gate is fed from its chain's last flop again, the old
 # buffers go, and repeaters at a fixed pitch run from the gate along the band to the flop.
+# buf_16 in place of buf_8: along the band, the 3 mm line of chain 4 took 3.5 ns from the flop to the
+# gate with buf_8 and read 0.63 ns less with buf_16 on the same wires, at ss in capture.
 set scan_out_pitch 400.0
+set scan_out_repeater sky130_fd_sc_hd__buf_16
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set repeaters {}
@@ -78,6 +81,44 @@ proc output_iterm {inst} {
     }
   }
   return NULL
+}
+
+# the SRAMs' boxes with their halo, in um, and the middle of the band between the channels' SRAM rows
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] / double($dbu) - $macro_halo}] [expr {[$box yMin] / double($dbu) - $macro_halo}] \
+      [expr {[$box xMax] / double($dbu) + $macro_halo}] [expr {[$box yMax] / double($dbu) + $macro_halo}]]
+  }
+}
+set core_box [$block getCoreArea]
+set band_middle_y [expr {([$core_box yMin] + [$core_box yMax]) / 2.0 / $dbu}]
+
+# whether a line across or upright from x1 y1 to x2 y2 passes over an SRAM
+proc crosses_macro {x1 y1 x2 y2} {
+  global macro_boxes
+  foreach box $macro_boxes {
+    lassign $box lx ly ux uy
+    if {max($x1, $x2) > $lx && min($x1, $x2) < $ux && max($y1, $y2) > $ly && min($y1, $y2) < $uy} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# the point at a distance along a line of legs, each from x1 y1 to x2 y2 across or upright
+proc point_along {legs distance} {
+  foreach leg $legs {
+    lassign $leg x1 y1 x2 y2
+    set span [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+    if {$distance <= $span && $span > 0} {
+      set fraction [expr {$distance / $span}]
+      return [list [expr {$x1 + ($x2 - $x1) * $fraction}] [expr {$y1 + ($y2 - $y1) * $fraction}]]
+    }
+    set distance [expr {$distance - $span}]
+  }
+  return [list $x2 $y2]
 }
 
 foreach gate [get_cells scan_out_gate_*] {
@@ -108,20 +149,36 @@ foreach gate [get_cells scan_out_gate_*] {
 
   lassign [$driver getAvgXY] found driver_x driver_y
   lassign [$gate_input getAvgXY] found gate_x gate_y
-  set across [expr {abs($driver_x - $gate_x) / double($dbu)}]
-  set down [expr {abs($driver_y - $gate_y) / double($dbu)}]
-  set length [expr {$across + $down}]
+  set driver_x [expr {$driver_x / double($dbu)}]
+  set driver_y [expr {$driver_y / double($dbu)}]
+  set gate_x [expr {$gate_x / double($dbu)}]
+  set gate_y [expr {$gate_y / double($dbu)}]
+  # The line runs up from the gate, along the band and up or down to the flop. It runs along the band
+  # at the flop's height only where no SRAM lies across that height between the two: a line across
+  # the ring SRAMs had its repeaters legalized away into the gaps between them and its wires routed
+  # round them (two more buffers and 1.9 ns at ss on scan_out[4], with the pins of release 1.1).
+  # Elsewhere it runs along the middle of the band, which the placement guides leave free.
+  set run_y $driver_y
+  if {[crosses_macro $gate_x $run_y $driver_x $run_y]} {
+    set run_y $band_middle_y
+  }
+  foreach {x y1 y2} [list $gate_x $gate_y $run_y $driver_x $run_y $driver_y] {
+    if {[crosses_macro $x $y1 $x $y2]} {
+      error "repair: the scan-out line of [get_name $gate] runs upright across an SRAM at x $x"
+    }
+  }
+  set legs [list [list $gate_x $gate_y $gate_x $run_y] [list $gate_x $run_y $driver_x $run_y] \
+    [list $driver_x $run_y $driver_x $driver_y]]
+  set length 0.0
+  foreach leg $legs {
+    lassign $leg x1 y1 x2 y2
+    set length [expr {$length + abs($x2 - $x1) + abs($y2 - $y1)}]
+  }
   set count [expr {max(1, int(ceil($length / $scan_out_pitch)))}]
   set load [get_pins [get_full_name $gate]/A]
   for {set index 1} {$index <= $count} {incr index} {
-    set along [expr {min($index * $scan_out_pitch, $length)}]
-    if {$along < $down} {
-      set location [list [expr {$gate_x / double($dbu)}] [expr {($gate_y + ($driver_y > $gate_y ? 1 : -1) * $along * $dbu) / $dbu}]]
-    } else {
-      set location [list [expr {($gate_x + ($driver_x > $gate_x ? 1 : -1) * ($along - $down) * $dbu) / $dbu}] \
-        [expr {$driver_y / double($dbu)}]]
-    }
-    set repeater [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $load -buffer_name [get_name $gate]_repeater \
+    set location [point_along $legs [expr {min($index * $scan_out_pitch, $length)}]]
+    set repeater [insert_buffer -buffer_cell $scan_out_repeater -load_pins $load -buffer_name [get_name $gate]_repeater \
       -location $location]
     lappend repeaters $repeater
     set load [get_pins [get_full_name $repeater]/A]
