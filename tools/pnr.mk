@@ -36,7 +36,7 @@ KIT_VIEWS = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_
   $(PLATFORM_DIR)/make_tracks.tcl $(PLATFORM_DIR)/setRC.tcl $(SRAM_LEFS) $(SRAM_RUN_LEFS) \
   $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC_FILES) $(SRAM_VIEWS) $(KIT_VIEWS) \
-  $(addprefix flow/,settings.tcl regions.tcl floorplan.tcl scan_insert.tcl macros.tcl pdn.tcl pins.tcl)
+  $(addprefix flow/,settings.tcl regions.tcl floorplan.tcl scan_insert.tcl macros.tcl pdn.tcl pins.tcl pin_positions.txt)
 PLACE_INPUTS = $(LAYOUT_DIR)/floorplan/ror_top.def $(FLOW_SDC_FILES) $(SRAM_VIEWS) $(KIT_VIEWS) \
   $(addprefix flow/,settings.tcl regions.tcl place.tcl scan_stitch.tcl scan_enable_tree.tcl)
 ROUTE_ESTIMATE_INPUTS = $(LAYOUT_DIR)/place/ror_top.def $(FLOW_SDC_FILES) $(SRAM_VIEWS) $(KIT_VIEWS) \
