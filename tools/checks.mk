@@ -18,7 +18,7 @@ SCAN_CHAIN_LIST ?= $(wildcard $(dir $(SCAN_NETLIST))scan_chains.txt)
 CLOCK_SIM_FILES := rtl/sync_2ff.sv rtl/clock_gate.sv rtl/clock_ctrl.sv tb/clock_ctrl_tb.sv
 CLOCK_SIM_LOG := $(CHECKS_DIR)/clock_ctrl.log
 
-.PHONY: xprop scan-shift clock-sim reset-phase
+.PHONY: xprop scan-shift clock-sim reset-phase model-eval
 
 xprop:
 	@mkdir -p $(CHECKS_DIR)
@@ -51,3 +51,12 @@ reset-phase:
 	$(CHECK_SIM) $(RTL_FILES) tests/reset_phase_tb.sv --top reset_phase_tb > $(CHECKS_DIR)/reset_phase.log 2>&1; \
 	  status=$$?; grep -E '^(ERROR|phase:|PHASE)' $(CHECKS_DIR)/reset_phase.log | tail -25; \
 	  test $$status -eq 0 && ! grep -q '^ERROR' $(CHECKS_DIR)/reset_phase.log && grep -qx 'PHASE PASS' $(CHECKS_DIR)/reset_phase.log
+
+# model evaluator alone, every channel loaded, with its segment copies reused after activation
+MODEL_EVAL_FILES = $(filter %/ror_pkg.sv %/clock_gate.sv %/model_eval.sv,$(RTL_FILES)) tests/model_eval_tb.sv
+
+model-eval:
+	@mkdir -p $(CHECKS_DIR)
+	$(CHECK_SIM) $(MODEL_EVAL_FILES) --top model_eval_tb > $(CHECKS_DIR)/model_eval.log 2>&1; \
+	  status=$$?; grep -E '^(ERROR|round |MODEL)' $(CHECKS_DIR)/model_eval.log | tail -25; \
+	  test $$status -eq 0 && ! grep -q '^ERROR' $(CHECKS_DIR)/model_eval.log && grep -qx 'MODEL EVAL PASS' $(CHECKS_DIR)/model_eval.log
