@@ -78,12 +78,13 @@ outline: $(LAYOUT_DIR)/finish/ror_top.odb
 # Every stage of the flow to the GDS, the whole sign-off, recorded in runs/signoff.csv, and the
 # project's own checks of what the sign-off does not judge: the proof of the last netlist against
 # release 1.1, scan shift through the last netlist, the four-state reset and reset-phase checks, the
-# clock controller, the floorplan and scan targets, the clock report and the routed slack. The own
+# model evaluator alone, the clock controller, the floorplan and scan targets, the clock report and
+# the routed slack. The own
 # checks all run, and the target fails if any of them does.
 signoff: gds
 	status=0; \
 	signoff run signoff/$(TOP).toml --record -j $(THREADS) || status=1; \
-	$(MAKE) --no-print-directory -k equivalence-1.1 scan-shift xprop reset-phase clock-sim check_floorplan || status=1; \
+	$(MAKE) --no-print-directory -k equivalence-1.1 scan-shift xprop reset-phase model-eval clock-sim check_floorplan || status=1; \
 	scripts/listed.sh clock_tree $(MAKE) --no-print-directory clock_report || status=1; \
 	python3 scripts/check_routed_slack.py $(LAYOUT_DIR)/finish/timing.txt --pending signoff/pending || status=1; \
 	exit $$status

@@ -139,11 +139,21 @@ RTL, and the locked bench, which cannot be extended, does not catch them:
 * the load step 2 case of channel 1's segment copy stuck at 0 (start and
   length never load).
 
-Each changes only a model segment copy of one channel. Why the bench's model
-runs do not show them (which channels evaluate a model whose outputs the
-bench compares, and whether a stuck-at-1 enable changes any output) was not
-worked out, and no proof of them was run. The mutant check passes, so they
-stand here and not in the pending list.
+Each changes only a model segment copy of one channel. The locked bench
+gives the evaluator a loaded model on channels 3 (the collide run) and 5 (the
+model_ramp case) alone, so a fault in the copies of channels 0, 1 and 2
+reaches no output that it compares. ``make model-eval`` loads a model on
+every channel, and on scratch copies of model_eval.sv with each mutant
+applied by hand it failed on three of them: channel 2's inverted gate
+enable (9 rate mismatches, the first on channel 2), channel 0's stuck-at-0
+LOAD term (19 mismatches, unknown rates on channel 0) and channel 1's
+missing start and length load (a missing OPEN_RATE write on the dump after
+the activation, when FETCH reads the copy). Channel 3's LOAD term stuck at 1
+changes no output: load_step changes only in DECIDE (to 0) and in LOAD (0 to
+6), so outside LOAD it is 0 or 6, which the copy's case statement ignores.
+No proof of that was run; a probe in the unit bench saw no other value
+outside LOAD. The sign-off's mutant check draws from the locked bench only,
+so these survivors stay in its count.
 
 The reference model's own tests run with ``python3 -m pytest model``.
 
@@ -172,6 +182,12 @@ Check                  What it shows
                        synchronizer on time and one edge late, and no
                        unknown value reaches a reading unit's input while
                        that unit does not ignore it
+``make model-eval``    the model evaluator alone: every channel's two model
+                       halves loaded with distinct words, dumps in changing
+                       channel orders, half swaps and dumps that reuse each
+                       channel's segment copy, and each OPEN_RATE write
+                       (channel and value) against the rate that the
+                       specification's model equation gives, 49 writes
 ``check_floorplan``    utilization, regions, keep-outs, pin sides, macro
                        orientation, chains and routing layers of the placed
                        design

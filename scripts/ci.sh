@@ -55,6 +55,7 @@ lane function \
   "clock-sim make clock-sim" \
   "xprop make xprop" \
   "reset-phase make reset-phase" \
+  "model-eval make model-eval" \
   > "$out/function.log" 2>&1 &
 
 lane flow \
