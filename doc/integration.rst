@@ -9,12 +9,13 @@ description, its behaviour in the specification, and its outline, regions
 and budgets in the physical plan.
 
 Release 1.2 is the release to integrate: the layout that make builds from
-commit 6a59d37, with release 1.1's function and 75 clock gates on the
-register banks that load on an enable. Its whole sign-off
-(runs/signoff-1.2.rst) ended as below, and the project's own checks after it
-all passed::
+commit 9f52009, with release 1.1's function, pins and pin order, and 75
+clock gates on the register banks that load on an enable. Its whole
+sign-off, from an empty build folder in a clean clone
+(runs/signoff-1.2-pins.rst), ended as below, the lock check passed in the
+project's checkout, and the project's own checks after it all passed::
 
-   SIGNOFF PASS ror_top: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS ror_top: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 Release 1.1 is the layout of ECO 1, which the ECO stage makes on the
 finished database of the layout that make builds from commit e0ee5ec, the
@@ -32,59 +33,53 @@ Release 1.2
 
 What stays as in release 1.1: the function at every port (the last netlist
 is proved equal to release 1.1's synthesized netlist with test_mode and
-scan_en at 0), the ports and the edge of each pin, the outline (4,417,658
-um2, 3932.54 x 1123.36 um), the power grid and its met5 straps, and the
-SDC's port budgets and exceptions; the floorplan, constraints and pin
-scripts have no change since release 1.1's commit.
+scan_en at 0), the ports, every pin's position, shape and layer, and so the
+pin order, the outline (4,417,658 um2, 3932.54 x 1123.36 um), the power grid
+and its met5 straps, and the SDC's port budgets and exceptions. The pins are
+drawn from release 1.1's pin order (physical plan, Pins).
 
 What changes for the SoC:
 
-* Pin order: the pin placer's positions depend on the netlist, and 137 of
-  the 183 signal pins (all on the south edge: AXI4-Lite, clk_core, clk_cfg,
-  scan_clk, resets, test_mode and scan) stand at other positions along that
-  edge than in release 1.1; the west and east pins are where they were. The
-  delivered pin_order.txt and LEF give the new positions. Release 1.2 is
-  therefore not a drop-in for the SoC's abstract placement of the south
-  pins.
-
-* Power on the workload at tt: 152.1 mW, against 246.6 mW. IR drop 0.787% /
-  0.784% (VPWR / VGND), against 1.29% / 1.28%.
+* Power on the workload at tt: 152.0 mW, against 246.6 mW. IR drop 0.802% /
+  0.799% (VPWR / VGND), against 1.29% / 1.28%.
 * New views: every file of ``make handoff`` is written from the release 1.2
   layout (GDS, LEF, netlist, SPEF and Liberty at ss, tt and ff, the SDC of
   func, shift and capture, the pin order). The delivered constraints read
   back with the block's own slack in every mode at ss and ff. The Liberty
-  timing of the ports follows the new clock trees.
+  timing of the ports follows the new clock trees, and agrees with the flat
+  design within 7 ps, except the setup of the AXI inputs, which the ss view
+  gives 36.7 ps more slack than the flat design (19.0 ps at tt, 3.6 ps at
+  ff). The SoC keeps that much margin on those inputs in a top-level timing
+  run that uses the Liberty view.
 * The mean clock arrival at the port registers, by the sign-off's clocks
-  check of the 6a59d37 run. clk_smp moved by 0.09 ns at ss; clk_core, clk_cfg
-  and scan_clk moved by 0.41 to 0.52 ns at ss, so the SoC balances the far
-  end of each interface against the new figures:
+  check of the 9f52009 run. clk_smp is within 0.011 ns of release 1.1 at ss
+  in func; clk_core, clk_cfg and scan_clk are later by 0.09 to 0.30 ns, so
+  the SoC balances the far end of each interface against the new figures:
 
   ========  =======  ====================  ====================  ====================
   Clock     Mode     ss (ns), 1.1 / 1.2    tt (ns), 1.1 / 1.2    ff (ns), 1.1 / 1.2
   ========  =======  ====================  ====================  ====================
-  clk_smp   func     3.604 / 3.692         2.029 / 2.067         1.353 / 1.373
-  clk_core  func     3.390 / 3.851         1.927 / 2.147         1.293 / 1.426
-  clk_cfg   func     3.805 / 4.210         2.100 / 2.293         1.402 / 1.508
-  scan_clk  shift    6.756 / 7.271         3.760 / 4.027         2.468 / 2.640
-  clk_smp   capture  4.117 / 4.232         2.279 / 2.331         1.510 / 1.538
-  clk_core  capture  3.858 / 4.338         2.154 / 2.384         1.436 / 1.576
-  scan_clk  capture  6.642 / 7.188         3.660 / 3.943         2.418 / 2.600
+  clk_smp   func     3.604 / 3.615         2.029 / 2.031         1.353 / 1.356
+  clk_core  func     3.390 / 3.685         1.927 / 2.059         1.293 / 1.370
+  clk_cfg   func     3.805 / 3.998         2.100 / 2.198         1.402 / 1.464
+  scan_clk  shift    6.756 / 6.847         3.760 / 3.783         2.468 / 2.489
+  clk_smp   capture  4.117 / 4.102         2.279 / 2.268         1.510 / 1.505
+  clk_core  capture  3.858 / 4.161         2.154 / 2.291         1.436 / 1.516
+  scan_clk  capture  6.642 / 6.677         3.660 / 3.668         2.418 / 2.436
   ========  =======  ====================  ====================  ====================
 
   The delivered SDC gives each port delay that follows the tree as a
   ``-reference_pin`` on the register nearest the mean, so it carries the new
   arrivals itself.
-* Clock trees at ss, by the flow's clock report: clk_smp latest 3.890 ns,
-  skew 0.533 ns; clk_core latest 3.943 ns, skew 0.399 ns; clk_cfg mean
-  4.184 ns, skew 0.136 ns.
+* Clock trees at ss, by the flow's clock report: clk_smp latest 3.727 ns,
+  skew 0.388 ns; clk_core latest 3.948 ns, skew 0.545 ns; clk_cfg latest
+  4.031 ns, skew 0.106 ns.
 * clk_cfg phase: the hold slack at ff of the paths launched by the other
-  clock, from the flow's extraction of the finished database, is 0.213 ns
-  from clk_core to clk_cfg (u_core_to_cfg) and 0.221 ns from clk_cfg to
+  clock, from the flow's extraction of the finished database, is 0.211 ns
+  from clk_core to clk_cfg (u_core_to_cfg) and 0.223 ns from clk_cfg to
   clk_core (the first stage of u_cfg_to_core), against release 1.1's 0.158
   and 0.197 ns, so the phase window that the next section derives for
-  release 1.1 holds for release 1.2 as well. The sign-off keeps only the
-  worst path of each endpoint; those of the u_cfg_to_core endpoints whose
-  worst path starts in u_axi_regs read 0.206 ns at ff.
+  release 1.1 holds for release 1.2 as well.
 
 Release 1.1
 -----------

@@ -269,11 +269,11 @@ insertion delay, controller included        4.0 ns             4.0 ns
 skew within the domain                      0.6 ns             0.6 ns
 planned: controller, trunk, gate, tree      1.3+0.7+0.4+1.0    1.3+0.7+0.4+1.0
 planned skew: trunk, local tree             0.1 + 0.4          0.1 + 0.4
-measured at 6a59d37, func: latest, skew     3.890, 0.533 ns    3.943, 0.399 ns
+measured at 9f52009, func: latest, skew     3.727, 0.388 ns    3.948, 0.545 ns
 ==========================================  =================  =================
 
 The measured row is the flow's clock report on the layout that make builds
-from commit 6a59d37; shift has the same skews.
+from commit 9f52009; shift has the same skews.
 
 The plan's alternative, one met3 spine driven by one strong buffer, was
 built and routed. At 0.8 um width (the widest that passes between the via

@@ -324,3 +324,12 @@ standard cells without SRAMs.
      - 0
      - 0
      - 101,815 cells (sign-off's count); 1.337 mm2 cell area; 152.1 mW
+   * - `signoff-1.2-pins <signoff-1.2-pins.rst>`_
+     - 9f52009, clean clone from an empty build folder, make signoff; three builds of the working tree before it (scan-output lines, branch drive sizing)
+     - whole sign-off of release 1.2 with release 1.1's pins, three modes, ss, tt, ff: SIGNOFF PASS (lock checked in the project's checkout), own checks pass
+     - setup +0.490 worst (capture ss); +1.008 / +0.404 / +3.478 flow (ss)
+     - 0
+     - +0.070 (shift, ff)
+     - 0
+     - 0
+     - 101,815 cells (sign-off's count); 1.340 mm2 cell area; 152.0 mW

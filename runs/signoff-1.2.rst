@@ -177,6 +177,8 @@ check (clknet_leaf_27_core_balance_chan1_0_north12351 at channel 1's ring
 SRAM clock pin, ratio 4316.8 on met4, at most 400; 24 other checks passed
 before it was stopped), and the flow read capture setup at ss at -1.345 ns.
 f7fcaf0 reverted the pin positions, so the layout is again this run's.
+Commit 9f52009 drew them again with the two faults mended, and its whole
+sign-off passed (runs/signoff-1.2-pins.rst); that layout is release 1.2.
 
 Hand-off
 --------

@@ -13,7 +13,7 @@ sky130_fd_sc_hd cells and nine sky130_sram_macros, clocked at 106 MHz
 ![Routed layout of release 1.2](doc/images/ror_top_gated.png)
 
 The picture (scripts/layout_picture.py on the finished DEF of commit
-6a59d37) shows the routed block of release 1.2, coloured by unit: four ring
+9f52009) shows the routed block of release 1.2, coloured by unit: four ring
 SRAMs along the north edge and three along the south, the channel logic in
 the band between them, and the hub with the staging and model SRAMs at the
 east end. Release 1.1's picture is doc/images/ror_top_routed.png.
@@ -23,26 +23,25 @@ east end. Release 1.1's picture is doc/images/ror_top_routed.png.
 Release 1.2 is a drop-in release of lower power: release 1.1's function,
 outline, pins, pin order, port budgets, exceptions and power grid, with 75
 clock gates on the register banks that load on an enable (specification,
-Clock gating). The whole sign-off of commit 6a59d37 gives SIGNOFF PASS in
-func, shift and capture at ss, tt and ff, and every own check passes
-(runs/signoff-1.2.rst). Power on the sign-off's workload at tt is 152.1 mW,
-against 246.6 mW for release 1.1 and the goal of 215 mW. A clone of 6a59d37
-rebuilt every stage from an empty build folder to the same DEF (sha256
-af01e487...), and its sign-off passed 26 checks before it was stopped in drc.
-Release 1.2 is not a full drop-in: its pin order differs from release 1.1's
-on the south edge (137 of 183 pins moved; see What is open).
+Clock gating). The whole sign-off of commit 9f52009, run by `make signoff`
+in a clean clone from an empty build folder, gives SIGNOFF PASS in func,
+shift and capture at ss, tt and ff, and every own check passes
+(runs/signoff-1.2-pins.rst). Power on the sign-off's workload at tt is
+152.0 mW, against 246.6 mW for release 1.1 and the goal of 215 mW. Every
+signal pin stands at release 1.1's position with its shape, and the
+hand-off's pin order equals release 1.1's.
 
 | Power at tt on the workload (mW) | Release 1.1 | Release 1.2 |
 |---|---|---|
-| Total (sign-off) | 246.6 | 152.1 |
-| Registers, clk_core / clk_smp / clk_cfg | 68.8 / 29.1 / 0.9 | 18.9 / 18.2 / 0.9 |
-| Clock tree, clk_core / clk_smp / clk_cfg | 50.7 / 21.5 / 0.9 | 23.7 / 14.9 / 0.9 |
+| Total (sign-off) | 246.6 | 152.0 |
+| Registers, clk_core / clk_smp / clk_cfg | 68.8 / 29.1 / 0.9 | 18.9 / 18.1 / 0.9 |
+| Clock tree, clk_core / clk_smp / clk_cfg | 50.7 / 21.5 / 0.9 | 23.5 / 15.1 / 1.0 |
 | SRAMs (Liberty and the limits' fixed 3.6 mW each) | 71.2 | 71.2 |
-| Other logic, hold cells, scan path | 3.5 | 3.4 |
-| Sign-off's own split: clock, sequential, combinational, macro, leakage | not on record | 39.5, 37.9, 3.4, 71.2, 0.10 |
+| Other logic, hold cells, scan path | 3.5 | 3.3 |
+| Sign-off's own split: clock, sequential, combinational, macro, leakage | not on record | 39.6, 37.9, 3.3, 71.2, 0.10 |
 
 The rows by group come from scripts/power_breakdown.py on each release's
-sign-off files (runs/power-breakdown-1.1.rst, runs/signoff-1.2.rst).
+sign-off files (runs/power-breakdown-1.1.rst, runs/signoff-1.2-pins.rst).
 
 ## Releases
 
@@ -51,7 +50,7 @@ sign-off files (runs/power-breakdown-1.1.rst, runs/signoff-1.2.rst).
 | 1.0 | 6dcb89e | `make signoff` (every stage of the flow to the GDS, then the whole sign-off) | SIGNOFF PASS (runs/signoff-release.rst) |
 | none | e0ee5ec | `make signoff`; every commit up to 5036913 builds the same DEF (sha256 19f43b6c...2b2156) | SIGNOFF PASS (runs/signoff-e0ee5ec.rst) |
 | 1.1 | 5036913 | `make signoff` (the e0ee5ec layout, then ECO 1 on it and the sign-off of the ECO layout); `make handoff` for its views | SIGNOFF PASS (runs/signoff-eco1.rst) |
-| 1.2 | 6a59d37 | `make signoff` (every stage of the flow to the GDS, the whole sign-off and the own checks, the proof against release 1.1 among them); `make handoff` for its views | SIGNOFF PASS (runs/signoff-1.2.rst); pin order differs from 1.1 |
+| 1.2 | 9f52009 | `make signoff` (every stage of the flow to the GDS, the whole sign-off and the own checks, the proof against release 1.1 among them); `make handoff` for its views | SIGNOFF PASS (runs/signoff-1.2-pins.rst) |
 
 Release 1.1 is ECO 1 on the signed-off e0ee5ec layout: an AXI read of
 RING_POP returns 0 and removes nothing in every ring mode, as a read of an
@@ -62,52 +61,52 @@ configuration stay at 5036913. Release 1.2 is built from rtl/ by the whole
 flow. A sign-off of an older commit compares its copies with the locked
 files of today, so its lock check differs from the recorded run where those
 files have changed since. The landed repository holds no tag; the table
-names each release by its commit. After 6a59d37, d69132a drew the pins at
-release 1.1's positions and f7fcaf0 reverted that; the flow files of
-655a7bf differ from 6a59d37 only in a fix of the clock branch matching for a
-delay on a kept net, a path that the 6a59d37 layout does not take, and make
-built the same finished DEF (af01e487...) at 655a7bf and again after the
-branch matching's delay cells joined their nets through its own reconnect
-step.
+names each release by its commit. The first layout of release 1.2, from
+6a59d37, also passed the whole sign-off (runs/signoff-1.2.rst), but its pin
+placer had moved 137 of the 183 signal pins along the south edge; 9f52009
+draws every pin at release 1.1's position. The commits after 9f52009 add the
+model evaluator's unit testbench and records, and change no file that the
+flow reads.
 
 ## Targets and results
 
-Figures come from the whole sign-off run of release 1.2 at commit 6a59d37
-(runs/signoff-1.2.rst) and the own checks of the same make call, unless the
+Figures come from the whole sign-off run of release 1.2 at commit 9f52009
+(runs/signoff-1.2-pins.rst) and the own checks of the same make call, unless the
 row names another run. The last column gives release 1.1
 (runs/signoff-eco1.rst). Flow slack is the flow's own extraction with the
 kit's maximum and minimum wire rules, in func mode; sign-off slack is the
 sign-off command's.
 
-| Target | Specification | Release 1.2 (6a59d37) | Release 1.1 |
+| Target | Specification | Release 1.2 (9f52009) | Release 1.1 |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS in func, shift and capture | SIGNOFF PASS: 29 passed, none open, pending list empty | the same |
-| Power, workload at tt | at most 215 mW (goal of release 1.2) | 152.1 mW | 246.6 mW |
+| Sign-off verdict | SIGNOFF PASS in func, shift and capture | SIGNOFF PASS: 28 passed in a clean clone, lock N/A there and passed in the project's checkout; none open, pending list empty | the same |
+| Power, workload at tt | at most 215 mW (goal of release 1.2) | 152.0 mW | 246.6 mW |
 | Channels N | 7 to 13, nearest 85,000 cells | 7 | 7 |
 | Synthesized cells | about 85,000 | 101,815 by the sign-off's count (24,773 registers); planned size in the specification | 103,635 |
-| Clock gates, sinks behind a gate | banks of at least eight flops whose enable is off most of the time | 75 gates; clk_core 11,452 of 15,666, clk_smp 7,910 of 8,693, clk_cfg none of 424 | none but the channels' clk_smp gates |
+| Clock gates, sinks behind a gate | banks of at least eight flops whose enable is off most of the time | 75 gates; clk_core 11,452 of 15,666, clk_smp 7,910 of 8,693, clk_cfg none of 424 (counted on the 6a59d37 layout, same netlist) | none but the channels' clk_smp gates |
 | Die area | at most 4,418,000 um2, the outline of release 1.1 | 4,417,658 um2 (3932.54 x 1123.36 um) | 4,417,660 um2 |
-| Sign-off setup / hold WNS, func, ss / tt / ff | >= 0 | setup +0.288 / +1.274 / +0.958 ns; hold +0.258 / +0.159 / +0.076 ns | setup +0.326 / +0.913 / +0.721; hold +0.348 / +0.180 / +0.083 |
-| Sign-off setup / hold WNS, shift, ss / tt / ff | >= 0 | setup +15.402 / +16.831 / +17.461 ns; hold +0.258 / +0.159 / +0.047 ns | setup +14.627 / +16.483 / +17.275; hold +0.348 / +0.152 / +0.072 |
-| Sign-off setup / hold WNS, capture, ss / tt / ff | >= 0 | setup +0.288 / +1.526 / +1.115 ns; hold +0.258 / +0.159 / +0.076 ns | setup +0.278 / +1.151 / +0.871; hold +0.348 / +0.180 / +0.082 |
-| Flow setup / hold WNS per clock, routed | >= 0 | setup +1.019 / +0.357 / +3.411 ns at ss; hold +0.114 / +0.091 / +0.156 ns at ff (clk_smp / clk_core / clk_cfg) | setup +0.598 / +0.306 / +3.629; hold +0.094 / +0.089 / +0.148 |
-| Sign-off clocks | built trees, clock-pin slew at most 150 ps at tt, port registers near the mean | 27 of 27 items pass; 97 ps; port skew 0.280 ns worst in func | 102 ps; 0.219 ns |
+| Sign-off setup / hold WNS, func, ss / tt / ff | >= 0 | setup +0.538 / +1.002 / +0.775 ns; hold +0.299 / +0.158 / +0.073 ns | setup +0.326 / +0.913 / +0.721; hold +0.348 / +0.180 / +0.083 |
+| Sign-off setup / hold WNS, shift, ss / tt / ff | >= 0 | setup +14.882 / +16.583 / +17.353 ns; hold +0.299 / +0.150 / +0.070 ns | setup +14.627 / +16.483 / +17.275; hold +0.348 / +0.152 / +0.072 |
+| Sign-off setup / hold WNS, capture, ss / tt / ff | >= 0 | setup +0.490 / +1.227 / +0.917 ns; hold +0.299 / +0.158 / +0.073 ns | setup +0.278 / +1.151 / +0.871; hold +0.348 / +0.180 / +0.082 |
+| Flow setup / hold WNS per clock, routed | >= 0 | setup +1.008 / +0.404 / +3.478 ns at ss; hold +0.099 / +0.087 / +0.157 ns at ff (clk_smp / clk_core / clk_cfg) | setup +0.598 / +0.306 / +3.629; hold +0.094 / +0.089 / +0.148 |
+| Sign-off clocks | built trees, clock-pin slew at most 150 ps at tt, port registers near the mean | 27 of 27 items pass; 109 ps; port skew 0.377 ns worst in func (at most 0.5) | 102 ps; 0.219 ns |
 | Sign-off electrical | no slew, capacitance or fanout miss; a buffer at each port | 28 of 28 items pass | the same |
-| DRC (KLayout deck), LVS | 0, clean | 0 markers, clean (313,031 instances) | 0, clean (313,902) |
-| IR drop VPWR / VGND | at most 3% per rail | 0.787% / 0.784% (14.2 mV) | 1.29% / 1.28% |
+| DRC (KLayout deck), LVS | 0, clean | 0 markers, clean (311,913 instances) | 0, clean (313,902) |
+| IR drop VPWR / VGND | at most 3% per rail | 0.802% / 0.799% (14.4 mV) | 1.29% / 1.28% |
 | Router violations, antennas, overflow | 0 | 0, 0, 0 | the same |
-| Insertion clk_smp / clk_core at ss | at most 4.0 ns, controller and gate included | 3.890 / 3.943 ns (clock report) | 3.681 / 3.605 ns |
-| Skew clk_smp / clk_core at ss, func and shift | at most 0.6 ns | 0.533 / 0.399 ns in both modes | 0.359 / 0.474 ns |
-| Crossing hold at ff, clk_core to clk_cfg / clk_cfg to clk_core | at least 0.158 / 0.197 ns (release 1.1) | 0.213 / 0.221 ns (flow extraction, crossing paths) | 0.158 / 0.197 ns |
-| Mean clock arrival at the port registers, ss, clk_core / clk_smp / clk_cfg | within 0.1 ns of release 1.1 or stated for the SoC | 3.851 / 3.692 / 4.210 ns: clk_core and clk_cfg later by 0.46 and 0.41 ns, stated in the integration notes | 3.390 / 3.604 / 3.805 ns |
-| Utilization | 54%; each column and the hub at most 72% | 51.2% placed; columns 50.5, 39.8, 51.3, 68.1%; hub 51.3% | 52.2%; 52.5, 42.0, 50.2, 69.4%; hub 51.9% |
-| Outline, pins, pin order, port budgets, power grid | those of release 1.1 | outline, pin sides, port budgets and power grid unchanged (constraints/ and flow/floorplan.tcl, pins.tcl, pdn.tcl, macros.tcl, regions.tcl and settings.tcl have no change since 5036913); pin order differs on the south edge, 137 of 183 pins moved (open) | |
+| Insertion clk_smp / clk_core at ss | at most 4.0 ns, controller and gate included | 3.727 / 3.948 ns (clock report) | 3.681 / 3.605 ns |
+| Skew clk_smp / clk_core at ss, func and shift | at most 0.6 ns | 0.388 / 0.545 ns in both modes | 0.359 / 0.474 ns |
+| Crossing hold at ff, clk_core to clk_cfg / clk_cfg to clk_core | at least 0.158 / 0.197 ns (release 1.1) | 0.211 / 0.223 ns (flow extraction, crossing paths) | 0.158 / 0.197 ns |
+| Mean clock arrival at the port registers, ss, clk_core / clk_smp / clk_cfg | within 0.1 ns of release 1.1 or stated for the SoC | 3.685 / 3.615 / 3.998 ns: clk_core and clk_cfg later by 0.30 and 0.19 ns, stated in the integration notes | 3.390 / 3.604 / 3.805 ns |
+| Utilization | 54%; each column and the hub at most 72% | 51.1% placed; columns 48.0, 42.3, 51.0, 68.9%; hub 50.7% | 52.2%; 52.5, 42.0, 50.2, 69.4%; hub 51.9% |
+| Outline, pins, pin order, port budgets, power grid | those of release 1.1 | outline, port budgets and power grid unchanged (constraints/ and flow/floorplan.tcl, pdn.tcl, macros.tcl, regions.tcl and settings.tcl have no change since 5036913); every pin at release 1.1's position and shape, the delivered pin_order.txt equal to release 1.1's | |
 | sample_rate_permille, records_dropped | 1000, 0 | 1000, 0 | the same |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 (survivors listed in doc/verification.rst) | 29 of 30, 18 of 20 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 (survivors in doc/verification.rst: `make model-eval` catches three of the model evaluator's four, the fourth changes no output) | 29 of 30, 18 of 20 |
 | Coverage, bench alone | 90% of lines and branches | 97.2%, 94.8% | 96.8%, 95.0% |
 | Scan shift, four-state reset, reset phase | every chain shifts clean; no unknown control output; no change off its edge, no unknown read of a spoilt flop | 9 chains, 24,709 scan flops, 0 mismatches; XPROP PASS; PHASE PASS | the same |
 | Clock-controller simulation | two full pulses per capture, no runt | 2,000 of 2,000 captures, both controllers | the same |
-| Hand-off views | delivered constraints read back with the block's slack | equal in all three modes at ss and ff (`make handoff` on the 6a59d37 layout, runs/signoff-1.2.rst) | the same |
+| Model evaluator alone | each channel's model evaluated from its own segment copy | MODEL EVAL PASS, 49 rate writes (`make model-eval`, run on its own after the sign-off) | not run |
+| Hand-off views | delivered constraints read back with the block's slack | equal in all three modes at ss and ff (`make handoff` on the 9f52009 layout); Liberty AXI input setup 36.7 ps optimistic at ss, stated in the integration notes | the same |
 | Equivalence of the last netlist to its RTL | equivalent, scan_en and test_mode at 0 | sign-off's equiv check: 6 of 6 items | the same |
 | Equivalence of the last netlist to release 1.1 | equivalent, clock gates as enables, scan_en and test_mode at 0 | 6 of 6 items (`make equivalence-1.1`, netlist of 9874003 rebuilt by make) | |
 
@@ -131,47 +130,52 @@ reset-phase check's new four-state part showed failing on the earlier RTL
 
 ## What is closed and what is open
 
-Closed, in the whole run of release 1.2 (runs/signoff-1.2.rst): every check
-of the sign-off command in every mode at ss, tt and ff with the power goal
-of 215 mW; the proof of the last netlist against release 1.1's synthesized
-netlist, rebuilt by make from 9874003; scan shift, four-state reset, reset
-phase, the clock-controller simulation, the floorplan and scan targets, the
-clock report (insertion and skew in func and shift) and the routed slack.
-The crossing hold slacks at ff are at least release 1.1's. `make handoff`
-built the views of release 1.2 and read the delivered constraints back with
-the block's own slack in every mode at ss and ff.
+Closed, in the whole run of release 1.2 from a clean clone of 9f52009 with
+an empty build folder (runs/signoff-1.2-pins.rst): every check of the
+sign-off command in every mode at ss, tt and ff with the power goal of
+215 mW, the lock check in the project's checkout; the proof of the last
+netlist against release 1.1's synthesized netlist, rebuilt by make from
+9874003; scan shift, four-state reset, reset phase, the clock-controller
+simulation, the floorplan and scan targets, the clock report (insertion and
+skew in func and shift) and the routed slack. Every pin stands at release
+1.1's position, and the delivered pin order equals release 1.1's. The
+crossing hold slacks at ff are at least release 1.1's. `make handoff` built
+the views of release 1.2 and read the delivered constraints back with the
+block's own slack in every mode at ss and ff. The model evaluator's unit
+testbench (`make model-eval`) passes and catches three of the four
+surviving mutants of its segment copies.
 
 Open:
 
-* Pin order: the pin placer's positions depend on the netlist, and on
-  release 1.2's they moved 137 of the 183 signal pins along the south edge,
-  so the SoC cannot take release 1.2 with release 1.1's abstract placement
-  of those pins. Drawing the pins at release 1.1's positions (d69132a) failed
-  the sign-off's antenna check on one clock net and missed capture setup in
-  the flow by 1.345 ns, and was reverted (runs/signoff-1.2.rst, Pin
-  positions).
-* Reproduction: a clone of 6a59d37 rebuilt the same DEF from an empty build
-  folder and passed 26 sign-off checks, but was stopped in drc, so `make
-  signoff` from a clean checkout has not run to its end for release 1.2.
-
 * The mean clock arrival at the port registers is later than release 1.1's
-  by 0.46 ns (clk_core) and 0.41 ns (clk_cfg) at ss; the integration notes
-  state the new figures as a change for the SoC, which the delivered
-  constraints already carry (their port delays reference the registers near
-  the mean).
-* Surviving mutants that the locked bench does not catch, among them the
-  inverted enable of channel 2's model segment gate; doc/verification.rst
-  lists them, and why they survive was not worked out.
+  by 0.30 ns (clk_core) and 0.19 ns (clk_cfg) at ss; clk_smp is within
+  0.011 ns. The integration notes state the new figures as a change for the
+  SoC, which the delivered constraints already carry (their port delays
+  reference the registers near the mean).
+* The Liberty views give the AXI inputs' setup 36.7 ps more slack at ss than
+  the flat design (19.0 ps at tt); the cause was not looked into, and the
+  integration notes state the figure.
+* The flow's antenna check passed a clock net into an SRAM clock pin that
+  the sign-off's antenna check failed, on the first layout with release
+  1.1's pins (d69132a); why the two differ was not found (physical plan,
+  Antennas). The release layout passes the sign-off's check.
+* `make model-eval` came after the sign-off's commit and was run on its own;
+  the sign-off's mutant check draws from the locked bench only, so its
+  survivors stay in its count (doc/verification.rst).
 * The tree stage still matches on the placement estimate, which reads the
   hub's and the east half's clock nets 0.15 to 0.5 ns early; the branch
   matching on the routed layout corrects what it leaves
   (runs/clock-gates-tree.rst).
 * Regions and column densities were not derived again for the smaller cell
   count: the floorplan of release 1.1 is used as it is, and its placement
-  meets the utilization targets (51.2%, columns at most 68.1%).
+  meets the utilization targets (51.1%, columns at most 68.9%).
 * Release 1.1's clock, sequential, combinational, macro and leakage split of
   the sign-off's power is not on record; its total and the breakdown by group
   are.
+* flow/eco.tcl writes the SDC's 0.05 ns hold uncertainty again when it
+  holds the clk_core to clk_cfg crossing to its bound, and holds it through
+  the repair's margin rather than the clock phase; it was left, because a
+  change reruns the layout.
 * As in release 1.1: the rounding's high saturation flag is unreachable;
   the flow reads less slew than sign-off on detoured nets and less delay on
   the trunks, which the repair margins after routing cover; the tree builder
