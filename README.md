@@ -141,7 +141,10 @@ skew in func and shift) and the routed slack. Every pin stands at release
 1.1's position, and the delivered pin order equals release 1.1's. The
 crossing hold slacks at ff are at least release 1.1's. `make handoff` built
 the views of release 1.2 and read the delivered constraints back with the
-block's own slack in every mode at ss and ff. The model evaluator's unit
+block's own slack in every mode at ss and ff. The floorplan stage sizes the
+regions from release 1.2's netlist as from every netlist, and the physical
+plan (Region density) gives the planned and placed densities (51.1% placed,
+columns at most 68.9%). The model evaluator's unit
 testbench (`make model-eval`) passes and catches three of the four
 surviving mutants of its segment copies.
 
@@ -166,9 +169,6 @@ Open:
   hub's and the east half's clock nets 0.15 to 0.5 ns early; the branch
   matching on the routed layout corrects what it leaves
   (runs/clock-gates-tree.rst).
-* Regions and column densities were not derived again for the smaller cell
-  count: the floorplan of release 1.1 is used as it is, and its placement
-  meets the utilization targets (51.1%, columns at most 68.9%).
 * Release 1.1's clock, sequential, combinational, macro and leakage split of
   the sign-off's power is not on record; its total and the breakdown by group
   are.
@@ -217,14 +217,15 @@ with sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`, and the
 and Python packages that it uses and stops with a list of any tool or kit
 that is missing. After the model's tests and synthesis, three lanes run side
 by side: the lock, design, bench, coverage and mutant checks with the
-clock-controller, four-state reset and reset-phase simulations; the flow at
+clock-controller, four-state reset, reset-phase and model evaluator
+simulations; the flow at
 full size through placement, the floorplan and scan check, scan shift,
 routing, repair and finishing, its routed slack, the equivalence proof of
 the routed netlist, the clock report and the early sign-off on the placed
 design; and the equivalence proof of the synthesized netlist. It ends with a
-line `N passed, M failed, S s`. A clean clone of 655a7bf ran `.ci/run` with
-an empty HOME: 16 passed, 0 failed, 657 s; one of 674a5fb: 16 passed, 0
-failed, 750 s.
+line `N passed, M failed, S s`. A clean clone of 22595a2 ran `.ci/run` with
+an empty HOME: 17 passed, 0 failed, 636 s (the model evaluator's unit
+testbench is the 17th).
 
 `make signoff` builds every stage of the flow to the GDS, runs the whole
 sign-off, with its figures recorded in runs/signoff.csv, and the project's
