@@ -333,3 +333,12 @@ standard cells without SRAMs.
      - 0
      - 0
      - 101,815 cells (sign-off's count); 1.340 mm2 cell area; 152.0 mW
+   * - `power-split-1.1 <power-split-1.1.rst>`_
+     - 5036913, clean clone, make eco-gds eco-synth, then the sign-off's power check alone on the ECO 1 layout
+     - power only: 246.58 mW, clock 73.04, sequential 98.81, combinational 3.52, macro 71.21, leakage 0.103 mW
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - e0ee5ec DEF rebuilt (sha256 19f43b6c...)

@@ -85,8 +85,8 @@ capture setup / hold        +0.490 / +0.299        +1.227 / +0.158        +0.917
 Figure                                         release 1.1             6a59d37                 9f52009
 =============================================  ======================  ======================  ======================
 power on the workload at tt                    246.6 mW                152.1 mW                152.0 mW
-of it: clock, sequential, combinational        not on record           39.5, 37.9, 3.4 mW      39.6, 37.9, 3.3 mW
-of it: macro, leakage                          not on record           71.2, 0.10 mW           71.2, 0.10 mW
+of it: clock, sequential, combinational        73.0, 98.8, 3.5 mW      39.5, 37.9, 3.4 mW      39.6, 37.9, 3.3 mW
+of it: macro, leakage                          71.2, 0.10 mW           71.2, 0.10 mW           71.2, 0.10 mW
 synthesized cells (sign-off's count)           103,635                 101,815                 101,815
 cell area                                      1.33 mm2                1.337 mm2               1.340 mm2
 wire length                                    6.51 m                  6.61 m                  6.65 m

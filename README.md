@@ -38,7 +38,7 @@ hand-off's pin order equals release 1.1's.
 | Clock tree, clk_core / clk_smp / clk_cfg | 50.7 / 21.5 / 0.9 | 23.5 / 15.1 / 1.0 |
 | SRAMs (Liberty and the limits' fixed 3.6 mW each) | 71.2 | 71.2 |
 | Other logic, hold cells, scan path | 3.5 | 3.3 |
-| Sign-off's own split: clock, sequential, combinational, macro, leakage | not on record | 39.6, 37.9, 3.3, 71.2, 0.10 |
+| Sign-off's own split: clock, sequential, combinational, macro, leakage | 73.0, 98.8, 3.5, 71.2, 0.10 (runs/power-split-1.1.rst) | 39.6, 37.9, 3.3, 71.2, 0.10 |
 
 The rows by group come from scripts/power_breakdown.py on each release's
 sign-off files (runs/power-breakdown-1.1.rst, runs/signoff-1.2-pins.rst).
@@ -169,9 +169,6 @@ Open:
   hub's and the east half's clock nets 0.15 to 0.5 ns early; the branch
   matching on the routed layout corrects what it leaves
   (runs/clock-gates-tree.rst).
-* Release 1.1's clock, sequential, combinational, macro and leakage split of
-  the sign-off's power is not on record; its total and the breakdown by group
-  are.
 * flow/eco.tcl writes the SDC's 0.05 ns hold uncertainty again when it
   holds the clk_core to clk_cfg crossing to its bound, and holds it through
   the repair's margin rather than the clock phase; it was left, because a
