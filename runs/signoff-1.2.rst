@@ -72,7 +72,8 @@ coverage, lines / branches                     96.8% / 95.0%           97.2% / 9
 The sign-off check reports clock, sequential, combinational, macro and
 leakage power as figures of its own; release 1.1's run (runs/signoff-eco1.rst)
 kept only the total, and its report was on a machine that no longer exists,
-so those five are not on record for release 1.1. The breakdown by group below
+so those five were not on record for release 1.1; runs/power-split-1.1.rst
+measured them again later. The breakdown by group below
 is the same script on each release's sign-off files.
 
 Power by group, from scripts/power_breakdown.py on this run's per-instance
