@@ -47,10 +47,10 @@ What changes for the SoC:
   func, shift and capture, the pin order). The delivered constraints read
   back with the block's own slack in every mode at ss and ff. The Liberty
   timing of the ports follows the new clock trees, and agrees with the flat
-  design within 7 ps, except the setup of the AXI inputs, which the ss view
-  gives 36.7 ps more slack than the flat design (19.0 ps at tt, 3.6 ps at
-  ff). The SoC keeps that much margin on those inputs in a top-level timing
-  run that uses the Liberty view.
+  design within 7 ps, except the setup time of the AXI inputs, which the
+  ss view gives 36.7 ps larger than the flat design (19.0 ps at tt, 3.6 ps
+  at ff). A top-level run with the Liberty view is therefore that much
+  pessimistic on those inputs.
 * The mean clock arrival at the port registers, by the sign-off's clocks
   check of the 9f52009 run. clk_smp is within 0.011 ns of release 1.1 at ss
   in func; clk_core, clk_cfg and scan_clk are later by 0.09 to 0.30 ns, so

@@ -150,8 +150,8 @@ capture  ff      0.9052 / 0.9052      0.0870 / 0.0870
 
 The Liberty views' port timing against the flat design (handoff-ports):
 the record stream, samples and AXI outputs agree within 7.0 ps and the scan
-ports within 5.6 ps, but the AXI inputs' setup reads 36.7 ps more slack in
-the ss view than in the flat design (19.0 ps at tt, 3.6 ps at ff), against
-at most 7.8 ps on the 6a59d37 layout. The cause was not looked into; the
-integration notes give the figure. The resets' arcs leave out their
+ports within 5.6 ps, but the AXI inputs' setup time is 36.7 ps larger in
+the ss view than in the flat design (19.0 ps at tt, 3.6 ps at ff), so the
+view is pessimistic there, against at most 7.8 ps on the 6a59d37 layout.
+The cause was not looked into; the integration notes give the figure. The resets' arcs leave out their
 max_delay bound, as before.

@@ -106,7 +106,7 @@ sign-off command's.
 | Scan shift, four-state reset, reset phase | every chain shifts clean; no unknown control output; no change off its edge, no unknown read of a spoilt flop | 9 chains, 24,709 scan flops, 0 mismatches; XPROP PASS; PHASE PASS | the same |
 | Clock-controller simulation | two full pulses per capture, no runt | 2,000 of 2,000 captures, both controllers | the same |
 | Model evaluator alone | each channel's model evaluated from its own segment copy | MODEL EVAL PASS, 49 rate writes (`make model-eval`, run on its own after the sign-off) | not run |
-| Hand-off views | delivered constraints read back with the block's slack | equal in all three modes at ss and ff (`make handoff` on the 9f52009 layout); Liberty AXI input setup 36.7 ps optimistic at ss, stated in the integration notes | the same |
+| Hand-off views | delivered constraints read back with the block's slack | equal in all three modes at ss and ff (`make handoff` on the 9f52009 layout); Liberty views within 7 ps of the flat design but the AXI inputs' setup time, 36.7 ps larger (on the safe side) at ss | the same |
 | Equivalence of the last netlist to its RTL | equivalent, scan_en and test_mode at 0 | sign-off's equiv check: 6 of 6 items | the same |
 | Equivalence of the last netlist to release 1.1 | equivalent, clock gates as enables, scan_en and test_mode at 0 | 6 of 6 items (`make equivalence-1.1`, netlist of 9874003 rebuilt by make) | |
 
@@ -155,9 +155,10 @@ Open:
   0.011 ns. The integration notes state the new figures as a change for the
   SoC, which the delivered constraints already carry (their port delays
   reference the registers near the mean).
-* The Liberty views give the AXI inputs' setup 36.7 ps more slack at ss than
-  the flat design (19.0 ps at tt); the cause was not looked into, and the
-  integration notes state the figure.
+* The Liberty views give the AXI inputs a setup time 36.7 ps larger at ss
+  than the flat design does (19.0 ps at tt), which is on the safe side for
+  the SoC; the cause was not looked into, and the integration notes state
+  the figure.
 * The flow's antenna check passed a clock net into an SRAM clock pin that
   the sign-off's antenna check failed, on the first layout with release
   1.1's pins (d69132a); why the two differ was not found (physical plan,
