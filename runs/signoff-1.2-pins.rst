@@ -7,12 +7,11 @@ to the GDS, the whole sign-off of signoff/ror_top.toml with --record in
 func, shift and capture at ss, tt and ff, then the project's own checks.
 make exited with 0 after 38 min 53 s. The finished DEF has sha256
 27b3941f8c8a9744..., the same as a build of the working tree before the
-commit, whose only later change to flow/repair.tcl merged two helper
-procedures.
+commit, whose only later change to flow/repair.tcl merged two procedures
+into one.
 
 ::
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  antenna      1 of 1 items passed, 231 s
    PASS  slack        72 of 72 items passed, 541 s
    PASS  power        6 of 6 items passed, 659 s
