@@ -100,9 +100,10 @@ core's width. With release 1.2's netlist (101,815 cells, 1.266 mm2 with scan
 and repair) it gives a column pitch of 849.62 um, a single column of
 509.68 um and a hub of 841.80 um, and plans the columns at 55.3%, the single
 column at 41.2% and the hub at 52.4% (the floorplan log of the build of
-9f52009); release 1.1's widths were not read again for comparison. Placed, the columns hold 48.0, 42.3, 51.0 and 68.9%
-and the hub 50.7%, under the bound of 72%, and the global route has no
-overflow, so no change of the bound or the regions is called for.
+9f52009); release 1.1's widths were not read again for comparison. Placed,
+the columns hold 48.0, 42.3, 51.0 and 68.9% and the hub 50.7%, under the
+bound of 72%, and the global route has no overflow, so no change of the
+bound or the regions is called for.
 
 Pins
 ----

@@ -50,9 +50,13 @@ proc mean_arrival {pin} {
   expr {($early + $late) / 2.0}
 }
 
-# a pin of an instance for the timer
+# an instance and a pin of it for the timer
+proc sta_name {inst} {
+  string map {[ \\[ ] \\]} [$inst getName]
+}
+
 proc sta_pin {inst pin} {
-  get_pins [string map {[ \\[ ] \\]} [$inst getName]]/$pin
+  get_pins [sta_name $inst]/$pin
 }
 
 proc output_iterm {inst} {
@@ -273,10 +277,10 @@ proc size_up_drive {branch ceiling} {
     }
     set kept [$cell isDoNotTouch]
     $cell setDoNotTouch 0
-    replace_cell [sta_pin_cell $cell] [dict get $size_up $master]
+    replace_cell [get_cells [sta_name $cell]] [dict get $size_up $master]
     set gain [expr {$old_out - [mean_arrival [sta_pin $cell $output_pin]]}]
     if {$gain <= 0.0 || $first - $gain < $ceiling - $skew_target} {
-      replace_cell [sta_pin_cell $cell] $master
+      replace_cell [get_cells [sta_name $cell]] $master
       $cell setDoNotTouch $kept
       continue
     }
@@ -288,11 +292,6 @@ proc size_up_drive {branch ceiling} {
     return $gain
   }
   return 0.0
-}
-
-# an instance for the timer
-proc sta_pin_cell {inst} {
-  get_cells [string map {[ \\[ ] \\]} [$inst getName]]
 }
 
 proc route_changes {} {

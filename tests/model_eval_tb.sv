@@ -194,16 +194,6 @@ module model_eval_tb;
   endtask
 
   // dumps
-  task automatic dump(int channel, int index);
-    dump_index[channel] = 16'(index);
-    predict(channel, index);
-    raised[channel]++;
-    @(posedge clk);
-    dump_event <= NUM_CHANNELS'(1) << channel;
-    @(posedge clk);
-    dump_event <= '0;
-  endtask
-
   task automatic dump_together(int index [NUM_CHANNELS]);
     logic [NUM_CHANNELS-1:0] channels;
     channels = '0;
@@ -219,6 +209,14 @@ module model_eval_tb;
     dump_event <= channels;
     @(posedge clk);
     dump_event <= '0;
+  endtask
+
+  task automatic dump(int channel, int index);
+    int one [NUM_CHANNELS];
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      one[c] = (c == channel) ? index : -1;
+    end
+    dump_together(one);
   endtask
 
   task automatic finish_round(string name);

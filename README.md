@@ -170,6 +170,12 @@ Open:
   hub's and the east half's clock nets 0.15 to 0.5 ns early; the branch
   matching on the routed layout corrects what it leaves
   (runs/clock-gates-tree.rst).
+* Two repairs of release 1.2 act later than their cause. The clock branch
+  matching after routing sizes up a tap drive that the tree stage sized for
+  a sharper trunk edge than the trunk gives (0.51 ns), and the scan-output
+  repeaters carry chain 4's end 3 mm to its pin because the stitcher ends
+  each chain at its group's east end. Both were left, because a change to
+  the tree or the stitching builds a new layout that needs a new sign-off.
 * flow/eco.tcl writes the SDC's 0.05 ns hold uncertainty again when it
   holds the clk_core to clk_cfg crossing to its bound, and holds it through
   the repair's margin rather than the clock phase; it was left, because a
