@@ -227,9 +227,9 @@ full size through placement, the floorplan and scan check, scan shift,
 routing, repair and finishing, its routed slack, the equivalence proof of
 the routed netlist, the clock report and the early sign-off on the placed
 design; and the equivalence proof of the synthesized netlist. It ends with a
-line `N passed, M failed, S s`. A clean clone of 22595a2 ran `.ci/run` with
-an empty HOME: 17 passed, 0 failed, 636 s (the model evaluator's unit
-testbench is the 17th).
+line `N passed, M failed, S s`. A clean clone of 1592d79 ran `.ci/run` with
+an empty HOME: 17 passed, 0 failed, 861 s (the model evaluator's unit
+testbench is the 17th); one of 22595a2 gave 17 passed, 0 failed, 636 s.
 
 `make signoff` builds every stage of the flow to the GDS, runs the whole
 sign-off, with its figures recorded in runs/signoff.csv, and the project's
