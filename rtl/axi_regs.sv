@@ -219,6 +219,8 @@ module axi_regs
 
     case (state)
       IDLE: begin
+        // the turn passes to the other side only when an operation is issued, and not while the
+        // channel bus still acknowledges the previous transfer
         if (start && op_write_next) begin
           last_read_next = 1'b0;
           if (in_global) begin
@@ -238,6 +240,8 @@ module axi_regs
               bus_req_next = 1'b1;
               bus_load = 1'b1;
               state_next = BUS_WAIT;
+            end else begin
+              last_read_next = last_read;
             end
           end else begin
             aw_full_next = 1'b0;
@@ -261,6 +265,8 @@ module axi_regs
               bus_req_next = 1'b1;
               bus_load = 1'b1;
               state_next = BUS_WAIT;
+            end else begin
+              last_read_next = last_read;
             end
           end else begin
             ar_full_next = 1'b0;

@@ -29,6 +29,8 @@ module chan_smp (
   logic start_load;
   logic running;
   logic stop;
+  logic start_idle;
+  logic stop_seen;
 
   logic [31:0] carrier_held;
   logic [31:0] code_held;
@@ -151,6 +153,18 @@ module chan_smp (
     end
   end
 
+  // a start of a channel that is not running: the epoch of its free code NCO in this cycle is none
+  assign start_idle = start_load & !running;
+
+  // a stop in the cycle of an epoch sample still lets the dump of the integration before it through
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stop_seen <= 1'b0;
+    end else begin
+      stop_seen <= stop & running;
+    end
+  end
+
   // rates wait for the next epoch or the start
   assign mark = running & (first_a | epoch_a);
 
@@ -192,7 +206,7 @@ module chan_smp (
     end else begin
       first_a <= start_load;
       first_b <= first_a;
-      epoch_b <= epoch_a & !start_load;
+      epoch_b <= epoch_a & !start_idle;
     end
   end
 
@@ -233,6 +247,7 @@ module chan_smp (
     .clk(gated_clk),
     .rst_n(rst_n),
     .start(start_load),
+    .start_idle(start_idle),
     .apply(mark & code_pending),
     .held_rate(code_held),
     .prn(ctrl_prn),
@@ -314,6 +329,7 @@ module chan_smp (
     .clk(gated_clk),
     .rst_n(rst_n),
     .running(running),
+    .start(start_load),
     .first(first_a),
     .mark(mark),
     .switch_cmd(switch_cmd),
@@ -331,8 +347,8 @@ module chan_smp (
     .handover_step(handover_step)
   );
 
-  // dump, one cycle after the epoch sample
-  assign dump_fire = epoch_b & running;
+  // dump, one cycle after the epoch sample, also when a stop came in the cycle of the epoch
+  assign dump_fire = epoch_b & (running | stop_seen);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -2,6 +2,7 @@ module chan_smp_code (
   input  logic clk,
   input  logic rst_n,
   input  logic start,
+  input  logic start_idle,
   input  logic apply,
   input  logic [31:0] held_rate,
   input  logic [4:0] prn,
@@ -110,11 +111,14 @@ module chan_smp_code (
     end
   end
 
+  // The code NCO of an enabled channel runs while the channel is idle, so its epoch in the cycle of a
+  // start from idle is not the channel's. A running channel keeps its epoch: the integration that
+  // ends with the sample before the start is dumped.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       epoch <= 1'b0;
     end else begin
-      epoch <= !start & carry & last_chip;
+      epoch <= !start_idle & carry & last_chip;
     end
   end
 

@@ -2,6 +2,7 @@ module chan_smp_handover (
   input  logic clk,
   input  logic rst_n,
   input  logic running,
+  input  logic start,
   input  logic first,
   input  logic mark,
   input  logic switch_cmd,
@@ -49,7 +50,9 @@ module chan_smp_handover (
     end
   end
 
-  assign load = load_due & running;
+  // a start in the cycle of the load, or one sample before it, cancels it: the start's mark takes
+  // its place as the epoch, and the waiting command loads 32 samples after it
+  assign load = load_due & running & !start & !first;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -58,14 +61,14 @@ module chan_smp_handover (
       step_low_due <= 1'b0;
       step_high_due <= 1'b0;
     end else begin
-      if (!running | first | load) begin
+      if (!running | load) begin
         armed <= 1'b0;
       end else if (switch_cmd) begin
         armed <= 1'b1;
       end
       if (load) begin
         handover <= 1'b1;
-      end else if (first | dump_fire) begin
+      end else if (dump_fire) begin
         handover <= 1'b0;
       end
       step_low_due <= load;

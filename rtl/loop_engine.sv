@@ -351,13 +351,14 @@ module loop_engine
     .gclk(operand_clk)
   );
 
-  // integrator at the start of the update
+  // integrator at the start of the update; the clear at a switch to open loop wins over the load of
+  // the first dump after a start
   always_ff @(posedge operand_clk) begin
     if (state == SUMS) begin
-      if (first_dump) begin
-        integrator_base <= carrier_rate;
-      end else if (open_loop && !previous_open[channel]) begin
+      if (open_loop && !previous_open[channel]) begin
         integrator_base <= 32'd0;
+      end else if (first_dump) begin
+        integrator_base <= carrier_rate;
       end else if (!open_loop && previous_open[channel]) begin
         integrator_base <= integrator[channel] + open_rate;
       end else begin
