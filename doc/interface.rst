@@ -68,7 +68,8 @@ other            none                SLVERR, read data 0
 ===============  ==================  ===========================================
 
 Unmapped words inside the global register space read 0 with OKAY. A write
-with every strobe high to a read-only register is ignored with OKAY. One read
+with every strobe high to an unmapped or unused word is ignored with OKAY,
+as one to a read-only register is. One read
 and one write can be pending at once; they are served one at a time, taking
 turns.
 
@@ -94,10 +95,11 @@ Address  Name           Type  Fields
 0x34     REC_WORDS      ro    words sent on the stream, wrapping
 =======  =============  ====  ==================================================
 
-All rw fields reset to 0. MODEL_ACTIVE, REC_LEVEL and REC_WORDS read 0 while
-STATUS bit 0 is set. The evaluator's own clears of MODEL_VALID and a
-software write in the same clk_cfg cycle are both applied (a set wins over
-the evaluator's clear of the same bit).
+Bits outside the fields, in these and the channel registers, read 0 and are
+not stored. All rw fields reset to 0. MODEL_ACTIVE, REC_LEVEL and REC_WORDS
+read 0 while STATUS bit 0 is set. The evaluator's own clears of MODEL_VALID
+and a software write in the same clk_cfg cycle are both applied (a set wins
+over the evaluator's clear of the same bit).
 
 Channel registers
 -----------------
@@ -112,13 +114,15 @@ Word   Name            Type  Fields
 0x02   COMMAND         wo    bit 0 start, bit 1 stop
 0x03   CARRIER_RATE    rw    closed-loop carrier rate (also written by the
                              loop engine)
-0x04   CODE_RATE       rw    code rate (also written by the loop engine)
+0x04   CODE_RATE       rw    code rate (also written by the loop engine),
+                             2^24 to 2^30 (256 to 4 samples a chip)
 0x05   OPEN_RATE       rw    open-loop carrier rate (also written by the model
                              evaluator)
-0x06   CODE_NOMINAL    rw    code rate that the DLL adds its correction to
+0x06   CODE_NOMINAL    rw    code rate that the DLL adds its correction to,
+                             2^24 to 2^30 (256 to 4 samples a chip)
 0x07   LOOP_CTRL       rw    bit 0 PLL on, bit 1 DLL on
 0x08   LOCK_CTRL       rw    bits 7:0 LOSS_COUNT, bits 15:8 REACQ_COUNT,
-                             bits 19:16 PLI_SHIFT
+                             bits 19:16 PLI_SHIFT. A count of 0 acts as 1.
 0x09   POWER_MIN       rw    signed threshold of NBP - WBP
 0x0A   WINDOWS         rw    bits 7:0 PRE_WINDOW, bits 15:8 POST_WINDOW
 0x10   STATUS          ro    bits 15:0 dump index of the last dump,
@@ -155,10 +159,11 @@ Word   Name            Type  Fields
 =====  ==============  ====  ====================================================
 
 The run counters of LOCK_STATUS saturate at 255; the dropped-record and
-overrun counts wrap. A start changes neither the loop state nor the ring
-mode; the first dump after it empties a ring in history mode. In a drain
-mode an index marker is written after any drop and whenever a record's dump
-index is not the next one expected (after a restart or a lost dump).
+overrun counts wrap. A start leaves the loop state, the run counters of
+LOCK_STATUS and the ring mode unchanged; the first dump after it empties a
+ring in history mode. In a drain mode an index marker is written after any
+drop and whenever a record's dump index is not the next one expected (after a
+restart or a lost dump).
 
 Control registers reset to 0, except WINDOWS (0x8080) and LOCK_CTRL
 (0x0002_0505: LOSS_COUNT 5, REACQ_COUNT 5, PLI_SHIFT 2).
@@ -184,7 +189,8 @@ Bits     Field
 27:26    type: 0 closed-loop record, 1 open-loop record, 2 switch to open
          loop, 3 switch to closed loop
 25:24    0
-23:16    dropped records of this channel, modulo 256
+23:16    dropped records of this channel, modulo 256, as read at the start
+         of the burst that sends the record
 15:0     dump index
 =======  ================================================================
 
@@ -233,7 +239,9 @@ rst_smp_n               Channels stop; no further dumps. A dump, rate write
                         or switch in flight is dropped at both ends. Pending
                         writes on the clk_core side, and the write that was in
                         flight, are sent after the release. Software must start the channels
-                        again.
+                        again. The clk_smp copy of CTRL is reset (disabled,
+                        PRN 32) while CTRL reads back its shadow, so software
+                        writes CTRL again before the start.
 rst_core_n              Channel control, ring control, hub and stream state
                         are reset; rec_valid is low. A dump held in clk_smp
                         is dropped; later dumps are transferred after the

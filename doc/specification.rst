@@ -331,12 +331,19 @@ Start
    sample counter equals S, the channel resets both carrier phases to 0, the
    code phase to chip 0 with fraction 0, the code generator to its first chip,
    all accumulators to 0 and its dump index to 0, applies every pending rate,
-   and integrates from sample S on. A start command whose index has already
+   and integrates from sample S on. Until S a running channel runs on and
+   dumps. The counter is compared with START_INDEX as it stands, so a write
+   while a start waits moves S. A start command whose index has already
    passed waits for the counter to wrap. A start or a stop discards the
-   integration in progress, with no dump. Clearing the enable bit acts as a
-   stop, and a channel that is not enabled ignores start commands. The start
-   sample counts as an epoch for the handover, so a switch command before
-   the first dump loads at S + 32. A PRN field of 0 selects PRN 32.
+   integration in progress, with no dump. An integration that ended before
+   S, or before the stop, is still dumped, also when S is the epoch sample.
+   Clearing the enable bit acts as a stop, and a channel that is not enabled
+   ignores start commands. A stop, or clearing the enable, also cancels a
+   start that waits. The start sample counts as an epoch for the handover,
+   so a switch command before the first dump loads at S + 32. A start keeps
+   a handover flag that a load has already set, for the first dump of the
+   new run. A PRN field of 0 selects PRN 32. A PRN change takes effect at
+   the next start.
 
 Carrier NCOs
    Each carrier NCO holds a 32-bit phase theta (cycles times 2^32). Sample n
@@ -374,7 +381,7 @@ Code NCO and generator
    late         c(k-1)               c(k)
    ===========  ===================  ===================
 
-   After a start, c(k-1) reads chip bit 0 until the first chip boundary. A chip bit 0
+   After a start, c(k-1) reads 0 (+1) until the first chip boundary. A chip bit 0
    multiplies by +1 and a chip bit 1 by -1.
 
 Correlators
@@ -407,7 +414,8 @@ Handover
    replaces, theta_ol(E + 31) + r_ol, is captured in the same cycle, and the
    phase step is the loaded phase minus the replaced one (modulo 2^32). A
    command that arrives after sample E + 32 loads at 32 samples past the next
-   epoch instead. The worst-case delivery from the epoch is one clk_smp cycle
+   epoch instead. A stop, or clearing the enable, drops a switch command that
+   waits for its load. The worst-case delivery from the epoch is one clk_smp cycle
    for the dump register, three clk_core cycles of synchronizer, ten for the
    lock test and three clk_smp cycles back: 171.5 ns, or 14.0 samples, inside
    the 32-sample interval.
@@ -503,8 +511,9 @@ Ring control
      them, and becomes a FIFO that the recorder drains. PRE_WINDOW is at most
      255, so the marker always has a slot.
    * Post drain: at the switch back the ring stays a FIFO for POST_WINDOW
-     more dumps, and returns to history only when those have passed and the
-     ring is empty. It then starts empty.
+     more dumps, and returns to history as soon as those have passed and the
+     ring is empty. It then starts empty. POST_WINDOW is read as it stands,
+     so a write during the window moves its end.
 
    A dump's record is written before its own lock decision acts, so the
    kept history ends with the record of the deciding dump, and a switch-back
@@ -555,7 +564,8 @@ cleared; at the first update after the switch back the model rate of that
 dump is added to it, so that the carrier rate does not jump. The rule of the
 update replaces the old value first, and the integral term of the same
 update is then added. The first update in open loop is the one of the dump
-that decided the switch. The model rate is the channel's OPEN_RATE after the
+that decided the switch. When that dump is also the first after a start,
+the clear wins over the load from CARRIER_RATE. The model rate is the channel's OPEN_RATE after the
 model evaluator has handled the same dump. A disabled PLL or DLL (LOOP_CTRL)
 leaves that rate unwritten.
 
@@ -570,7 +580,8 @@ MODEL_VALID. When the evaluator activates a half, it copies its four words
 into registers, so later writes to an active half change nothing until that
 half is activated again. While no half of a channel is active, the
 evaluator activates half 0 at the channel's next dump if it is valid,
-otherwise half 1 if it is valid. A segment cannot span a wrap of the 16-bit
+otherwise half 1 if it is valid. A half whose segment has ended when it is
+activated is left at the next dump. A segment cannot span a wrap of the 16-bit
 dump index.
 
 After dump d of channel c has arrived, the evaluator computes the open-loop
@@ -581,19 +592,25 @@ step(m+1) = step(m) + step2 (two 32-bit adds a dump, wrapping). Outside the
 active half nothing is written and the last rate stays. When d + 2 reaches
 s + L, the evaluator swaps to the other half if it is valid, clears the valid
 flag of the half it leaves, and uses the new half from its own start index.
+A half that has ended stays active, with its valid flag, until the other
+half is valid, and clearing the valid flag of the active half leaves it
+active.
 
 Recorder and stream
 -------------------
 
 The recorder drains rings that are in a drain mode and not empty, one channel
-at a time in round-robin order, in bursts of at most 16 words. For a data word
+at a time in round-robin order, in bursts of at most 16 words. A burst
+starts only while the staging FIFO holds at most 478 words, and REC_LEVEL
+counts the FIFO alone. For a data word
 it writes a header and the I/Q word to the staging FIFO; for a switch entry a
 header and its three words. The header is channel (bits 31:28), type
 (bits 27:26: 0 closed-loop record, 1 open-loop record, 2 switch to open loop,
 3 switch to closed loop), the channel's dropped-record count modulo 256
 (bits 23:16) and the dump index (bits 15:0). Index markers write nothing and
 set the channel's state and next index. The staging SRAM is a 512-word FIFO
-read by the stream port, one word per clk_core cycle at most.
+read by the stream port, one word per clk_core cycle at most, and the rate
+is otherwise free.
 
 The recorder takes a ring word by reading the channel's RING_POP over the
 channel bus, and no other master removes ring words. The AXI slave passes a
