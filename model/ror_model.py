@@ -2,7 +2,7 @@
 
 It steps by sample index and by dump, not by clock: every loop update, model
 rate and switch command made after dump d is taken to reach the clk_smp side
-before epoch d + 1.
+before epoch d + 1, and before any later start.
 """
 
 from dataclasses import dataclass, field
@@ -193,10 +193,11 @@ class Dump:
 class SampleChannel:
     """clk_smp side: NCOs, C/A generator, correlators, epochs and handover."""
 
-    def __init__(self, prn, start, carrier_rate, code_rate, open_rate):
+    def __init__(self, prn, start, carrier_rate, code_rate, open_rate, commands=()):
         self.code = ca_code(prn)
         self.sign = 1 - 2 * self.code
         self.start = start
+        self.commands = list(commands)
         self.carrier_rate = carrier_rate & MASK32
         self.code_rate = code_rate & MASK32
         self.open_rate = open_rate & MASK32
@@ -211,26 +212,57 @@ class SampleChannel:
         self.switch_requested = True
 
     def run(self, samples_i, samples_q, end, on_dump):
-        """Integrate from the start index until the sample before `end`, calling
-        on_dump(dump) at every epoch that falls inside the run."""
-        index = self.start
-        theta_closed = 0
-        theta_open = 0
-        fraction = 0
-        first = True
-        dump_index = 0
+        """Integrate until the sample before `end`, from the start index and from every
+        ("start", S) of self.commands until a ("stop", S), calling on_dump(dump) at
+        every epoch of a run."""
+        commands = sorted([(self.start, "start")] + [(at, kind) for kind, at in self.commands])
+        commands.append((end, "end"))
+        running = False
         load_at = None
-        captured_phase = 0
-        captured_rate = self.carrier_rate
+        handover = None
         samples_i = np.asarray(samples_i, dtype=np.int64)
         samples_q = np.asarray(samples_q, dtype=np.int64)
 
         while True:
-            full = CODE_LENGTH << 32
-            length = -(-(full - fraction) // self.code_rate)
-            epoch = index + length
-            if epoch >= end:
-                break
+            at, kind = commands[0]
+            if running:
+                full = CODE_LENGTH << 32
+                length = -(-(full - fraction) // self.code_rate)
+                epoch = index + length
+
+            # an integration that ends with the sample before a start or stop is still dumped
+            if not running or epoch >= (end if kind == "end" else min(at + 1, end)):
+                commands.pop(0)
+                if kind == "end":
+                    break
+
+                # a load inside the discarded integration still sets the flag
+                if running and load_at is not None and load_at < at:
+                    replaced = (theta_open + (load_at - index) * self.open_rate) & MASK32
+                    loaded = (captured_phase + 32 * captured_rate) & MASK32
+                    handover = (index, loaded, (loaded - replaced) & MASK32)
+                    load_at = None
+                if kind == "stop":
+                    load_at = None
+                    running = False
+                    continue
+
+                # the start sample counts as the epoch of a waiting switch command
+                if load_at is not None:
+                    load_at = at + 32
+                running = True
+                index = at
+                theta_closed = 0
+                theta_open = 0
+                fraction = 0
+                first = True
+                dump_index = 0
+                self.carrier_rate = self.pending.pop("carrier", self.carrier_rate)
+                self.code_rate = self.pending.pop("code", self.code_rate)
+                self.open_rate = self.pending.pop("open", self.open_rate)
+                captured_phase = 0
+                captured_rate = self.carrier_rate
+                continue
 
             # code replicas
             step = np.arange(length, dtype=np.int64)
@@ -253,8 +285,7 @@ class SampleChannel:
             wiped_q = sample_q * COS_TABLE[phase_closed] - sample_i * SIN_TABLE[phase_closed]
 
             open_phase = (theta_open + step * self.open_rate) & MASK32
-            handover = None
-            if load_at is not None:
+            if load_at is not None and load_at < epoch:
                 offset = load_at - index
                 loaded = (captured_phase + 32 * captured_rate) & MASK32
                 replaced = int(open_phase[offset])
@@ -281,6 +312,7 @@ class SampleChannel:
                 dump.handover_index = handover[0] & MASK32
                 dump.handover_phase = handover[1]
                 dump.handover_step = handover[2]
+                handover = None
 
             # state at the epoch sample
             theta_closed = (theta_closed + length * self.carrier_rate) & MASK32
@@ -358,6 +390,7 @@ class ChannelConfig:
     pre_window: int = 0x80
     post_window: int = 0x80
     halves: list = field(default_factory=lambda: [None, None])
+    commands: list = field(default_factory=list)
 
 
 class Hub:
@@ -392,7 +425,9 @@ class LockDetector:
         self.nbp = 0
         self.wbp = 0
 
-    def update(self, prompt_i, prompt_q, open_loop):
+    def update(self, prompt_i, prompt_q, open_loop, first=False):
+        if first:
+            self.previous = None
         i16 = lock_half(prompt_i)
         q16 = lock_half(prompt_q)
         power = i16 * i16 + q16 * q16
@@ -435,16 +470,22 @@ class Ring:
         self.marker_needed = False
         self.post_left = 0
         self.entry_waiting = False
+        self.next_index = 0
 
     def free(self):
         return RING_WORDS - len(self.words)
 
-    def write_record(self, word, dump_index, open_loop):
+    def write_record(self, word, dump_index, open_loop, first=False):
         if self.mode == RING_HISTORY:
+            if first:
+                self.words = []
             self.words.append(word)
             if len(self.words) > RING_WORDS:
                 self.words.pop(0)
+            self.next_index = (dump_index + 1) & 0xFFFF
             return
+        if dump_index & 0xFFFF != self.next_index:
+            self.marker_needed = True
         need = 2 if self.marker_needed else 1
         if self.free() < need:
             self.dropped += 1
@@ -455,6 +496,7 @@ class Ring:
                 self.words.append((mark << 16) | (dump_index & 0xFFFF))
                 self.marker_needed = False
             self.words.append(word)
+            self.next_index = (dump_index + 1) & 0xFFFF
         if self.mode == RING_POST_DRAIN and self.post_left > 0:
             self.post_left -= 1
 
@@ -465,6 +507,7 @@ class Ring:
             return
         self.words += [(mark << 16) | (next_index & 0xFFFF), epoch & MASK32, phase & MASK32, step & MASK32]
         self.marker_needed = False
+        self.next_index = next_index & 0xFFFF
 
     def switch_open(self, dump_index):
         if self.mode == RING_HISTORY:
@@ -473,6 +516,7 @@ class Ring:
             self.words = [(MARK_INDEX_CLOSED << 16) | (first_index & 0xFFFF)] + kept
         self.mode = RING_OPEN_DRAIN
         self.entry_waiting = True
+        self.next_index = (dump_index + 1) & 0xFFFF
 
     def switch_closed(self, next_index, epoch):
         self.write_entry(MARK_SWITCH_CLOSED, next_index, epoch, 0, 0)
@@ -630,7 +674,7 @@ class ChannelCore:
         if dump.handover:
             self.handover = (dump.handover_index, dump.handover_phase, dump.handover_step)
 
-        decision = self.lock.update(dump.prompt_i, dump.prompt_q, self.open_loop)
+        decision = self.lock.update(dump.prompt_i, dump.prompt_q, self.open_loop, dump.first)
 
         # ring record, with a waiting switch entry ahead of it
         if dump.handover and self.ring.entry_waiting:
@@ -638,7 +682,7 @@ class ChannelCore:
             self.ring.write_entry(MARK_SWITCH_OPEN, dump.index, dump.handover_index,
                                   dump.handover_phase, dump.handover_step)
         word = iq_word(record_half(dump.open_i), record_half(dump.open_q))
-        self.ring.write_record(word, dump.index, self.open_loop)
+        self.ring.write_record(word, dump.index, self.open_loop, dump.first)
 
         # switch decisions
         if decision == "loss":
@@ -726,7 +770,7 @@ def run(configs, gains, samples_i, samples_q, end, hub=None):
     cores = []
     for config in configs:
         smp = SampleChannel(config.prn, config.start, config.carrier_rate,
-                            config.code_rate, config.open_rate)
+                            config.code_rate, config.open_rate, config.commands)
         core = ChannelCore(config, hub, smp)
         smp.run(samples_i, samples_q, end, core.on_dump)
         cores.append(core)

@@ -205,6 +205,129 @@ def test_handover_load_equals_closed_loop_phase():
     assert smp.trace[1][3] == (theta_closed + rates[2] * (dumps[1].epoch - epoch - 32)) & rm.MASK32
 
 
+# restarts and stops
+
+DUMP_SAMPLES = 4092
+RESTART_RATES = (0x0123_4567, 1 << 30, 0x0120_0000)
+
+
+def commanded_channel(commands, end, samples, switch_after=None):
+    smp = rm.SampleChannel(1, 3000, *RESTART_RATES, commands=commands)
+    dumps = []
+
+    def on_dump(dump):
+        dumps.append(dump)
+        if len(dumps) - 1 == switch_after:
+            smp.request_switch()
+
+    smp.run(*samples, end, on_dump)
+    return dumps, smp
+
+
+@pytest.mark.parametrize("offset", [-1, 0, 1, 2])
+def test_restart_near_an_epoch(offset):
+    epoch = 3000 + 3 * DUMP_SAMPLES
+    restart = epoch + offset
+    end = restart + 2 * DUMP_SAMPLES + 100
+    samples = random_samples(end, 8)
+    dumps, _ = commanded_channel([("start", restart)], end, samples)
+    whole, _ = commanded_channel([], end, samples)
+    fresh = rm.SampleChannel(1, restart, *RESTART_RATES)
+    new_run = []
+    fresh.run(*samples, end, new_run.append)
+
+    # the integration that ended with the sample before the restart is dumped, also at S = E
+    kept = 3 if offset >= 0 else 2
+    assert [dump.epoch for dump in dumps[:kept]] == [3000 + DUMP_SAMPLES * (d + 1) for d in range(kept)]
+    assert [dump_fields(dump) for dump in dumps[:kept]] == [dump_fields(dump) for dump in whole[:kept]]
+    assert [dump_fields(dump) for dump in dumps[kept:]] == [dump_fields(dump) for dump in new_run]
+    assert [dump.epoch for dump in dumps[kept:]] == [restart + DUMP_SAMPLES, restart + 2 * DUMP_SAMPLES]
+    assert [dump.first for dump in dumps] == [True] + [False] * (kept - 1) + [True, False]
+
+
+def restart_after_loss(offset):
+    """Channel 0 on zero samples with LOSS_COUNT and REACQ_COUNT 1. Dump 0 declares a loss and
+    dump 1 the reacquisition, POWER_MIN 1 from dump 3 on makes dump 3 at epoch E declare the
+    next loss, and the channel is started again at E + offset."""
+    epoch = 3000 + 4 * DUMP_SAMPLES
+    restart = epoch + offset
+    config = rm.ChannelConfig(channel=0, prn=1, start=3000, carrier_rate=RESTART_RATES[0],
+                              open_rate=RESTART_RATES[2], loop_ctrl=0, loss_count=1,
+                              reacq_count=1, pli_shift=2, power_min=0, pre_window=4,
+                              post_window=0, commands=[("start", restart)])
+    smp = rm.SampleChannel(config.prn, config.start, config.carrier_rate, config.code_rate,
+                           config.open_rate, config.commands)
+    core = rm.ChannelCore(config, rm.Hub(rm.Gains()), smp)
+
+    def on_dump(dump):
+        core.on_dump(dump)
+        if len(core.trace) == 3:
+            core.lock.power_min = 1
+
+    end = restart + 2 * DUMP_SAMPLES + 100
+    zeros = np.zeros(end, dtype=np.int64)
+    smp.run(zeros, zeros, end, on_dump)
+    assert [entry["decision"] for entry in core.trace] == ["loss", "reacquired", None, "loss", None, None]
+    assert core.trace[3]["epoch"] == epoch
+    return core, smp, epoch, restart
+
+
+def test_restart_loads_a_waiting_switch_command():
+    core, smp, _, restart = restart_after_loss(20)
+    open_rate = RESTART_RATES[2]
+
+    # loaded at S + 32 with theta_cl(S) + 32 x CARRIER_RATE, theta_cl(S) being 0
+    assert core.read(rm.REG_HANDOVER_INDEX) == restart
+    assert core.read(rm.REG_HANDOVER_PHASE) == 0x2468_ACE0
+    assert core.read(rm.REG_HANDOVER_STEP) == (0x2468_ACE0 - 32 * open_rate) & rm.MASK32
+    assert smp.trace[4][3] == (0x2468_ACE0 + (DUMP_SAMPLES - 32) * open_rate) & rm.MASK32
+
+    # the switch entry stands ahead of the first record of the new run
+    assert core.recorder.records[-3:] == [
+        [rm.record_header(0, rm.REC_SWITCH_OPEN, 0, 0), restart, 0x2468_ACE0, 0x0068_ACE0],
+        [rm.record_header(0, rm.REC_OPEN, 0, 0), 0],
+        [rm.record_header(0, rm.REC_OPEN, 0, 1), 0],
+    ]
+
+
+def test_restart_keeps_the_handover_flag():
+    core, _, epoch, restart = restart_after_loss(40)
+    carrier, _, open_rate = RESTART_RATES
+    loaded = (epoch - 3000 + 32) * carrier & rm.MASK32
+    first_loaded = (DUMP_SAMPLES + 32) * carrier
+    replaced = (first_loaded + (epoch - 3000 - DUMP_SAMPLES) * open_rate) & rm.MASK32
+    step = (loaded - replaced) & rm.MASK32
+
+    # the load at E + 32 goes out with the first dump of the new run
+    assert core.handover == (epoch, loaded, step)
+    assert core.trace[4]["epoch"] == restart + DUMP_SAMPLES
+    assert core.recorder.records[-3:] == [
+        [rm.record_header(0, rm.REC_SWITCH_OPEN, 0, 0), epoch, loaded, step],
+        [rm.record_header(0, rm.REC_OPEN, 0, 0), 0],
+        [rm.record_header(0, rm.REC_OPEN, 0, 1), 0],
+    ]
+
+
+@pytest.mark.parametrize("offset", [0, 10])
+def test_stop_drops_a_waiting_switch_command(offset):
+    epoch = 3000 + 3 * DUMP_SAMPLES
+    restart = epoch + 1000
+    end = restart + 2 * DUMP_SAMPLES + 100
+    samples = random_samples(end, 9)
+
+    # a stop at the epoch sample or after it still dumps the integration before it
+    dumps, _ = commanded_channel([("stop", epoch + offset)], end, samples, switch_after=2)
+    assert [dump.epoch for dump in dumps] == [3000 + DUMP_SAMPLES * (d + 1) for d in range(3)]
+
+    dumps, _ = commanded_channel([("stop", epoch + offset), ("start", restart)], end, samples, switch_after=2)
+    assert [dump.epoch for dump in dumps[3:]] == [restart + DUMP_SAMPLES, restart + 2 * DUMP_SAMPLES]
+    assert not any(dump.handover for dump in dumps)
+
+    # without the stop the command loads at E + 32 and the new run carries the flag
+    dumps, _ = commanded_channel([("start", restart)], end, samples, switch_after=2)
+    assert dumps[3].handover and dumps[3].handover_index == epoch
+
+
 # rounding and formats
 
 @pytest.mark.parametrize("value, expected", [
@@ -394,6 +517,33 @@ def test_drops_and_index_marker():
     assert ring.words == [rm.MARK_INDEX_OPEN << 16 | 259, 0xABCD]
     recorder.drain(ring)
     assert recorder.records[-1] == [rm.record_header(4, rm.REC_OPEN, 2, 259), 0xABCD]
+
+
+def test_lock_detector_first_dump_after_restart():
+    config = rm.ChannelConfig(channel=0, prn=1, start=0, carrier_rate=0,
+                              loss_count=2, reacq_count=2, power_min=1)
+    lock = rm.LockDetector(config)
+    strong = 100 * 256
+    lock.update(strong, 0, False)
+    assert lock.update(strong, 0, False) is None and lock.passed
+    assert lock.update(strong, 0, False, first=True) is None and not lock.passed
+    assert (lock.nbp, lock.wbp, lock.failing) == (10000, 10000, 1)
+
+
+def test_ring_after_restart():
+    ring = rm.Ring(pre_window=4, post_window=0)
+    for index in range(3):
+        ring.write_record(index, index, False, first=index == 0)
+
+    # history is emptied by the first dump of the new run
+    ring.write_record(100, 0, False, first=True)
+    assert ring.words == [100]
+
+    # in a drain mode the new run's indices get a marker
+    ring.switch_open(0)
+    ring.write_record(101, 1, True)
+    ring.write_record(102, 0, True, first=True)
+    assert ring.words == [rm.MARK_INDEX_CLOSED << 16 | 0, 100, 101, rm.MARK_INDEX_OPEN << 16 | 0, 102]
 
 
 @pytest.mark.parametrize("mode", [rm.RING_HISTORY, rm.RING_OPEN_DRAIN, rm.RING_POST_DRAIN])
