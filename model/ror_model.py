@@ -621,10 +621,10 @@ class LoopEngine:
         if loop_ctrl & 1:
             error = pll_error(dump.prompt_i, dump.prompt_q)
             self.last_pll_error = error
-            if dump.first:
-                base = registers[REG_CARRIER_RATE]
-            elif open_loop and not self.was_open:
+            if open_loop and not self.was_open:
                 base = 0
+            elif dump.first:
+                base = registers[REG_CARRIER_RATE]
             elif self.was_open and not open_loop:
                 base = self.integrator + model_rate
             else:

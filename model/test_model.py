@@ -414,6 +414,25 @@ def test_integrator_rules():
     assert writes[rm.REG_CARRIER_RATE] == 13652 + 50000
 
 
+@pytest.mark.parametrize("loss_count, restart", [(1, None), (2, 3000 + DUMP_SAMPLES + 100)])
+def test_switch_at_first_dump_clears_integrator(loss_count, restart):
+    # every dump fails, so the first dump after the start or the restart declares the loss
+    gains = rm.Gains(kp=0x1234, kp_shift=8, ki=0x4321, ki_shift=10)
+    config = rm.ChannelConfig(channel=0, prn=1, start=3000, carrier_rate=0x0123_4567,
+                              open_rate=0x00A0_0000, loop_ctrl=1, loss_count=loss_count,
+                              reacq_count=1, power_min=1, pre_window=4, post_window=0)
+    if restart:
+        config.commands = [("start", restart)]
+    end = 3000 + 3 * DUMP_SAMPLES + 200
+    zeros = np.zeros(end, dtype=np.int64)
+    _, cores = rm.run([config], gains, zeros, zeros, end)
+    trace = cores[0].trace
+    deciding = trace[0] if restart is None else trace[1]
+    assert deciding["dump"] == 0 and deciding["decision"] == "loss" and deciding["pll_error"] == 0
+    assert deciding["carrier_rate"] == 0x00A0_0000
+    assert cores[0].engine.integrator == 0
+
+
 def test_code_loop_and_disabled_loops():
     engine = rm.LoopEngine(rm.Gains(kc=5, kc_shift=1))
     dump = make_dump(3)
