@@ -777,6 +777,24 @@ def run(configs, gains, samples_i, samples_q, end, hub=None):
     return hub, cores
 
 
+def axi_service_order(reads, writes):
+    """Order in which the AXI slave serves queued reads and writes, each list in its
+    own order. With a read and a write both pending, the side not served last goes
+    first, and after reset that is the read."""
+    reads = list(reads)
+    writes = list(writes)
+    order = []
+    read_turn = True
+    while reads or writes:
+        if reads and (read_turn or not writes):
+            order.append(("read", reads.pop(0)))
+            read_turn = False
+        else:
+            order.append(("write", writes.pop(0)))
+            read_turn = True
+    return order
+
+
 def read_register(hub, cores, address):
     if address == ADDR_MODEL_VALID:
         return hub.model_valid

@@ -590,6 +590,26 @@ def test_axi_read_of_ring_pop_takes_nothing(mode):
     ]
 
 
+# AXI4-Lite turns
+
+def test_axi_reads_and_writes_take_turns():
+    reads = [f"read {n}" for n in range(5)]
+    writes = [f"write {n}" for n in range(3)]
+    order = rm.axi_service_order(reads, writes)
+    assert [kind for kind, _ in order] == ["read", "write"] * 3 + ["read", "read"]
+    assert [name for kind, name in order if kind == "read"] == reads
+    assert [name for kind, name in order if kind == "write"] == writes
+
+    # a request is accepted once the one before it of its own kind is served
+    for position, (kind, _) in enumerate(order):
+        accepted = max((before for before in range(position) if order[before][0] == kind), default=-1)
+        others = [order[between] for between in range(accepted + 1, position)]
+        assert len(others) <= 1, (order[position], others)
+
+    assert rm.axi_service_order([], writes) == [("write", name) for name in writes]
+    assert rm.axi_service_order(["read 0"], ["write 0"]) == [("read", "read 0"), ("write", "write 0")]
+
+
 # vectors
 
 @pytest.mark.parametrize("name", ["handover", "model_ramp", "return_off_model"])
