@@ -44,7 +44,9 @@ function-signoff:
 
 # Release 1.1's function, synthesized by the same script from the RTL of the commit that folded it
 # into rtl/, and the sign-off's equivalence check of the last netlist against it, which takes the
-# clock gates of a later release as enables. The clone must hold that commit.
+# clock gates of a later release as enables. The clone must hold that commit. It proves release 1.2
+# (run it at 027748d); the restart mends of release 1.3 change the function at the ports, so it is
+# part of neither the sign-off target nor CI.
 RELEASE_1_1_COMMIT := 9874003
 RELEASE_1_1_DIR := build/release_1_1
 RELEASE_1_1_RTL = $(addprefix $(RELEASE_1_1_DIR)/src/,$(filter %/ror_pkg.sv,$(RELEASE_1_1_FILES)) \
@@ -76,15 +78,15 @@ outline: $(LAYOUT_DIR)/finish/ror_top.odb
 	  --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(addprefix --lef ,$(SRAM_LEFS))
 
 # Every stage of the flow to the GDS, the whole sign-off, recorded in runs/signoff.csv, and the
-# project's own checks of what the sign-off does not judge: the proof of the last netlist against
-# release 1.1, scan shift through the last netlist, the four-state reset and reset-phase checks, the
-# model evaluator alone, the clock controller, the floorplan and scan targets, the clock report and
-# the routed slack. The own
-# checks all run, and the target fails if any of them does.
+# project's own checks of what the sign-off does not judge: scan shift through the last netlist, the
+# four-state reset and reset-phase checks, the model evaluator alone, the clock controller, the
+# floorplan and scan targets, the clock report on the flow's extraction and on the sign-off's own,
+# and the routed slack. The own checks all run, and the target fails if any of them does.
 signoff: gds
 	status=0; \
 	signoff run signoff/$(TOP).toml --record -j $(THREADS) || status=1; \
-	$(MAKE) --no-print-directory -k equivalence-1.1 scan-shift xprop reset-phase model-eval clock-sim check_floorplan || status=1; \
+	$(MAKE) --no-print-directory -k scan-shift xprop reset-phase model-eval clock-sim check_floorplan || status=1; \
 	scripts/listed.sh clock_tree $(MAKE) --no-print-directory clock_report || status=1; \
+	$(MAKE) --no-print-directory clock_report_signoff || status=1; \
 	python3 scripts/check_routed_slack.py $(LAYOUT_DIR)/finish/timing.txt --pending signoff/pending || status=1; \
 	exit $$status

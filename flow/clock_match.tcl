@@ -17,7 +17,6 @@ set ::clock_tree_built 1
 read_sdc [file dirname $sdc_file]/clocks_func.sdc
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set rc_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -164,9 +163,20 @@ proc branch_sinks {branch} {
   get_pins -filter "is_register_clock" [get_fanout -from $pin -endpoints_only]
 }
 
+# The arrivals come from the sign-off's extractor on a DEF of the present layout, because the
+# router's own extraction read some of clk_core's trunks up to 0.17 ns faster at ss, so release 1.2
+# was matched to 3.948 ns and read 4.101 ns at sign-off.
+set extract_script [file normalize [file dirname [info script]]/extract_spef.tcl]
 proc measure {} {
-  global rc_rules domains
-  extract_parasitics -ext_model_file $rc_rules -for_timing
+  global domains result_dir design
+  set def $result_dir/${design}_clock_match.def
+  set spef $result_dir/${design}_clock_match.spef
+  write_def $def
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_SPEF) $spef
+  set ::env(EXTRACT_RULES) max
+  exec openroad -exit -no_splash -log $result_dir/clock_match_extract.log $::extract_script > /dev/null
+  read_spef $spef
   set result [dict create]
   foreach branch [branch_cells] {
     set arrivals {}

@@ -65,7 +65,6 @@ lane flow \
   "route make finish" \
   "routed-slack python3 scripts/check_routed_slack.py build/ror_top/finish/timing.txt --pending signoff/pending" \
   "equivalence-final make equivalence-final" \
-  "equivalence-1.1 make equivalence-1.1" \
   "clock-report scripts/listed.sh clock_tree make clock_report" \
   "early make early-placed" \
   > "$out/flow.log" 2>&1 &

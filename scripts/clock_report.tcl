@@ -52,7 +52,12 @@ foreach net [$block getNets] {
 if {$unrouted > 0} {
   error "clock report: $unrouted nets have no routed wire"
 }
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc_rules.calibre -for_timing
+# the sign-off's own extraction when its SPEF is given, else the flow's
+if {[info exists ::env(CLOCK_REPORT_SPEF)] && $::env(CLOCK_REPORT_SPEF) ne ""} {
+  read_spef $::env(CLOCK_REPORT_SPEF)
+} else {
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc_rules.calibre -for_timing
+}
 
 # sinks of each domain
 set sinks [dict create]
