@@ -16,11 +16,11 @@ CTS_INPUTS = $(ROUTE_VIEWS) $(LAYOUT_DIR)/place/ror_top.def $(FLOW_SDC_FILES) $(
 REPAIR_INPUTS = $(ROUTE_VIEWS) $(LAYOUT_DIR)/cts/ror_top.odb $(FLOW_SDC_FILES) $(SRAM_VIEWS) $(KIT_VIEWS) flow/settings.tcl flow/read_design.tcl flow/repair.tcl
 ROUTE_INPUTS = $(ROUTE_VIEWS) $(LAYOUT_DIR)/repair/ror_top.odb $(FLOW_SDC_FILES) $(SRAM_VIEWS) $(KIT_VIEWS) flow/settings.tcl flow/read_design.tcl flow/route.tcl
 ECO_INPUTS = $(ROUTE_VIEWS) $(LAYOUT_DIR)/route/ror_top.odb $(FLOW_SDC_FILES) $(SRAM_VIEWS) $(KIT_VIEWS) flow/settings.tcl flow/read_design.tcl \
-  flow/clock_match.tcl flow/eco_scan_enable.tcl flow/eco.tcl tools/eco_repair.tcl tools/route.mk
+  flow/clock_match.tcl flow/extract_spef.tcl flow/eco_scan_enable.tcl flow/eco.tcl tools/eco_repair.tcl tools/route.mk
 FINISH_INPUTS = $(ROUTE_VIEWS) $(LAYOUT_DIR)/eco/ror_top.odb $(FLOW_SDC_FILES) $(SRAM_VIEWS) $(KIT_VIEWS) flow/settings.tcl flow/read_design.tcl flow/finish.tcl
 GDS_INPUTS = $(LAYOUT_DIR)/finish/ror_top.def $(GDS_TECH) $(GDS_LEFS) $(KIT_GDS) scripts/gds_merge.py
-CLOCK_REPORT_INPUTS = $(ROUTE_VIEWS) $(LAYOUT_DIR)/finish/ror_top.odb $(FLOW_SDC_FILES) $(SRAM_VIEWS) $(KIT_VIEWS) flow/settings.tcl \
-  scripts/clock_report.tcl
+CLOCK_REPORT_INPUTS = $(ROUTE_VIEWS) $(LAYOUT_DIR)/finish/ror_top.odb $(LAYOUT_DIR)/finish/ror_top.def $(FLOW_SDC_FILES) \
+  $(SRAM_VIEWS) $(KIT_VIEWS) flow/settings.tcl flow/extract_spef.tcl scripts/clock_report.tcl
 
 define stage_hash
 	@mkdir -p $(@D)
@@ -100,11 +100,19 @@ $(LAYOUT_DIR)/finish/ror_top.gds: $(LAYOUT_DIR)/finish/gds_inputs.sha256
 	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(KIT_GDS)) --out $@
 
 # insertion delay and skew of each domain in func at ss, tt and ff and in shift at ss, against the
-# specification's limits at ss; every session runs, and the target fails if any of them misses
+# specification's limits at ss, on OpenROAD's extraction of the finished DEF at each corner, as the
+# sign-off extracts it; every session runs, and the target fails if any of them misses
 CLOCK_RUNS = func:ss shift:ss func:tt func:ff
+CLOCK_RULES = ss:max tt:nom ff:min
 $(LAYOUT_DIR)/finish/clock_report.txt: $(LAYOUT_DIR)/finish/clock_inputs.sha256
+	@for pair in $(CLOCK_RULES); do corner=$${pair%:*}; \
+	  EXTRACT_DEF=$(abspath $(LAYOUT_DIR)/finish/ror_top.def) EXTRACT_SPEF=$(abspath $(@D))/clock_$$corner.spef \
+	  EXTRACT_RULES=$${pair#*:} FLOW_RESULT_DIR=$(abspath $(@D)) openroad -exit -no_splash -log $(@D)/clock_extract_$$corner.log \
+	  flow/extract_spef.tcl > /dev/null & done; wait
 	@status=0; for run in $(CLOCK_RUNS); do mode=$${run%:*}; corner=$${run#*:}; \
 	  echo "clock report: $$mode at $$corner"; \
+	  test -s $(@D)/clock_$$corner.spef || { echo "clock report: no extraction at $$corner"; status=1; continue; }; \
+	  CLOCK_REPORT_SPEF=$(abspath $(@D))/clock_$$corner.spef \
 	  CLOCK_REPORT_MODE=$$mode CLOCK_REPORT_CORNER=$$corner CLOCK_REPORT=$(abspath $(@D))/clock_$${mode}_$$corner.txt \
 	  CLOCK_REPORT_DOMAINS=$(abspath $(@D))/clock_domains.txt CLOCK_REPORT_DB=$(abspath $(LAYOUT_DIR)/finish/ror_top.odb) \
 	  FLOW_RESULT_DIR=$(abspath $(@D)) $(PNR) -exit -threads $(PNR_THREADS) -log $(@D)/clock_report_$${mode}_$$corner.log \
@@ -113,7 +121,25 @@ $(LAYOUT_DIR)/finish/clock_report.txt: $(LAYOUT_DIR)/finish/clock_inputs.sha256
 	  for run in $(CLOCK_RUNS); do cat $(@D)/clock_$${run%:*}_$${run#*:}.txt; done; } > $@.new; \
 	cut -c1-90 $@.new; [ $$status -eq 0 ] && mv $@.new $@
 
-.PHONY: cts repair route eco finish gds clock_report routed_picture handoff handoff-readback handoff-ports
+# the same report at ss in func and shift on the sign-off's own extraction, read from the folder of
+# its last whole run, since the flow's extraction reads the trunks a little faster
+SIGNOFF_SPEF ?= build/signoff/$(TOP)/parasitics/ss_100C_1v60.spef
+SIGNOFF_CLOCK_DIR = $(LAYOUT_DIR)/finish/signoff_clock
+clock_report_signoff:
+	@test -s $(SIGNOFF_SPEF) || { echo "clock report: no sign-off SPEF $(SIGNOFF_SPEF)"; exit 1; }
+	@test -s $(LAYOUT_DIR)/finish/ror_top.odb || { echo "clock report: no finished layout"; exit 1; }
+	@mkdir -p $(SIGNOFF_CLOCK_DIR); rm -f $(SIGNOFF_CLOCK_DIR)/*.txt; status=0; for mode in func shift; do \
+	  echo "clock report: $$mode at ss on $(SIGNOFF_SPEF)"; \
+	  CLOCK_REPORT_MODE=$$mode CLOCK_REPORT_CORNER=ss CLOCK_REPORT=$(abspath $(SIGNOFF_CLOCK_DIR))/clock_$${mode}_ss.txt \
+	  CLOCK_REPORT_DOMAINS=$(abspath $(SIGNOFF_CLOCK_DIR))/clock_domains.txt CLOCK_REPORT_DB=$(abspath $(LAYOUT_DIR)/finish/ror_top.odb) \
+	  CLOCK_REPORT_SPEF=$(abspath $(SIGNOFF_SPEF)) FLOW_RESULT_DIR=$(abspath $(SIGNOFF_CLOCK_DIR)) \
+	  $(PNR) -exit -threads $(PNR_THREADS) -log $(SIGNOFF_CLOCK_DIR)/clock_report_$${mode}_ss.log \
+	  scripts/clock_report.tcl > /dev/null || { status=1; grep -h '^Error' $(SIGNOFF_CLOCK_DIR)/clock_report_$${mode}_ss.log; }; done; \
+	{ echo "# mode corner clock sinks earliest_ns mean_ns latest_ns insertion_limit skew_ns skew_limit earliest latest"; \
+	  cat $(SIGNOFF_CLOCK_DIR)/clock_func_ss.txt $(SIGNOFF_CLOCK_DIR)/clock_shift_ss.txt; } > $(SIGNOFF_CLOCK_DIR)/clock_report.txt || status=1; \
+	cut -c1-90 $(SIGNOFF_CLOCK_DIR)/clock_report.txt; exit $$status
+
+.PHONY: cts repair route eco finish gds clock_report clock_report_signoff routed_picture handoff handoff-readback handoff-ports
 cts: $(LAYOUT_DIR)/cts/ror_top.odb
 repair: $(LAYOUT_DIR)/repair/ror_top.odb
 route: $(LAYOUT_DIR)/route/ror_top.odb
