@@ -73,6 +73,7 @@ module ror_tb_model
   bit   [31:0] code_nominal [MAX_CHANNELS];
   bit   [31:0] integrator [MAX_CHANNELS];
   bit          open_loop [MAX_CHANNELS];
+  bit          engine_open [MAX_CHANNELS];
   int unsigned fail_run [MAX_CHANNELS];
   int unsigned pass_run [MAX_CHANNELS];
   bit          have_previous [MAX_CHANNELS];
@@ -177,6 +178,7 @@ module ror_tb_model
     carrier_shadow[c] = 0;
     code_nominal[c] = 0;
     open_loop[c] = 0;
+    engine_open[c] = 0;
     fail_run[c] = 0;
     pass_run[c] = 0;
     have_previous[c] = 0;
@@ -530,7 +532,10 @@ module ror_tb_model
   // with zero gains the loop engine writes back known values
   function automatic void engine_update(int c, int unsigned d);
     if (loop_ctrl[c][0]) begin
-      if (d == 0)
+      // a loss declared by the first dump after a start clears the integrator instead of loading it
+      if (open_loop[c] && !engine_open[c])
+        integrator[c] = 0;
+      else if (d == 0)
         integrator[c] = carrier_shadow[c];
       if (open_loop[c]) begin
         closed_known[c] = 0;
@@ -544,6 +549,7 @@ module ror_tb_model
       pend_code[c] = code_nominal[c];
       pend_code_set[c] = 1;
     end
+    engine_open[c] = open_loop[c];
   endfunction
 
   // bench writes that reach the channel
