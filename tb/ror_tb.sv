@@ -1834,6 +1834,82 @@ module ror_tb;
     end
   endtask
 
+  // loss of lock at the first dump after a start
+
+  localparam bit [31:0] LOSS_CARRIER = 32'h0123_4567;
+  localparam bit [31:0] LOSS_OPEN_RATE = 32'h00A0_0000;
+
+  // read once the loop engine has written back the rates of dump d
+  task automatic check_loss_rate(int c, int unsigned d, bit open_loop, bit [31:0] rate);
+    bit [31:0] status;
+    bit [31:0] value;
+    wait_core(700);
+    chan_read(c, STATUS, status);
+    chan_read(c, CARRIER_RATE, value);
+    expect_equal($sformatf("loss_at_start: channel %0d STATUS dump index", c), 32'(status[15:0]), d);
+    expect_equal($sformatf("loss_at_start: channel %0d STATUS open loop after dump %0d", c, d), 32'(status[16]),
+                 32'(open_loop));
+    expect_equal($sformatf("loss_at_start: channel %0d CARRIER_RATE after the update of dump %0d", c, d), value,
+                 rate);
+  endtask
+
+  // No channel has a signal, so the prompt and e_p stay 0 with non-zero gains, and POWER_MIN 1 fails
+  // every dump. Channel 0 loses lock at its first dump. Channel 1 needs two failing dumps and is
+  // restarted after one, so the first dump of its second run declares the loss.
+  task automatic test_loss_at_start();
+    bit [31:0] start;
+
+    reg_write(G_PLL_KP, 32'h0008_1234);
+    reg_write(G_PLL_KI, 32'h000A_4321);
+    setup_channel(0, LOSS_CARRIER, LOSS_OPEN_RATE, 32'h1, 32'h0002_0101, 1, 32'h0004);
+    setup_channel(1, LOSS_CARRIER, LOSS_OPEN_RATE, 32'h1, 32'h0002_0102, 1, 32'h0004);
+    start = next_start(800);
+    for (int c = 0; c < 2; c++) begin
+      chan_write(c, START_INDEX, start + c * 171);
+      chan_write(c, COMMAND, 32'h1);
+    end
+
+    // first dumps
+    wait_dump(0, 1);
+    check_loss_rate(0, 0, 1, LOSS_OPEN_RATE);
+    wait_dump(1, 1);
+    check_loss_rate(1, 0, 0, LOSS_CARRIER);
+
+    // restart of channel 1 with its failing run carried over
+    safe_write(1, COMMAND, 32'h2);
+    drain_stream(1000, 100000);
+    board_reset(1, 1);
+    start = next_start(800);
+    chan_write(1, START_INDEX, start);
+    chan_write(1, COMMAND, 32'h1);
+    while (u_model.smp_index <= start)
+      wait_samples(start + 1 - u_model.smp_index);
+    wait_dump(1, 1);
+    check_loss_rate(1, 0, 1, LOSS_OPEN_RATE);
+
+    // the cleared integrator holds while e_p is 0
+    for (int d = 1; d <= 2; d++) begin
+      wait_dump(1, d + 1);
+      check_loss_rate(1, d, 1, LOSS_OPEN_RATE);
+    end
+    for (int k = 0; k < 2; k++) begin
+      int unsigned d = u_model.dump_count[0];
+      wait_dump(0, d + 1);
+      check_loss_rate(0, d, 1, LOSS_OPEN_RATE);
+    end
+    for (int c = 0; c < 2; c++)
+      if (u_model.switch_count[c] != 1)
+        fail($sformatf("loss_at_start: the bench's model gives channel %0d %0d switches", c,
+                       u_model.switch_count[c]));
+
+    stop_all();
+    drain_stream(1000, 100000);
+    for (int c = 0; c < 2; c++)
+      check_all_switches_streamed(c);
+    reg_write(G_PLL_KP, 0);
+    reg_write(G_PLL_KI, 0);
+  endtask
+
   // vectors from the reference model
 
   bit [31:0] expected [MAX_CHANNELS][int unsigned];
@@ -2205,6 +2281,7 @@ module ror_tb;
           "collide": test_collide();
           "stall": test_stall();
           "ring_pop": test_ring_pop();
+          "loss_at_start": test_loss_at_start();
           "vectors": test_vectors();
 `ifdef ROR_TB_CAPTURE
           "capture": test_capture();
