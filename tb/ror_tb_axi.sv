@@ -1,6 +1,8 @@
 `timescale 1ns / 1ps
 
-module ror_tb_axi (
+module ror_tb_axi
+  import ror_tb_pkg::*;
+(
   input  logic        clk_cfg,
   input  logic        rst_cfg_n,
   output logic [15:0] axi_awaddr,
@@ -220,6 +222,123 @@ module ror_tb_axi (
       end
     end
     read_busy = 0;
+  endtask
+
+  // pipelined traffic
+
+  int unsigned cycle = 0;
+
+  always @(posedge clk_cfg)
+    cycle++;
+
+  // A new address follows each handshake in the next cycle, and rready stays high. Each access is
+  // logged with the clk_cfg cycles of its handshake and of its response. Responses are matched to
+  // log entries by position, so reads and writes must go to separate logs.
+  task automatic read_burst(input bit [15:0] addrs [$], ref access_t log [$]);
+    int unsigned base = log.size();
+    int unsigned sent = 0;
+    int unsigned answered = 0;
+    int unsigned cycles = 0;
+    bit ar_shake;
+    bit r_shake;
+
+    while (read_busy)
+      next_edge();
+    read_busy = 1;
+    next_edge();
+    axi_araddr = addrs[0];
+    axi_arvalid = 1;
+    axi_rready = 1;
+
+    while (answered < addrs.size()) begin
+      @(negedge clk_cfg);
+      ar_shake = axi_arvalid && axi_arready;
+      r_shake = axi_rvalid && axi_rready;
+      if (r_shake) begin
+        log[base + answered].answered = cycle + 1;
+        log[base + answered].data = axi_rdata;
+        log[base + answered].resp = axi_rresp;
+        answered++;
+        cycles = 0;
+      end
+      if (ar_shake) begin
+        log.push_back('{write: 0, addr: addrs[sent], data: 0, resp: ABORTED, accepted: cycle + 1, answered: 0});
+        sent++;
+      end
+      next_edge();
+      if (ar_shake) begin
+        if (sent < addrs.size())
+          axi_araddr = addrs[sent];
+        else
+          axi_arvalid = 0;
+      end
+      if (++cycles > TIMEOUT) begin
+        report($sformatf("axi read burst stalled after %0d of %0d reads", answered, addrs.size()));
+        axi_arvalid = 0;
+        break;
+      end
+    end
+    read_busy = 0;
+  endtask
+
+  // address and data together, the next pair in the cycle after both were taken, bready high
+  task automatic write_burst(input bit [15:0] addrs [$], input bit [31:0] data [$], ref access_t log [$]);
+    int unsigned base = log.size();
+    int unsigned sent = 0;
+    int unsigned answered = 0;
+    int unsigned cycles = 0;
+    bit aw_done = 0;
+    bit w_done = 0;
+    bit taken;
+
+    while (write_busy)
+      next_edge();
+    write_busy = 1;
+    next_edge();
+    axi_awaddr = addrs[0];
+    axi_wdata = data[0];
+    axi_wstrb = 4'hF;
+    axi_awvalid = 1;
+    axi_wvalid = 1;
+    axi_bready = 1;
+
+    while (answered < addrs.size()) begin
+      @(negedge clk_cfg);
+      aw_done |= axi_awvalid && axi_awready;
+      w_done |= axi_wvalid && axi_wready;
+      taken = sent < addrs.size() && aw_done && w_done;
+      if (axi_bvalid && axi_bready) begin
+        log[base + answered].answered = cycle + 1;
+        log[base + answered].resp = axi_bresp;
+        answered++;
+        write_count++;
+        cycles = 0;
+      end
+      if (taken) begin
+        log.push_back('{write: 1, addr: addrs[sent], data: data[sent], resp: ABORTED, accepted: cycle + 1, answered: 0});
+        sent++;
+      end
+      next_edge();
+      if (aw_done)
+        axi_awvalid = 0;
+      if (w_done)
+        axi_wvalid = 0;
+      if (taken && sent < addrs.size()) begin
+        aw_done = 0;
+        w_done = 0;
+        axi_awaddr = addrs[sent];
+        axi_wdata = data[sent];
+        axi_awvalid = 1;
+        axi_wvalid = 1;
+      end
+      if (++cycles > TIMEOUT) begin
+        report($sformatf("axi write burst stalled after %0d of %0d writes", answered, addrs.size()));
+        axi_awvalid = 0;
+        axi_wvalid = 0;
+        break;
+      end
+    end
+    write_busy = 0;
   endtask
 
 endmodule

@@ -10,4 +10,13 @@ package ror_tb_pkg;
     bit   [31:0] step;
   } switch_t;
 
+  typedef struct {
+    bit          write;
+    bit   [15:0] addr;
+    bit   [31:0] data;
+    bit    [1:0] resp;
+    int unsigned accepted;
+    int unsigned answered;
+  } access_t;
+
 endpackage
