@@ -101,7 +101,8 @@
       "+test=vectors +case=model_ramp",
       "+test=vectors +case=return_off_model",
       "+test=ring_pop",
-      "+test=loss_at_start"
+      "+test=loss_at_start",
+      "+test=turns"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1910,6 +1910,130 @@ module ror_tb;
     reg_write(G_PLL_KI, 0);
   endtask
 
+  // read and write turns
+
+  // Every access must be answered with at most one access of the other kind served after it was
+  // taken, counted by the cycles of the handshakes. A read of a written address must return the
+  // value of the last write answered before it.
+  task automatic check_turns(string what, access_t log [$], bit [31:0] known [bit [15:0]]);
+    int unsigned most = 0;
+    foreach (log[k]) begin
+      string kind = log[k].write ? "write" : "read";
+      string other = log[k].write ? "reads" : "writes";
+      int unsigned served = 0;
+      int last = -1;
+      expect_equal($sformatf("turns: %s, response to the %s of 0x%04h", what, kind, log[k].addr),
+                   32'(log[k].resp), 32'(OKAY));
+      foreach (log[j]) begin
+        if (log[j].write != log[k].write && log[j].answered > log[k].accepted && log[j].answered < log[k].answered)
+          served++;
+        if (log[j].write && log[j].addr == log[k].addr && log[j].answered < log[k].answered
+            && (last < 0 || log[j].answered > log[last].answered))
+          last = j;
+      end
+      if (served > 1)
+        fail($sformatf("turns: %s, the %s of 0x%04h taken in cycle %0d waited for %0d %s", what, kind,
+                       log[k].addr, log[k].accepted, served, other));
+      if (served > most)
+        most = served;
+      if (!log[k].write && known.exists(log[k].addr))
+        expect_equal($sformatf("turns: %s, read of 0x%04h in cycle %0d", what, log[k].addr, log[k].answered),
+                     log[k].data, (last < 0) ? known[log[k].addr] : log[last].data);
+    end
+    if (most == 0)
+      fail($sformatf("turns: %s, no access met one of the other kind", what));
+    $display("turns: %s, %0d accesses, at most %0d of the other kind between a handshake and its response",
+             what, log.size(), most);
+  endtask
+
+  // A stream of one kind with each request in the cycle after the previous handshake, and a few
+  // accesses of the other kind one at a time while it lasts, with gaps of 0 to 3 cycles.
+  task automatic turn_round(string what, bit stream_write, bit [15:0] stream [$], bit [15:0] singles [$]);
+    access_t reads [$];
+    access_t writes [$];
+    bit [31:0] known [bit [15:0]];
+    bit [31:0] stream_data [$];
+
+    foreach (stream[k])
+      stream_data.push_back(32'h0001_0000 + 32'(k));
+    foreach (stream[k])
+      if (stream_write)
+        known[stream[k]] = 0;
+    foreach (singles[k])
+      if (!stream_write)
+        known[singles[k]] = 0;
+    foreach (known[addr])
+      reg_write(addr, 0);
+
+    fork
+      if (stream_write)
+        u_axi.write_burst(stream, stream_data, writes);
+      else
+        u_axi.read_burst(stream, reads);
+      begin
+        repeat (6) @(posedge clk_cfg);
+        foreach (singles[k]) begin
+          bit [15:0] addr [$] = {singles[k]};
+          bit [31:0] data [$] = {32'h0002_0000 + 32'(k)};
+          if (stream_write)
+            u_axi.read_burst(addr, reads);
+          else
+            u_axi.write_burst(addr, data, writes);
+          repeat (k % 4) @(posedge clk_cfg);
+        end
+      end
+    join
+    check_turns(what, {reads, writes}, known);
+    if (stream_write ? reads[$].answered > writes[$].answered : writes[$].answered > reads[$].answered)
+      fail($sformatf("turns: %s, the stream ended before the last single access", what));
+  endtask
+
+  task automatic test_turns();
+    bit [15:0] channel_reads [$];
+    bit [15:0] channel_writes [$];
+    bit [15:0] power_reads [$];
+    bit [15:0] power_writes [$];
+    bit [15:0] global_reads [$];
+    bit [15:0] global_writes [$];
+    bit [15:0] model_reads [$];
+    bit [15:0] model_writes [$];
+
+    // status words 0x10 to 0x21 across the channels, and POWER_MIN of four channels
+    for (int k = 0; k < 36; k++)
+      channel_reads.push_back(chan_addr(k % num_channels, STATUS + k % 18));
+    for (int k = 0; k < 6; k++)
+      channel_writes.push_back(chan_addr(k % 4, POWER_MIN));
+    for (int k = 0; k < 36; k++)
+      power_writes.push_back(chan_addr(k % 4, POWER_MIN));
+    for (int k = 0; k < 6; k++)
+      power_reads.push_back(chan_addr(k % 4, POWER_MIN));
+
+    // PLL_KP and PLL_KI keep every bit of a value below 2^20
+    for (int k = 0; k < 36; k++)
+      global_reads.push_back((k % 3 == 0) ? G_ID : (k % 3 == 1) ? G_PLL_KP : G_PLL_KI);
+    for (int k = 0; k < 36; k++)
+      global_writes.push_back(k[0] ? G_PLL_KI : G_PLL_KP);
+    for (int k = 0; k < 36; k++)
+      model_reads.push_back(MODEL_BASE + 16'(4 * (k % 8)));
+    for (int k = 0; k < 36; k++)
+      model_writes.push_back(MODEL_BASE + 16'(4 * (k % 8)));
+
+    turn_round("channel reads and channel writes", 0, channel_reads, channel_writes);
+    turn_round("channel writes and channel reads", 1, power_writes, power_reads);
+    turn_round("channel reads and global writes", 0, channel_reads, global_writes[0:5]);
+    turn_round("global reads and channel writes", 0, global_reads, channel_writes);
+    turn_round("model reads and channel writes", 0, model_reads, channel_writes);
+    turn_round("global reads and global writes", 0, global_reads, global_writes[0:5]);
+    turn_round("global writes and global reads", 1, global_writes, global_reads[0:5]);
+    turn_round("model reads and model writes", 0, model_reads, model_writes[0:5]);
+    turn_round("model writes and model reads", 1, model_writes, model_reads[0:5]);
+
+    reg_write(G_PLL_KP, 0);
+    reg_write(G_PLL_KI, 0);
+    for (int c = 0; c < 4; c++)
+      chan_write(c, POWER_MIN, 0);
+  endtask
+
   // vectors from the reference model
 
   bit [31:0] expected [MAX_CHANNELS][int unsigned];
@@ -2282,6 +2406,7 @@ module ror_tb;
           "stall": test_stall();
           "ring_pop": test_ring_pop();
           "loss_at_start": test_loss_at_start();
+          "turns": test_turns();
           "vectors": test_vectors();
 `ifdef ROR_TB_CAPTURE
           "capture": test_capture();
