@@ -520,7 +520,7 @@ module ror_tb;
     end
 
     received[c][index] = 1;
-    if (board[c].data_check && (u_model.dump_count[c] == 0 || int'(index) > int'(u_model.last_dump_index[c])))
+    if (board[c].data_check && !u_model.dump_done(c, index))
       fail($sformatf("channel %0d record %0d of a dump that has not happened", c, index));
     if (!board[c].active) begin
       if (!board[c].any_start && kind != 0)
@@ -592,7 +592,7 @@ module ror_tb;
     begin
       switch_t s = u_model.switches[c][found];
       if (kind == 2) begin
-        expect_equal($sformatf("channel %0d switch entry dump index", c), 32'(index), 32'(16'(s.dump + 1)));
+        expect_equal($sformatf("channel %0d switch entry dump index", c), 32'(index), 32'(s.entry));
         expect_equal($sformatf("channel %0d loaded phase", c), record_words[2], s.loaded);
         expect_equal($sformatf("channel %0d phase step", c), record_words[3], s.step);
         if (phase_check[c])

@@ -63,6 +63,8 @@ module ror_tb_model
   bit          load_armed [MAX_CHANNELS];
   bit   [31:0] load_at [MAX_CHANNELS];
   bit   [31:0] handover_step [MAX_CHANNELS];
+  bit          handover_flag [MAX_CHANNELS];
+  int unsigned load_switch [MAX_CHANNELS];
 
   // clk_core side, as far as the bench can predict it
   bit   [31:0] lock_ctrl [MAX_CHANNELS];
@@ -98,6 +100,8 @@ module ror_tb_model
   switch_t     switches [MAX_CHANNELS][int unsigned];
   int unsigned switch_count [MAX_CHANNELS];
   bit   [31:0] last_dump_index [MAX_CHANNELS];
+  bit          previous_run [MAX_CHANNELS];
+  bit   [31:0] previous_last [MAX_CHANNELS];
   bit   [31:0] open_shadow [MAX_CHANNELS];
 
   bit codes_built = 0;
@@ -141,6 +145,7 @@ module ror_tb_model
       running[c] = 0;
       epoch_next[c] = 0;
       load_armed[c] = 0;
+      handover_flag[c] = 0;
       pend_cl_set[c] = 0;
       pend_code_set[c] = 0;
       pend_ol_set[c] = 0;
@@ -149,6 +154,7 @@ module ror_tb_model
       switch_count[c] = 0;
       last_epoch[c] = 0;
       last_dump_index[c] = 0;
+      previous_run[c] = 0;
       open_shadow[c] = 0;
       for (int h = 0; h < 2; h++) begin
         fade_from[c][h] = 0;
@@ -239,6 +245,8 @@ module ror_tb_model
         running[c] = 0;
         start_armed[c] = 0;
         load_armed[c] = 0;
+        handover_flag[c] = 0;
+        previous_run[c] = 0;
         epoch_next[c] = 0;
         lock_known[c] = 0;
       end
@@ -296,7 +304,12 @@ module ror_tb_model
     bit late;
     bit this_chip;
 
+    // a restart at the epoch sample still dumps the integration that ended before it
     if (start_armed[c] && n == start_index[c]) begin
+      if (running[c] && epoch_next[c])
+        channel_epoch(c, n);
+      previous_run[c] = running[c] && dump_count[c] > 0;
+      previous_last[c] = last_dump_index[c];
       start_armed[c] = 0;
       running[c] = 1;
       theta_cl[c] = 0;
@@ -305,7 +318,6 @@ module ror_tb_model
       fraction[c] = 0;
       boundary_seen[c] = 0;
       epoch_next[c] = 0;
-      load_armed[c] = 0;
       dump_count[c] = 0;
       for (int k = 0; k < 8; k++)
         acc[c][k] = 0;
@@ -313,33 +325,29 @@ module ror_tb_model
       capture_theta[c] = 0;
       capture_rate[c] = rate_cl[c];
       core_start(c);
+
+      // the start counts as an epoch for a switch that still waits for its load
+      if (load_armed[c])
+        load_at[c] = n + 32;
     end
     if (!running[c])
       return;
 
     if (load_armed[c] && n == load_at[c]) begin
       bit [31:0] loaded = capture_theta[c] + 32 * capture_rate[c];
+      switch_t s = switches[c][load_switch[c]];
       load_armed[c] = 0;
+      handover_flag[c] = 1;
       handover_step[c] = loaded - theta_ol[c];
       theta_ol[c] = loaded;
-      if (switch_count[c] > 0) begin
-        switch_t s;
-        s = switches[c][switch_count[c] - 1];
-        s.loaded = loaded;
-        s.step = handover_step[c];
-        switches[c][switch_count[c] - 1] = s;
-      end
+      s.epoch = n - 32;
+      s.loaded = loaded;
+      s.step = handover_step[c];
+      switches[c][load_switch[c]] = s;
     end
 
-    // rates written after this dump arrives take effect at the next epoch
-    if (epoch_next[c]) begin
-      epoch_next[c] = 0;
-      apply_pending(c);
-      capture_theta[c] = theta_cl[c];
-      capture_rate[c] = rate_cl[c];
-      last_epoch[c] = n;
-      channel_dump(c, n);
-    end
+    if (epoch_next[c])
+      channel_epoch(c, n);
 
     this_chip = code_table[prn[c]][chip[c]];
     if (fraction[c][31]) begin
@@ -386,9 +394,25 @@ module ror_tb_model
     end
   endfunction
 
+  // rates written after the last dump arrived take effect at this epoch
+  function automatic void channel_epoch(int c, bit [31:0] n);
+    epoch_next[c] = 0;
+    apply_pending(c);
+    capture_theta[c] = theta_cl[c];
+    capture_rate[c] = rate_cl[c];
+    last_epoch[c] = n;
+    channel_dump(c, n);
+  endfunction
+
   // dump of integration d at epoch sample n
   function automatic void channel_dump(int c, bit [31:0] n);
     int unsigned d = dump_count[c] & 16'hFFFF;
+    if (handover_flag[c]) begin
+      switch_t s = switches[c][load_switch[c]];
+      s.entry = 16'(d);
+      switches[c][load_switch[c]] = s;
+      handover_flag[c] = 0;
+    end
     for (int k = 0; k < 8; k++)
       dump_corr[c][k] = acc[c][k];
     dump_epoch[c][d] = n;
@@ -471,11 +495,13 @@ module ror_tb_model
       pass_run[c] = 0;
       load_armed[c] = 1;
       load_at[c] = n + 32;
+      load_switch[c] = switch_count[c];
       s.to_open = 1;
       s.dump = d;
       s.epoch = n;
       s.loaded = capture_theta[c] + 32 * capture_rate[c];
       s.step = 0;
+      s.entry = 16'(d + 1);
       switches[c][switch_count[c]++] = s;
     end else if (open_loop[c] && pass_run[c] >= reacq_count) begin
       switch_t s;
@@ -487,6 +513,7 @@ module ror_tb_model
       s.epoch = n;
       s.loaded = 0;
       s.step = 0;
+      s.entry = 16'(d + 1);
       switches[c][switch_count[c]++] = s;
     end
 
@@ -553,15 +580,17 @@ module ror_tb_model
       'h00: begin
         enabled[c] = value[0];
         prn[c] = (value[12:8] == 0) ? 32 : value[12:8];
+        if (!value[0])
+          channel_stop(c);
       end
       'h01: start_index[c] = value;
+
+      // with both bits the stop ends the run and the start is armed for START_INDEX
       'h02: begin
+        if (value[1])
+          channel_stop(c);
         if (value[0] && enabled[c])
           start_armed[c] = 1;
-        if (value[1]) begin
-          running[c] = 0;
-          start_armed[c] = 0;
-        end
       end
       'h03: begin
         pend_cl[c] = value;
@@ -586,6 +615,20 @@ module ror_tb_model
     endcase
   endfunction
 
+  // a switch that waits for its load is dropped, a handover flag already set is kept
+  function automatic void channel_stop(int c);
+    running[c] = 0;
+    start_armed[c] = 0;
+    load_armed[c] = 0;
+  endfunction
+
+  // records of the run before a restart may still be on their way after it
+  function automatic bit dump_done(int c, bit [15:0] index);
+    if (dump_count[c] > 0)
+      return int'(index) <= int'(last_dump_index[c]);
+    return previous_run[c] && int'(index) <= int'(previous_last[c]);
+  endfunction
+
   function automatic bit [31:0] nbp_register(int c);
     return (last_nbp[c] > 64'hFFFF_FFFF) ? 32'hFFFF_FFFF : 32'(last_nbp[c]);
   endfunction
@@ -596,6 +639,14 @@ module ror_tb_model
 
   function automatic int unsigned pre_window(int c);
     return windows[c][7:0];
+  endfunction
+
+  // sample index of the next epoch of a running channel at its present code rate
+  function automatic bit [31:0] epoch_ahead(int c);
+    bit [63:0] left = 64'(CHIPS - 1 - chip[c]) * 64'h1_0000_0000 + (64'h1_0000_0000 - fraction[c]);
+    if (epoch_next[c])
+      return smp_index + 1;
+    return smp_index + 1 + 32'((left + rate_code[c] - 1) / rate_code[c]);
   endfunction
 
   function automatic int unsigned samples_to_epoch(int c);

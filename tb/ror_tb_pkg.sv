@@ -8,6 +8,7 @@ package ror_tb_pkg;
     bit   [31:0] epoch;
     bit   [31:0] loaded;
     bit   [31:0] step;
+    bit   [15:0] entry;
   } switch_t;
 
 endpackage
