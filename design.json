@@ -100,7 +100,8 @@
       "+test=vectors +case=handover",
       "+test=vectors +case=model_ramp",
       "+test=vectors +case=return_off_model",
-      "+test=ring_pop"
+      "+test=ring_pop",
+      "+test=restart"
     ]
   },
   "spec": "doc/specification.rst",

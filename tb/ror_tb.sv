@@ -1834,6 +1834,299 @@ module ror_tb;
     end
   endtask
 
+  // restarts of a running channel
+
+  localparam bit [31:0] RESTART_CARRIER = 32'h0123_4567;
+  localparam bit [31:0] RESTART_OPEN = 32'h0120_0000;
+  localparam real CFG_PERIOD = 18.866;
+
+  // Channel c starts SWEEP_SPACING samples after channel c - 1 and gets its command SWEEP_CYCLES
+  // clk_cfg cycles after it, so each command lands 10.954 ns later against its own epoch. The step
+  // is below one clk_smp period, so some channel takes its command in the cycle of the epoch. The
+  // spacing also lets the loop engine finish the previous channel's dump before the next command.
+  // SWEEP_LEAD puts the middle channel's command at its epoch with the present write latency.
+  localparam int SWEEP_SPACING = 328;
+  localparam int SWEEP_CYCLES = 213;
+  localparam int SWEEP_LEAD = 14;
+
+  task automatic fill_noise(int unsigned count);
+    bit [31:0] from = u_model.smp_index + 10;
+    for (int unsigned k = 0; k < count; k++)
+      u_model.vector_data[from + k] = 8'($urandom);
+    u_model.vector_count = from + count;
+    u_model.vector_mode = 1;
+  endtask
+
+  task automatic read_correlations(int c, output bit [31:0] words [8]);
+    for (int k = 0; k < 8; k++)
+      chan_read(c, EARLY_I + k, words[k]);
+  endtask
+
+  task automatic compare_correlations(string what, int c, bit [31:0] words [8]);
+    for (int k = 0; k < 8; k++)
+      expect_equal($sformatf("%s: channel %0d correlation word %0d", what, c, k), words[k],
+                   32'(signed'(u_model.dump_corr[c][k])));
+  endtask
+
+  task automatic start_channels(int count, bit [31:0] lock, bit [31:0] windows, int spacing,
+                                output bit [31:0] start);
+    for (int c = 0; c < count; c++)
+      setup_channel(c, RESTART_CARRIER, RESTART_OPEN, 0, lock, 0, windows);
+    start = next_start(800);
+    for (int c = 0; c < count; c++) begin
+      chan_write(c, START_INDEX, start + c * spacing);
+      chan_write(c, COMMAND, 32'h1);
+    end
+  endtask
+
+  // the model applies the command between the epoch and the start index
+  task automatic model_command_after(int c, bit [31:0] epoch);
+    wait (u_model.smp_index == epoch + 1);
+    u_model.channel_write(c, COMMAND, 32'h3);
+  endtask
+
+  // COMMAND with stop and start around the epoch E, START_INDEX at E + 3
+  task automatic restart_sweep();
+    bit [31:0] start;
+    bit [31:0] epoch [MAX_CHANNELS];
+    bit [31:0] status [MAX_CHANNELS];
+    bit [31:0] index [MAX_CHANNELS];
+    bit [31:0] words [8];
+    bit [31:0] value;
+    bit any_before = 0;
+    bit any_after = 0;
+    bit dumped [MAX_CHANNELS];
+    bit started [MAX_CHANNELS];
+    int unsigned both = 0;
+    int last = num_channels - 1;
+    realtime reference;
+    string outcomes = "";
+
+    start_channels(num_channels, 32'h0002_05FF, 32'h8080, SWEEP_SPACING, start);
+    wait_dump(last, 1);
+    for (int c = 0; c < num_channels; c++) begin
+      epoch[c] = u_model.epoch_ahead(c);
+      safe_write(c, START_INDEX, epoch[c] + 3);
+    end
+
+    if (u_model.smp_index >= epoch[0] - SWEEP_LEAD) begin
+      fail("restart: the start indices of the sweep were written too late");
+      return;
+    end
+    wait (u_model.smp_index == epoch[0] - SWEEP_LEAD);
+    @(posedge clk_cfg);
+    reference = $realtime;
+    for (int c = 0; c < num_channels; c++) begin
+      while ($realtime < reference + c * SWEEP_CYCLES * CFG_PERIOD - 1.0)
+        @(posedge clk_cfg);
+      if (u_axi.write_busy)
+        fail($sformatf("restart: the sweep command of channel %0d is late", c));
+      fork
+        automatic int channel = c;
+        model_command_after(channel, epoch[channel]);
+      join_none
+      // address and data together, so that every command takes the same number of cycles
+      u_axi.order_select = 0;
+      reg_write(chan_addr(c, COMMAND), 32'h3);
+    end
+
+    // dump 1 at the epoch, or dump 0 still
+    wait (u_model.smp_index >= epoch[last] + 200);
+    for (int c = 0; c < num_channels; c++) begin
+      chan_read(c, STATUS, status[c]);
+      chan_read(c, EPOCH_INDEX, index[c]);
+      read_correlations(c, words);
+      dumped[c] = status[c][15:0] == 1;
+      if (dumped[c]) begin
+        expect_equal($sformatf("restart: channel %0d EPOCH_INDEX of the dump at the stop", c), index[c],
+                     epoch[c]);
+        expect_equal($sformatf("restart: channel %0d model epoch of dump 1", c), u_model.dump_epoch[c][1],
+                     epoch[c]);
+        compare_correlations("restart: dump at the stop", c, words);
+      end else begin
+        expect_equal($sformatf("restart: channel %0d STATUS dump index before the epoch", c),
+                     32'(status[c][15:0]), 0);
+        expect_equal($sformatf("restart: channel %0d EPOCH_INDEX before the epoch", c), index[c],
+                     u_model.dump_epoch[c][0]);
+      end
+    end
+
+    // dump 0 of the run from E + 3, or no dump at all
+    wait (u_model.smp_index >= epoch[last] + 3 + DUMP_SAMPLES + 200);
+    for (int c = 0; c < num_channels; c++) begin
+      bit [31:0] fresh;
+      chan_read(c, STATUS, value);
+      chan_read(c, EPOCH_INDEX, fresh);
+      started[c] = fresh != index[c];
+
+      // the lock counters of a run that lost dump 1 differ from the model's, so they are not compared
+      if (started[c]) begin
+        expect_equal($sformatf("restart: channel %0d STATUS of dump 0 after the start", c), value & 32'h0010_FFFF,
+                     32'h0010_0000);
+        expect_equal($sformatf("restart: channel %0d model epoch of dump 0 after the start", c),
+                     u_model.dump_epoch[c][0], epoch[c] + 3 + DUMP_SAMPLES);
+        expect_equal($sformatf("restart: channel %0d EPOCH_INDEX of dump 0 after the start", c), fresh,
+                     u_model.dump_epoch[c][0]);
+        read_correlations(c, words);
+        compare_correlations("restart: dump 0 after the start", c, words);
+      end else begin
+        expect_equal($sformatf("restart: channel %0d STATUS without a start", c), value, status[c]);
+      end
+
+      if (!dumped[c] && started[c]) begin
+        outcomes = {outcomes, " before"};
+        any_before = 1;
+      end else if (dumped[c] && started[c]) begin
+        outcomes = {outcomes, " at"};
+        both++;
+      end else if (dumped[c]) begin
+        outcomes = {outcomes, " after"};
+        any_after = 1;
+      end else begin
+        outcomes = {outcomes, " lost"};
+        fail($sformatf("restart: channel %0d lost both the dump at its stop and the start after it", c));
+      end
+    end
+    note($sformatf("restart: stop against the epoch by channel:%s", outcomes));
+    if (!any_before || !any_after)
+      fail("restart: the sweep of stop commands does not reach from before the epoch to after it");
+    if (both == 0)
+      fail("restart: no stop in the cycle of an epoch gave both its dump and the start after it");
+
+    // the model ran the dumps of the outcome it was given, so the lock counters come from the design
+    stop_all();
+    for (int c = 0; c < num_channels; c++) begin
+      chan_read(c, LOCK_STATUS, value);
+      u_model.fail_run[c] = value[7:0];
+      u_model.pass_run[c] = value[15:8];
+      u_model.last_pass[c] = value[16];
+    end
+  endtask
+
+  // restarts at E, E + 1 and E + 2 on channels 0 to 2
+  task automatic restart_at_epoch();
+    bit [31:0] start;
+    bit [31:0] epoch;
+    bit [31:0] value;
+    int unsigned serial [3];
+
+    start_channels(3, 32'h0002_05FF, 32'h8080, 0, start);
+    poll_on = 1;
+    wait_dump(2, 2);
+    epoch = u_model.epoch_ahead(0);
+    for (int c = 0; c < 3; c++) begin
+      serial[c] = u_model.dump_serial[c];
+      safe_write(c, START_INDEX, epoch + c);
+      safe_write(c, COMMAND, 32'h1);
+    end
+
+    for (int c = 0; c < 3; c++) begin
+      wait (u_model.dump_serial[c] > serial[c]);
+      expect_equal($sformatf("restart: channel %0d model epoch of dump 2", c), u_model.dump_epoch[c][2],
+                   epoch);
+      check_dump_registers(c);
+    end
+    for (int c = 0; c < 3; c++) begin
+      wait (u_model.dump_serial[c] > serial[c] + 1);
+      expect_equal($sformatf("restart: channel %0d model epoch of dump 0 after the restart", c),
+                   u_model.dump_epoch[c][0], epoch + c + DUMP_SAMPLES);
+      check_dump_registers(c);
+      chan_read(c, STATUS, value);
+      if (!value[20])
+        fail($sformatf("restart: channel %0d STATUS 0x%08h does not show the first dump after a start", c, value));
+    end
+    poll_stop();
+    stop_all();
+  endtask
+
+  // A loss at E and a restart at S = E + 20, E + 31, E + 32 and E + 40 on channels 0 to 3. The
+  // samples are all 0, so every dump after the first of a run passes with POWER_MIN 0 and fails
+  // with POWER_MIN 1.
+  task automatic restart_handover();
+    int offset [4] = '{20, 31, 32, 40};
+    bit [31:0] start;
+    bit [31:0] epoch;
+    bit [31:0] value;
+    int unsigned first [4];
+    int unsigned serial [4];
+    switch_t s;
+
+    u_model.vector_count = 0;
+    for (int c = 0; c < 4; c++)
+      first[c] = u_model.switch_count[c];
+    start_channels(4, 32'h0002_0101, 32'h0004, 0, start);
+    poll_on = 1;
+
+    // loss at dump 0, reacquisition at dump 1, loss again at dump 3 at E
+    wait_dump(3, 3);
+    epoch = u_model.epoch_ahead(0);
+    for (int c = 0; c < 4; c++) begin
+      safe_write(c, POWER_MIN, 32'd1);
+      safe_write(c, START_INDEX, epoch + offset[c]);
+      safe_write(c, COMMAND, 32'h1);
+    end
+
+    // the old run's kept history has left, and the registers still hold the load of dump 0
+    wait (u_model.smp_index >= epoch + 1000);
+    for (int c = 0; c < 4; c++) begin
+      if (u_model.switch_count[c] != first[c] + 3) begin
+        fail($sformatf("restart: channel %0d made %0d switches, expected a loss, a return and a loss", c,
+                       u_model.switch_count[c] - first[c]));
+        return;
+      end
+      s = u_model.switches[c][first[c]];
+      chan_read(c, HANDOVER_INDEX, value);
+      expect_equal($sformatf("restart: channel %0d HANDOVER_INDEX before the new run's first dump", c), value,
+                   s.epoch);
+      chan_read(c, HANDOVER_PHASE, value);
+      expect_equal($sformatf("restart: channel %0d HANDOVER_PHASE before the new run's first dump", c), value,
+                   s.loaded);
+      serial[c] = u_model.dump_serial[c];
+      board[c].next_index = 0;
+      seen_in_session[c].delete();
+    end
+
+    // the first dump of the new run carries the flag of the load
+    for (int c = 0; c < 4; c++) begin
+      bit [31:0] restart = epoch + offset[c];
+      bit [31:0] wanted_epoch = (offset[c] <= 32) ? restart : epoch;
+      bit [31:0] wanted_phase = RESTART_CARRIER * ((offset[c] <= 32) ? 32'd32 : epoch + 32 - start);
+      wait (u_model.dump_serial[c] > serial[c]);
+      check_dump_registers(c);
+      s = u_model.switches[c][first[c] + 2];
+      expect_equal($sformatf("restart: model load epoch for a restart at E + %0d", offset[c]), s.epoch,
+                   wanted_epoch);
+      expect_equal($sformatf("restart: model loaded phase for a restart at E + %0d", offset[c]), s.loaded,
+                   wanted_phase);
+      expect_equal($sformatf("restart: model switch entry dump index for a restart at E + %0d", offset[c]),
+                   32'(s.entry), 0);
+      chan_read(c, HANDOVER_INDEX, value);
+      expect_equal($sformatf("restart: channel %0d HANDOVER_INDEX after a restart at E + %0d", c, offset[c]),
+                   value, s.epoch);
+      chan_read(c, HANDOVER_PHASE, value);
+      expect_equal($sformatf("restart: channel %0d HANDOVER_PHASE after a restart at E + %0d", c, offset[c]),
+                   value, s.loaded);
+      chan_read(c, HANDOVER_STEP, value);
+      expect_equal($sformatf("restart: channel %0d HANDOVER_STEP after a restart at E + %0d", c, offset[c]),
+                   value, s.step);
+    end
+    poll_stop();
+    stop_all();
+    drain_stream(1000, 100000);
+    for (int c = 0; c < 4; c++) begin
+      if (!seen_in_session[c].exists(16'd0))
+        fail($sformatf("restart: channel %0d sent no record of the new run", c));
+      check_all_switches_streamed(c);
+    end
+  endtask
+
+  task automatic test_restart();
+    fill_noise(50000);
+    restart_sweep();
+    restart_at_epoch();
+    restart_handover();
+  endtask
+
   // vectors from the reference model
 
   bit [31:0] expected [MAX_CHANNELS][int unsigned];
@@ -2205,6 +2498,7 @@ module ror_tb;
           "collide": test_collide();
           "stall": test_stall();
           "ring_pop": test_ring_pop();
+          "restart": test_restart();
           "vectors": test_vectors();
 `ifdef ROR_TB_CAPTURE
           "capture": test_capture();
