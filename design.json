@@ -101,6 +101,7 @@
       "+test=vectors +case=model_ramp",
       "+test=vectors +case=return_off_model",
       "+test=ring_pop",
+      "+test=restart",
       "+test=loss_at_start",
       "+test=turns"
     ]
