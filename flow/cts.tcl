@@ -285,7 +285,9 @@ proc build_trunk {domain controller strip_y tap_sinks_max} {
   }
 
   # A group with clock gates hangs its gates on its half's wire directly, in the place of a tap, each
-  # standing on the strip at its own x with the tree of its bank below it, and a balance buffer on
+  # standing on the strip at the mean x of its registers with the tree of its bank below it (where
+  # placement had left channel 6's clk_smp gate 430 um west of its bank's tree, whose registers then
+  # came 0.2 to 0.3 ns after the other channels' at sign-off), and a balance buffer on
   # the strip for the free registers on each side of it, so that no free tree spans the band. Any
   # other group hangs there through a tap buffer. With 161 gates the half's wire took up to 54 loads
   # and its edge came 0.5 ns later after global routing, so the banks under 100 registers have no
@@ -310,7 +312,8 @@ proc build_trunk {domain controller strip_y tap_sinks_max} {
           continue
         }
         set inst [sta::sta_to_db_inst [$gate instance]]
-        $inst setLocation [lindex [$inst getLocation] 0] [expr {round($strip_y * $dbu)}]
+        set gate_loads [pins_of_net [get_nets -of_objects [get_pins [get_full_name [$gate instance]]/GCLK]]]
+        $inst setLocation [expr {round([mean_of [lmap pin $gate_loads {pin_x $pin}]])}] [expr {round($strip_y * $dbu)}]
         $inst setPlacementStatus PLACED
       }
       set gate_names [lmap gate $gates {get_full_name $gate}]
