@@ -44,6 +44,29 @@ Run                                       What it shows
                                           each ring mode and inside a switch entry; a
                                           read across an rst_core_n pulse and one in the
                                           first cycle after its release
+``test=restart``                          restarts of running channels: a loss declared at
+                                          epoch E and a restart at E + 20, E + 31 and
+                                          E + 32 (the load at S + 32 with index S and
+                                          phase 0x2468ACE0, the flag and the switch entry
+                                          ahead of the new run's first record); a restart
+                                          at E + 40 after the load (the flag, E, phase and
+                                          step on the new run's first dump); restarts at
+                                          E, E + 1 and E + 2 (dump d with epoch E and its
+                                          correlations, then dump 0 of the new run); a
+                                          sweep of COMMAND with stop and start against an
+                                          epoch, in which one channel must take the stop
+                                          in the epoch's cycle and get both dump d and the
+                                          start at E + 3
+``test=loss_at_start``                    a loss declared by the first dump after a start
+                                          (LOSS_COUNT 1, and LOSS_COUNT 2 carried over a
+                                          restart): CARRIER_RATE is the cleared integrator
+                                          plus the model rate, 0x00A00000, after that
+                                          update and the next two
+``test=turns``                            queued channel, global and model-SRAM accesses
+                                          of one kind, issued back to back, against single
+                                          accesses of the other kind: no access waits for
+                                          more than one of the other kind between its
+                                          handshake and its response
 ``test=capture`` (own build)              test mode: exactly two clk_smp pulses per
                                           capture, counted through the correlations;
                                           exactly two clk_core pulses, counted in
@@ -194,12 +217,20 @@ Check                  What it shows
 ``equivalence-1.1``    the last netlist is equal to release 1.1's synthesized
                        netlist, rebuilt from the RTL of 9874003, with the
                        clock gates taken as enables and test_mode and scan_en
-                       at 0 (the sign-off's equiv check alone)
+                       at 0 (the sign-off's equiv check alone); it holds for
+                       release 1.2 (run at 027748d) and is not run since the
+                       restart mends, which change the function at the ports
+``clock_report``       insertion delay and skew of each domain at ss in func
+                       and shift, and at tt and ff in func, on OpenROAD's
+                       extraction of the finished DEF; ``clock_report_signoff``
+                       reads the SPEF of the last whole sign-off run instead
 ``scripts/listed.sh``  a check named in the pending list still misses, so
                        that its row may stand
 =====================  ======================================================
 
-Each was seen to fail once on a broken input. ``equivalence-1.1`` failed on
+Each was seen to fail once on a broken input. ``clock_report_signoff`` failed
+on release 1.2's layout (clk_core latest 4.101 ns and skew 0.670 ns at ss on
+the sign-off's SPEF). ``equivalence-1.1`` failed on
 the release 1.0 layout at the AXI slave's bus address register, where the
 fold maps RING_POP, and ``scripts/listed.sh`` failed on a listed check that
 passed and on an unlisted one that missed.
@@ -247,7 +278,9 @@ gate taken out (ff2c482) the proof passes, 6 of 6 items in 132 s on the layout
 of that commit, and again in the whole sign-off of 6a59d37. The carrier rate, PRN tap and clk_smp dump counter banks
 lost their gates with the other channel banks under 100 registers
 (c73a5ae), and the overrun count, ring queue, received dump and half flag
-faults are left to the proof alone.
+faults were left to the proof alone. The restart mends change the function
+at the ports, so that proof is no longer run, and these four faults are now
+caught by no check that runs.
 
 Known weaknesses
 ----------------
@@ -270,3 +303,26 @@ that fails on them.
   the lock test can see, so the 10 Hz return of the vector case shows the
   rate rule but not a pull-in.
 * A model segment cannot span a wrap of the 16-bit dump index.
+* The restart run's stop sweep is set to the present latency of a COMMAND
+  write from AXI to clk_smp (each channel 10.95 ns later against its epoch).
+  A change of more than about one clk_cfg cycle moves the sweep off the
+  epoch, and the run then fails with a message that says so. The bench's
+  model is told the sweep's outcome, because it cannot see when the write
+  arrives, so the sweep compares the dump and epoch indices and the
+  correlations but not the lock registers.
+* No run clears the enable in the cycle of an epoch, stops a channel whose
+  switch command waits for its load, or restarts a channel at E or E + 1
+  with the loops on or the ring in a drain mode; the restart run covers the
+  dump at the ports with the loops off and the ring in history mode.
+* A stop leaves a handover flag that a load has set, so a load, a stop and
+  a later start put the flag and a switch entry on the new run's first
+  dump, as the specification's Start rule says. No run reaches that case.
+* ``test=loss_at_start`` reads CARRIER_RATE a fixed 700 clk_core cycles
+  after each dump, which relies on the 300-cycle bound of the loop engine.
+* The reference model applies rates written after the last dump before a
+  start at S; for S = E or E + 1 the design receives them about 300
+  clk_core cycles after the dump, at the new run's first epoch. The model's
+  restart tests run with the loops off, and the case files hold one start
+  per channel.
+* The bench's runs take about 67 s together, over the 40 s that the
+  sign-off command advises for its gate-level and mutant runs.
