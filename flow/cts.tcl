@@ -428,9 +428,12 @@ if {[llength $cfg_gates] && [llength $cfg_free]} {
   detailed_placement
 }
 
+# Sink clusters of up to 120 um keep a channel's gated bank, spread over about 900 um, to four or
+# five levels. At 80 um, channel 6's clk_smp bank got seven levels and its registers reached 4.035 ns
+# at ss on the sign-off's extraction; at 160 um the leaves' wires made clk_smp later still.
 set local_skew 0.4
 clock_tree_synthesis -clk_nets [concat $smp_trees $core_trees $gated_nets $cfg_trees] \
-  -max_skew $local_skew -sink_clustering_size 32 -sink_clustering_max_diameter 80
+  -max_skew $local_skew -sink_clustering_size 32 -sink_clustering_max_diameter 120
 
 # The tree builder can start a local tree with a chain of buffers that each drive one load near the
 # root. One such chain of three on a channel's clock gate took 0.77 ns and set clk_smp's insertion
