@@ -175,4 +175,97 @@ foreach entry [tree_nets] {
   }
 }
 
+# The router's extraction reads the tree's leaf nets light. On the layout of f92bf87 a buf_4 leaf of
+# channel 1 drove 0.44 pF on the sign-off's extraction, over its 0.35 pF limit, and its 20 SCE pins
+# saw 1.87 ns of slew, where the router's extraction showed no miss. So the tree is judged on
+# OpenROAD's extraction of the routed DEF, with the case analysis lifted as the sign-off does, and
+# each driver of a net with a slew or capacitance miss is sized up one step.
+read_sdc [file dirname $sdc_file]/clocks_func.sdc
+unset_case_analysis [all_inputs]
+set extract_script [file normalize [file dirname [info script]]/extract_spef.tcl]
+proc tree_misses {} {
+  global result_dir design extract_script
+  set def $result_dir/${design}_scan_en.def
+  set spef $result_dir/${design}_scan_en.spef
+  write_def $def
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_SPEF) $spef
+  set ::env(EXTRACT_RULES) max
+  exec openroad -exit -no_splash -log $result_dir/scan_en_extract.log $extract_script > /dev/null
+  read_spef $spef
+  set report $result_dir/scan_en_limits.txt
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set file [open $report]
+  set lines [split [read $file] \n]
+  close $file
+  set drivers {}
+  foreach line $lines {
+    if {![string match *VIOLATED* $line]} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin [get_pins [string map {[ \\[ ] \\]} [lindex $line 0]]]] getNet]
+    set output [$net getFirstOutput]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set driver [$output getInst]
+    if {[string match scan_en_* [$driver getName]] && [lsearch -exact $drivers $driver] < 0} {
+      lappend drivers $driver
+    }
+  }
+  return $drivers
+}
+
+set stronger {
+  sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8
+  sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_16
+}
+set drivers [tree_misses]
+if {[llength $drivers]} {
+  global_route -start_incremental
+  set sized {}
+  set touched {}
+  foreach driver $drivers {
+    set master [[$driver getMaster] getName]
+    if {![dict exists $stronger $master]} {
+      error "scan_en: [$driver getName] ($master) misses a limit and has no larger size"
+    }
+    $driver setDoNotTouch 0
+    replace_cell [get_cells [string map {[ \\[ ] \\]} [$driver getName]]] [dict get $stronger $master]
+    $driver setDoNotTouch 1
+    lappend sized $driver
+    foreach iterm [$driver getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        lappend touched [$iterm getNet]
+      }
+    }
+    puts "scan_en: [$driver getName] sized up from $master to [dict get $stronger $master] for a slew or capacitance miss"
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $sized $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+  foreach net [lsort -unique $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -droute_time_limit 1800
+  set left [tree_misses]
+  if {[llength $left]} {
+    error "scan_en: [llength $left] drivers of the tree still miss a limit: [lmap cell $left {$cell getName}]"
+  }
+}
+puts "scan_en: [llength $drivers] drivers sized up for the sign-off's extraction"
+
 write_db $result_dir/${design}_scan_en.odb
