@@ -191,13 +191,17 @@ the centre of that half's taps. Each channel has a tap, and one more takes the
 rest (the west end for clk_smp, the hub for clk_core). A tap is a clock buffer
 on the half's wire, except in a group with clock gates: there the gates hang
 on the wire directly, in the place of the tap, each moved onto the strip at
-its own x with the tree of its bank built below it, and a balance buffer on
+the mean x of its bank's registers with the tree of its bank built below it,
+and a balance buffer on
 the strip drives the group's free registers on each side of it, so that no
 free tree spans the band. A group of more sinks than a tap may take, 1,000
 in clk_smp and 350 in clk_core, is cut along x into parts of equal count,
 each with a tap of its own, so that no local tree grows deeper than the
 others. The tree builder
-builds each tap's local tree within 0.4 ns of skew. The ring SRAMs' clock pins
+builds each tap's local tree within 0.4 ns of skew, with sink clusters of up to
+120 um, which keep a channel's gated bank, spread over about 900 um, to four or
+five levels (at 80 um channel 6's clk_smp bank got seven, runs/
+clock-tree-1.3.rst). The ring SRAMs' clock pins
 hang on their column's clk_core tree. Each controller's clock mux is
 sky130_fd_sc_hd__mux2_8, because the mux2_4 that synthesis kept gave the two
 root inverters a 0.39 ns edge.
@@ -246,7 +250,11 @@ at 3,360 um for 2,179 um of bounding box. clk_core's registers then spread
 from 3.375 to 4.089 ns. So the branches are matched again on the routed
 layout, as the first step of the repair after routing (flow/clock_match.tcl),
 with the clock report's own measure: the mean of early and late arrival at
-each register and SRAM clock pin, extracted at ss in func. A branch is the
+each register and SRAM clock pin, at ss in func, on OpenROAD's extraction of
+the routed DEF (flow/extract_spef.tcl), which gives the sign-off's arrivals.
+The router's own extraction read some of clk_core's trunks up to 0.17 ns
+faster, so release 1.2, matched on it to 3.948 ns, read 4.101 ns at sign-off
+(runs/clock-extraction-1.2.rst). A branch is the
 root of a local tree: a bank's clock gate, a balance buffer or a tap buffer.
 A branch whose latest register passes 3.95 ns loses one of the tree stage's
 delay or drive cells between it and the trunk, the smallest that ends the
@@ -272,7 +280,10 @@ behind that drive a sharper edge, where every register behind it stays at or
 past the floor on the present wires. On the layout of release 1.2 the tree
 stage left clk_core at 3.043 to 3.947 ns; the first round added delay cells
 and overshot to 4.004 ns at the hub, and the second round sized up the hub's
-rest_1 tap drive (0.224 ns earlier): 3.402 to 3.947 ns.
+rest_1 tap drive (0.224 ns earlier): 3.402 to 3.947 ns on the router's
+extraction. On the layout of release 1.3 the tree stage left clk_core at
+3.101 to 4.011 ns on the sign-off's extraction, and two rounds brought it to
+3.416 to 3.905 ns; clk_smp, at 3.323 to 3.831 ns, needed nothing.
 
 ==========================================  =================  =================
 Budget at ss                                clk_smp            clk_core
@@ -281,11 +292,11 @@ insertion delay, controller included        4.0 ns             4.0 ns
 skew within the domain                      0.6 ns             0.6 ns
 planned: controller, trunk, gate, tree      1.3+0.7+0.4+1.0    1.3+0.7+0.4+1.0
 planned skew: trunk, local tree             0.1 + 0.4          0.1 + 0.4
-measured at 9f52009, func: latest, skew     3.727, 0.388 ns    3.948, 0.545 ns
+measured at f92bf87, func: latest, skew     3.837, 0.508 ns    3.900, 0.488 ns
 ==========================================  =================  =================
 
-The measured row is the flow's clock report on the layout that make builds
-from commit 9f52009; shift has the same skews.
+The measured row is the clock report on OpenROAD's extraction of the layout
+that make builds from commit f92bf87; shift has the same skews.
 
 The plan's alternative, one met3 spine driven by one strong buffer, was
 built and routed. At 0.8 um width (the widest that passes between the via

@@ -342,3 +342,21 @@ standard cells without SRAMs.
      - not run
      - not run
      - e0ee5ec DEF rebuilt (sha256 19f43b6c...)
+   * - `clock-extraction-1.2 <clock-extraction-1.2.rst>`_
+     - 9f52009 layout rebuilt (DEF sha256 27b3941f...), the sign-off's parasitics check alone, then the clock report on its SPEF
+     - clock report at ss on the sign-off's extraction: clk_core latest 4.101 ns, skew 0.670 ns (limits 4.0 and 0.6); 3.948 and 0.545 on the router's extraction
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - release 1.2 layout
+   * - `clock-tree-1.3 <clock-tree-1.3.rst>`_
+     - 40b4faa to f92bf87 in the project's checkout and a second worktree; eight whole flows from one placement of the restart mends' RTL
+     - tree stage variants judged by the routed clock matching on OpenROAD's extraction; f92bf87 finished: clk_smp 3.837, clk_core 3.900 ns latest, skews 0.508, 0.488
+     - +1.370 / +0.339 / +3.630 flow (ss, f92bf87)
+     - 0
+     - +0.087 (clk_core ff, flow, f92bf87)
+     - 0
+     - 0
+     - restart mends' synthesis
