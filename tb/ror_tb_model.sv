@@ -45,6 +45,8 @@ module ror_tb_model
   bit   [31:0] fraction [MAX_CHANNELS];
   bit          boundary_seen [MAX_CHANNELS];
   bit          epoch_next [MAX_CHANNELS];
+  bit          code_known [MAX_CHANNELS];
+  int unsigned idle_epoch_starts [MAX_CHANNELS];
   bit   [31:0] rate_cl [MAX_CHANNELS];
   bit   [31:0] rate_code [MAX_CHANNELS];
   bit   [31:0] rate_ol [MAX_CHANNELS];
@@ -145,6 +147,8 @@ module ror_tb_model
       start_armed[c] = 0;
       running[c] = 0;
       epoch_next[c] = 0;
+      code_known[c] = 0;
+      idle_epoch_starts[c] = 0;
       load_armed[c] = 0;
       handover_flag[c] = 0;
       pend_cl_set[c] = 0;
@@ -250,6 +254,7 @@ module ror_tb_model
         handover_flag[c] = 0;
         previous_run[c] = 0;
         epoch_next[c] = 0;
+        code_known[c] = 0;
         lock_known[c] = 0;
       end
     end
@@ -310,6 +315,8 @@ module ror_tb_model
     if (start_armed[c] && n == start_index[c]) begin
       if (running[c] && epoch_next[c])
         channel_epoch(c, n);
+      if (!running[c] && code_known[c] && epoch_next[c])
+        idle_epoch_starts[c]++;
       previous_run[c] = running[c] && dump_count[c] > 0;
       previous_last[c] = last_dump_index[c];
       start_armed[c] = 0;
@@ -318,6 +325,7 @@ module ror_tb_model
       theta_ol[c] = 0;
       chip[c] = 0;
       fraction[c] = 0;
+      code_known[c] = 1;
       boundary_seen[c] = 0;
       epoch_next[c] = 0;
       dump_count[c] = 0;
@@ -332,8 +340,15 @@ module ror_tb_model
       if (load_armed[c])
         load_at[c] = n + 32;
     end
-    if (!running[c])
+
+    // the code NCO of an idle channel runs on, and only its epoch at a start is looked at
+    if (!running[c]) begin
+      if (enabled[c] && code_known[c]) begin
+        epoch_next[c] = 0;
+        code_step(c);
+      end
       return;
+    end
 
     if (load_armed[c] && n == load_at[c]) begin
       bit [31:0] loaded = capture_theta[c] + 32 * capture_rate[c];
@@ -381,17 +396,19 @@ module ror_tb_model
 
     theta_cl[c] += rate_cl[c];
     theta_ol[c] += rate_ol[c];
-    begin
-      bit [32:0] sum = {1'b0, fraction[c]} + {1'b0, rate_code[c]};
-      fraction[c] = sum[31:0];
-      if (sum[32]) begin
-        boundary_seen[c] = 1;
-        if (chip[c] == CHIPS - 1) begin
-          chip[c] = 0;
-          epoch_next[c] = 1;
-        end else begin
-          chip[c] = chip[c] + 1;
-        end
+    code_step(c);
+  endfunction
+
+  function automatic void code_step(int c);
+    bit [32:0] sum = {1'b0, fraction[c]} + {1'b0, rate_code[c]};
+    fraction[c] = sum[31:0];
+    if (sum[32]) begin
+      boundary_seen[c] = 1;
+      if (chip[c] == CHIPS - 1) begin
+        chip[c] = 0;
+        epoch_next[c] = 1;
+      end else begin
+        chip[c] = chip[c] + 1;
       end
     end
   endfunction
@@ -586,8 +603,10 @@ module ror_tb_model
       'h00: begin
         enabled[c] = value[0];
         prn[c] = (value[12:8] == 0) ? 32 : value[12:8];
-        if (!value[0])
+        if (!value[0]) begin
           channel_stop(c);
+          code_known[c] = 0;
+        end
       end
       'h01: start_index[c] = value;
 
