@@ -2320,11 +2320,69 @@ module ror_tb;
     end
   endtask
 
+  // Channel 4, free since the sweep, stops after its first dump at E and starts again while idle at
+  // S = E + k * 4092, the first such sample IDLE_LEAD samples or more after the stop. Its code NCO
+  // runs on while idle and wraps in the cycle of the start, and that epoch must not give a dump.
+  localparam int IDLE_CHANNEL = 4;
+  localparam int IDLE_LEAD = 1000;
+
+  task automatic restart_from_idle();
+    int c = IDLE_CHANNEL;
+    bit [31:0] start;
+    bit [31:0] epoch;
+    bit [31:0] restart;
+    bit [31:0] value;
+    bit [15:0] last;
+    int unsigned idle_starts;
+
+    fill_noise(5 * DUMP_SAMPLES);
+    setup_channel(c, RESTART_CARRIER, RESTART_OPEN, 0, 32'h0002_05FF, 0, 32'h8080);
+    start = next_start(800);
+    chan_write(c, START_INDEX, start);
+    chan_write(c, COMMAND, 32'h1);
+    wait (u_model.smp_index >= start);
+    wait_dump(c, 1);
+    check_dump_registers(c);
+    safe_write(c, COMMAND, 32'h2);
+
+    epoch = u_model.last_epoch[c];
+    last = u_model.last_dump_index[c];
+    restart = epoch + DUMP_SAMPLES * ((u_model.smp_index + IDLE_LEAD - epoch + DUMP_SAMPLES - 1) / DUMP_SAMPLES);
+    idle_starts = u_model.idle_epoch_starts[c];
+    chan_write(c, START_INDEX, restart);
+    chan_write(c, COMMAND, 32'h1);
+    if (u_model.smp_index + IDLE_LEAD / 2 > restart)
+      fail("restart: the start of the idle channel was written too late");
+
+    // no dump at the start
+    wait (u_model.smp_index >= restart + 200);
+    expect_equal("restart: starts of the idle channel at an epoch of its code NCO",
+                 u_model.idle_epoch_starts[c] - idle_starts, 1);
+    chan_read(c, STATUS, value);
+    expect_equal($sformatf("restart: channel %0d STATUS dump index after the start from idle", c),
+                 32'(value[15:0]), 32'(last));
+    chan_read(c, EPOCH_INDEX, value);
+    expect_equal($sformatf("restart: channel %0d EPOCH_INDEX after the start from idle", c), value, epoch);
+
+    // dump 0 at S + 4092 and dump 1 after it
+    wait_dump(c, 1);
+    expect_equal("restart: model epoch of dump 0 after the start from idle", u_model.dump_epoch[c][0],
+                 restart + DUMP_SAMPLES);
+    check_dump_registers(c);
+    chan_read(c, STATUS, value);
+    if (!value[20])
+      fail($sformatf("restart: channel %0d STATUS 0x%08h does not show the first dump after a start", c, value));
+    wait_dump(c, 2);
+    check_dump_registers(c);
+    stop_all();
+  endtask
+
   task automatic test_restart();
     fill_noise(50000);
     restart_sweep();
     restart_at_epoch();
     restart_handover();
+    restart_from_idle();
   endtask
 
   // vectors from the reference model
