@@ -1346,6 +1346,9 @@ module ror_tb;
     int unsigned model_channel = 3;
     bit [31:0] half0 [4] = '{32'h0003_0003, 32'h0003_0000, 32'h0000_0400, 32'h0000_0010};
     bit [31:0] half1 [4] = '{32'h0003_0006, 32'hFFF0_0000, 32'hFFFF_F000, 32'h0000_0000};
+    bit [31:0] own_half [4];
+    bit [31:0] own_valid = 0;
+    bit [31:0] own_pairs = 0;
 
     check_channel_resets(0);
     check_decoding();
@@ -1373,6 +1376,27 @@ module ror_tb;
     reg_write(G_MODEL_VALID, 32'h1 << (2 * model_channel));
     u_model.half_valid[model_channel][0] = 1;
 
+    // a half of its own on every other channel
+    for (int c = 0; c < num_channels; c++) begin
+      if (c == model_channel)
+        continue;
+
+      // odd channels start at target 4, so their first rate rests on the segment copy's start and
+      // length, and channel 1 keeps the rate that it is given below until then
+      own_half[0] = {16'(12 + c), 16'(2 + 2 * (c % 2))};
+      own_half[1] = 32'h0001_1000 * 32'(c + 5);
+      own_half[2] = 32'h0000_0300 * 32'(c + 1);
+      own_half[3] = 32'h0000_0020 + 32'h0000_0004 * 32'(c);
+      for (int w = 0; w < 4; w++) begin
+        reg_write(MODEL_BASE + 16'((32 * c + w) * 4), own_half[w]);
+        u_model.model_words[c][0][w] = own_half[w];
+      end
+      u_model.half_valid[c][0] = 1;
+      own_valid |= 32'h1 << (2 * c);
+      own_pairs |= 32'h3 << (2 * c);
+    end
+    reg_write(G_MODEL_VALID, own_valid);
+
     // every channel dumps in the same cycle
     start = next_start(800);
     for (int c = 0; c < num_channels; c++)
@@ -1394,6 +1418,9 @@ module ror_tb;
       end
       if (d <= 7)
         reg_check(chan_addr(model_channel, OPEN_RATE), u_model.open_shadow[model_channel]);
+      for (int c = 0; c < num_channels; c++)
+        if (c != model_channel)
+          reg_check(chan_addr(c, OPEN_RATE), u_model.open_shadow[c]);
 
       if (d == 1) begin
         // two rate writes each to one channel in quick succession, the later ones win
@@ -1421,6 +1448,8 @@ module ror_tb;
       if (d == 6) begin
         reg_check(G_MODEL_VALID, 32'h2 << (2 * model_channel), 32'h3 << (2 * model_channel));
         reg_check(G_MODEL_ACTIVE, 32'h2 << (2 * model_channel), 32'h3 << (2 * model_channel));
+        reg_check(G_MODEL_VALID, own_valid, own_pairs);
+        reg_check(G_MODEL_ACTIVE, own_valid, own_pairs);
       end
       poll_on = 1;
     end
