@@ -8,14 +8,17 @@ sky130_fd_sc_hd cells. Its ports and registers are in the interface
 description, its behaviour in the specification, and its outline, regions
 and budgets in the physical plan.
 
-Release 1.2 is the release to integrate: the layout that make builds from
-commit 9f52009, with release 1.1's function, pins and pin order, and 75
-clock gates on the register banks that load on an enable. Its whole
-sign-off, from an empty build folder in a clean clone
-(runs/signoff-1.2-pins.rst), ended as below, the lock check passed in the
-project's checkout, and the project's own checks after it all passed::
+Release 1.3 is the release to integrate: the layout that make builds from
+commit 382efb0, with release 1.2's pins, pin order, outline, power grid and
+port budgets, and the function that the restart mends give at the ports
+(section Release 1.3). Its whole sign-off (runs/signoff-1.3.rst) ended as
+below, and the project's own checks after it all passed::
 
-   SIGNOFF PASS ror_top: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS ror_top: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Release 1.2 is the layout that make builds from commit 9f52009, with release
+1.1's function, pins and pin order, and 75 clock gates on the register banks
+that load on an enable (runs/signoff-1.2-pins.rst).
 
 Release 1.1 is the layout of ECO 1, which the ECO stage makes on the
 finished database of the layout that make builds from commit e0ee5ec, the
@@ -27,6 +30,81 @@ per port and per path come from the whole sign-off run on the e0ee5ec layout
 (runs/signoff-e0ee5ec.rst), whose worst slack in every mode and corner,
 exception counts, power and IR drop equal release 1.1's but for func setup
 at tt (+0.913 against +0.914 ns).
+
+Release 1.3
+-----------
+
+What stays as in release 1.2: the ports, every pin's position, shape and
+layer, and so the pin order, the outline, the power grid and its met5
+straps, the SDC's port budgets and exceptions, and the 75 clock gates.
+
+What changes at the ports (specification, sections Start, Handover and Loop
+engine; interface description, section AXI4-Lite):
+
+* A restart of a running channel keeps a switch command that waits for its
+  load, and the start sample then counts as the epoch: the open-loop carrier
+  is loaded at S + 32 with the new run's closed-loop phase, and the switch
+  entry stands ahead of the new run's first record. A start also keeps a
+  handover flag that a load has already set, for the new run's first dump.
+  Release 1.2 dropped both, so a channel restarted around a loss of lock
+  recorded open-loop data with no switch entry.
+* An integration that ended before S, or before a stop, is dumped, also at
+  S = E and S = E + 1 and for a stop that reaches the channel in the cycle
+  of the epoch. Release 1.2 lost that dump, and with it one loop update.
+* When the dump that declares a loss of lock is also the first after a
+  start, the loop integrator is cleared rather than loaded from
+  CARRIER_RATE, so the open-loop carrier rate is the model rate plus the
+  PLL filter. Release 1.2 kept CARRIER_RATE in the integrator.
+* The AXI slave passes the turn between reads and writes only when it
+  issues an access, so a channel-space write waits for at most one
+  channel-space read, and the other way round. Release 1.2 could hold a
+  write off for as long as back-to-back channel reads lasted.
+
+Software that never restarts a running channel and never queues channel
+accesses of both kinds sees no difference. The proof of the last netlist
+against release 1.1 no longer applies. The proof against the block's own
+RTL stands (the sign-off's equiv check).
+
+What changes for the SoC:
+
+* The clock trees are matched and reported on OpenROAD's extraction of the
+  routed layout, which gives the sign-off's arrivals. Release 1.2, measured
+  so, reads clk_core 4.101 ns latest and 0.670 ns of skew at ss, over the
+  specification's limits (runs/clock-extraction-1.2.rst). Release 1.3, on
+  the SPEF of its sign-off run: clk_smp latest 3.837 ns, skew 0.508 ns;
+  clk_core latest 3.899 ns, skew 0.489 ns; clk_cfg latest 3.785 ns, skew
+  0.211 ns.
+* The mean clock arrival at the port registers, by the sign-off's clocks
+  check. clk_core is now 0.08 ns earlier than in release 1.2 and clk_cfg
+  0.38 ns earlier, so the SoC balances the far end of each interface against
+  the new figures, which the delivered SDC carries itself:
+
+  ========  =======  ====================  ====================  ====================
+  Clock     Mode     ss (ns), 1.2 / 1.3    tt (ns), 1.2 / 1.3    ff (ns), 1.2 / 1.3
+  ========  =======  ====================  ====================  ====================
+  clk_smp   func     3.615 / 3.580         2.031 / 2.008         1.356 / 1.328
+  clk_core  func     3.685 / 3.603         2.059 / 2.009         1.370 / 1.338
+  clk_cfg   func     3.998 / 3.622         2.198 / 1.991         1.464 / 1.332
+  scan_clk  shift    6.847 / 6.751         3.783 / 3.732         2.489 / 2.456
+  clk_smp   capture  4.102 / 4.083         2.268 / 2.254         1.505 / 1.483
+  clk_core  capture  4.161 / 4.068         2.291 / 2.235         1.516 / 1.481
+  scan_clk  capture  6.677 / 6.456         3.668 / 3.564         2.436 / 2.367
+  ========  =======  ====================  ====================  ====================
+
+* clk_cfg phase: the hold slack at ff of the paths launched by the other
+  clock, on OpenROAD's extraction of the finished layout, is 0.237 ns from
+  clk_core to clk_cfg and 0.205 ns from clk_cfg to clk_core, against release
+  1.1's 0.158 and 0.197 ns, so the phase window of section clk_cfg phase
+  holds for release 1.3 as well.
+* Power on the workload at tt: 147.8 mW (release 1.2: 152.0 mW). IR drop
+  0.772% / 0.772% (13.9 mV) (VPWR / VGND).
+* New views: every file of ``make handoff`` is written from the release 1.3
+  layout. The delivered constraints read back with the block's own slack in
+  every mode at ss and ff. The Liberty views agree with the flat design
+  within 5.7 ps on the samples, the record stream and the AXI ports, and
+  within 13.3 ps on the scan ports (scan_smp hold at ss, where the view is
+  the more pessimistic); release 1.2's 36.7 ps gap in the AXI input setup
+  time at ss does not appear.
 
 Release 1.2
 -----------

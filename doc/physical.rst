@@ -340,7 +340,13 @@ limit. Before the repair after routing, every net of the tree is held to
 driver stay on a wider net, and the others are fed in groups of up to three
 through buf_16 feed buffers placed at their centres and legalized alone; the
 changed nets are routed again, and the step fails if a net still passes the
-budget.
+budget. The same step then extracts the routed DEF with OpenROAD, as the
+sign-off does, and sizes each tree driver whose net misses a slew or
+capacitance limit there up one step (buf_4 to buf_8, buf_8 to buf_16). On
+the first layout of release 1.3 a buf_4 leaf of channel 1 drove 20 pins and
+0.44 pF (limit 0.35 pF) with 1.87 ns of slew at sign-off, where the router's
+extraction showed no miss. The step fails if a driver still misses after
+the second extraction.
 
 Scan outputs
 ------------

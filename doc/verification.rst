@@ -27,7 +27,9 @@ Run                                       What it shows
                                           reset; the first access after each release
 ``test=collide``                          simultaneous dumps at the fastest code rate, ring
                                           reads against ring writes, rate writes from two
-                                          masters, a write to the active model half
+                                          masters, a write to the active model half; a
+                                          model half on every channel, each OPEN_RATE
+                                          checked after every dump
 ``test=stall``                            short windows, quick loss and reacquisition on
                                           several channels during a long stall; every
                                           record sent once or counted as dropped; then a
@@ -56,7 +58,9 @@ Run                                       What it shows
                                           sweep of COMMAND with stop and start against an
                                           epoch, in which one channel must take the stop
                                           in the epoch's cycle and get both dump d and the
-                                          start at E + 3
+                                          start at E + 3; a start of an idle channel on an
+                                          epoch of its free-running code NCO, with no dump
+                                          before the new run's dump 0
 ``test=loss_at_start``                    a loss declared by the first dump after a start
                                           (LOSS_COUNT 1, and LOSS_COUNT 2 carried over a
                                           restart): CARRIER_RATE is the cleared integrator
@@ -147,36 +151,30 @@ Verilator; ring_pop took 4 s of 74 in an earlier run of the same checks
 (runs/ring-pop-bench.rst).
 
 The whole sign-off of release 1.2 (runs/signoff-1.2.rst) drew its mutants
-from the gated RTL and caught 28 of 30 over all modules (one more proved
-equivalent and replaced) and 15 of 20 in control logic (two more proved
-equivalent), above the locked 26 and 14. Two of the survivors are the ones
-argued above: ``state == FETCH`` inverted in the logic of the evaluator's
-current_length, and ``queue_left == 2'd1`` inverted in a ring queue's counted
-tag. The rounding flag survives as before. These four are new with the gated
-RTL, and the locked bench, which cannot be extended, does not catch them:
+from the gated RTL and caught 28 of 30 over all modules and 15 of 20 in
+control logic. Its new survivors changed only a model segment copy of
+channels 0 to 3, because the bench then gave the evaluator a loaded model on
+channels 3 and 5 alone.
 
-* the enable of channel 2's model segment gate inverted
-  (u_model_eval.g_segment[2].u_gate_segment);
-* ``state == LOAD`` stuck at 0 in channel 0's segment gate enable, and stuck
-  at 1 in channel 3's;
-* the load step 2 case of channel 1's segment copy stuck at 0 (start and
-  length never load).
-
-Each changes only a model segment copy of one channel. The locked bench
-gives the evaluator a loaded model on channels 3 (the collide run) and 5 (the
-model_ramp case) alone, so a fault in the copies of channels 0, 1 and 2
-reaches no output that it compares. ``make model-eval`` loads a model on
-every channel, and on scratch copies of model_eval.sv with each mutant
-applied by hand it failed on three of them: channel 2's inverted gate
-enable (9 rate mismatches, the first on channel 2), channel 0's stuck-at-0
-LOAD term (19 mismatches, unknown rates on channel 0) and channel 1's
-missing start and length load (a missing OPEN_RATE write on the dump after
-the activation, when FETCH reads the copy). Channel 3's LOAD term stuck at 1
-changes no output: load_step changes only in DECIDE (to 0) and in LOAD (0 to
-6), so outside LOAD it is 0 or 6, which the copy's case statement ignores.
-No proof of that was run; a probe in the unit bench saw no other value
-outside LOAD. The sign-off's mutant check draws from the locked bench only,
-so these survivors stay in its count.
+The whole sign-off of release 1.3 (runs/signoff-1.3.rst, run 3) caught 29 of
+30 over all modules and 17 of 20 in control logic. The collide run now loads
+a model half on every channel and compares every channel's OPEN_RATE with
+the bench's model, which catches the enable of channel 2's segment gate
+inverted, ``state == LOAD`` stuck at 0 in channel 0's segment gate enable
+and the load step 2 case of channel 1's copy stuck at 0 (each applied by
+hand to a scratch copy of the RTL and seen to fail the run). The restart
+run's start from idle on an epoch of the free code NCO catches the code
+generator's start mask stuck at 1 (an extra dump one sample after the start,
+seen on a scratch copy as STATUS reading dump index 1 instead of 0). Run 2,
+with the bench before these two additions, caught 27 of 30 and 15 of 20,
+with those four as survivors. The survivors of run 3 are the rounding flag,
+the two control mutants argued above (``state == FETCH`` inverted in the
+evaluator's current_length, ``queue_left == 2'd1`` inverted in a ring
+queue's counted tag), and ``state == LOAD`` stuck at 1 in channel 3's
+segment gate enable. That one changes no output: load_step changes only in
+DECIDE (to 0) and in LOAD (0 to 6), so outside LOAD it is 0 or 6, which the
+copy's case statement ignores. No proof of that was run; the collide run
+and the unit bench (``make model-eval``) pass with it applied by hand.
 
 The reference model's own tests run with ``python3 -m pytest model``.
 

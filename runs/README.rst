@@ -360,3 +360,12 @@ standard cells without SRAMs.
      - 0
      - 0
      - restart mends' synthesis
+   * - `signoff-1.3 <signoff-1.3.rst>`_
+     - f92bf87 (run 1), 458dbf5 layout with the bench of 95ceb31 (run 2), 382efb0 (run 3), make signoff in the project's checkout
+     - whole sign-off of release 1.3, three modes, ss, tt, ff: run 1 SIGNOFF FAIL (electrical, one scan enable leaf); runs 2 and 3 SIGNOFF PASS, 29 passed, own checks pass
+     - setup +0.543 worst (func and capture ss); +1.370 / +0.362 / +3.633 flow (ss)
+     - 0
+     - +0.038 (shift, ff)
+     - 0
+     - 0
+     - 101,852 cells (sign-off's count); 1.349 mm2 cell area; 147.8 mW
