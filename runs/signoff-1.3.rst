@@ -128,6 +128,8 @@ pessimistic). The resets' arcs leave out their max_delay bound, as before.
 Release 1.2's AXI input setup gap of 36.7 ps at ss does not appear on this
 layout; its cause was not looked into.
 
-Not run: a clean clone from an empty build folder (CI builds the flow from
-one, runs/README.rst gives its figures), the proof against release 1.1,
-which no longer applies.
+The sign-off ran in the project's checkout, not in a clean clone. CI in a
+clean clone of ec06938 with an empty HOME (16 passed, 0 failed, 1023 s)
+built the flow from an empty build folder to the same finished DEF (sha256
+a09da1d3480e83a0...) and the same clock report. Not run: the proof against
+release 1.1, which no longer applies.

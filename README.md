@@ -235,8 +235,11 @@ routing, repair and finishing, its routed slack, the equivalence proof of
 the routed netlist, the clock report on OpenROAD's extraction and the early
 sign-off on the placed
 design; and the equivalence proof of the synthesized netlist. It ends with a
-line `N passed, M failed, S s`. A clean clone of 1592d79 (release 1.2's code) ran `.ci/run` with an empty
-HOME: 17 passed, 0 failed, 861 s.
+line `N passed, M failed, S s`. A clean clone of ec06938 (release 1.3) ran `.ci/run` with an empty HOME:
+16 passed, 0 failed, 1023 s, and its flow built the signed-off layout
+(finished DEF sha256 a09da1d3480e83a0..., the same as the project's
+checkout). The proof against release 1.1 has left CI, so the count is one
+below release 1.2's 17.
 
 `make signoff` builds every stage of the flow to the GDS, runs the whole
 sign-off, with its figures recorded in runs/signoff.csv, and the project's
